@@ -1,0 +1,557 @@
+Truss-POS interface
+===================
+
+Truss-POS receives the 16 row and column sums of an 8x8 photosensor array for
+each gamma event, finds the table point with the highest Poisson
+log-likelihood in three search levels, and sends the position, depth, score,
+energy and timestamp of that point. This page gives everything that is seen at
+the chip's ports and registers, fully enough to build a testbench from. The
+floorplan, clocking and the reasons behind the numbers are in the plan.
+
+All counts of cycles below are of ``clk`` (105 MHz, 9.523 ns) unless another
+clock is named. Bit 0 is the least significant bit of every field.
+
+Signal ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Dir
+     - Clock
+     - Function
+   * - ``ev_clk``
+     - west
+     - in
+     - own
+     - event link forwarded clock, 50 MHz, free-running
+   * - ``ev_frame``
+     - west
+     - in
+     - ``ev_clk``, both edges
+     - high for each byte of an event frame
+   * - ``ev_data[7:0]``
+     - west
+     - in
+     - ``ev_clk``, both edges
+     - event bytes; scan inputs 0 to 3 on ``ev_data[3:0]`` in test mode
+   * - ``ev_ready``
+     - west
+     - out
+     - ``ev_clk`` rising
+     - room for one more whole event
+   * - ``res_clk``
+     - east
+     - out
+     - ``clk`` / 2
+     - result link forwarded clock, 52.5 MHz
+   * - ``res_valid``
+     - east
+     - out
+     - ``res_clk``
+     - high for each byte of a result
+   * - ``res_data[7:0]``
+     - east
+     - out
+     - ``res_clk``
+     - result bytes; scan outputs 0 to 3 on ``res_data[3:0]`` in test mode
+   * - ``res_stall``
+     - east
+     - in
+     - asynchronous
+     - receiver asks for no new result
+   * - ``spi_sck``
+     - north
+     - in
+     - own
+     - SPI clock, 25 MHz at most, low between frames
+   * - ``spi_cs_n``
+     - north
+     - in
+     - ``spi_sck``
+     - SPI frame select, active low
+   * - ``spi_mosi``
+     - north
+     - in
+     - ``spi_sck`` rising
+     - SPI data in, most significant bit first
+   * - ``spi_miso``
+     - north
+     - out
+     - ``spi_sck`` rising
+     - SPI data out, most significant bit first
+   * - ``stat_irq``
+     - north
+     - out
+     - ``clk``
+     - interrupt, ``IRQ_STATUS`` and ``IRQ_ENABLE`` have a common bit
+   * - ``stat_busy``
+     - north
+     - out
+     - ``clk``
+     - an event is held anywhere in the chip
+   * - ``clk``
+     - south
+     - in
+     - own
+     - core clock, 105 MHz (25 MHz in scan shift)
+   * - ``rst_n``
+     - south
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``scan_en``
+     - south
+     - in
+     - static
+     - scan shift enable
+   * - ``test_mode``
+     - south
+     - in
+     - static
+     - scan test mode
+
+Every signal port has its own I/O pad. The ten outputs of the east side
+drive 10 pF each. There are 24 supply pads, listed in the plan.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget outside the chip
+   * - ``ev_data``, ``ev_frame``
+     - ``ev_clk`` at its pin, both edges
+     - input delay 2 ns minimum, 5 ns maximum
+   * - ``ev_ready``
+     - ``ev_clk`` at its pin, rising
+     - output delay 8 ns maximum, 0 ns minimum
+   * - ``res_data``, ``res_valid``
+     - ``res_clk`` at its pin, rising
+     - output delay 9.5 ns maximum, 0 ns minimum, 10 pF
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sck`` at its pin, rising
+     - input delay 45% of the period (18 ns at 25 MHz)
+   * - ``spi_miso``
+     - ``spi_sck`` at its pin, rising
+     - output delay 45% of the period (18 ns at 25 MHz)
+   * - ``stat_irq``, ``stat_busy``
+     - ``clk`` at its pin
+     - output delay 5 ns maximum, 0 ns minimum
+   * - ``res_stall``, ``rst_n``
+     - none
+     - asynchronous, synchronized on chip
+
+Event input
+-----------
+
+The sender forwards ``ev_clk`` and drives ``ev_data`` and ``ev_frame`` so that
+one byte is captured at every edge of ``ev_clk``. The byte captured at a rising
+edge comes before the byte captured at the following falling edge.
+
+An event frame is 22 bytes with ``ev_frame`` high on each of them. A frame
+starts at a byte with ``ev_frame`` high whose preceding byte had ``ev_frame``
+low, so it may start on either edge. At least one byte with ``ev_frame`` low
+must separate two frames.
+
+The 16 sums ``n0`` to ``n15`` (``n0`` to ``n7`` are the row sums and ``n8`` to
+``n15`` the column sums, 10 bits each) are packed into a 160-bit word ``W`` with
+``n_i`` at ``W[10i+9:10i]``. Bytes 0 to 19 of the frame are ``W[7:0]``,
+``W[15:8]`` and so on up to ``W[159:152]``. Byte 20 is ``timestamp[7:0]`` and
+byte 21 is ``timestamp[15:8]``.
+
+For example, sums ``n0 = 0x155``, ``n1 = 0x0AA`` and all others zero give the
+bytes ``0x55 0xA9 0x02 0x00 ...``.
+
+``ev_ready`` is high when the event FIFO (four events) has room for one whole
+event beyond every frame that has already started. A frame is accepted when
+``ev_ready`` was high at the frame's first byte or at one of the two rising
+edges of ``ev_clk`` before it, so a sender may start a frame up to two
+``ev_clk`` cycles after it last sampled ``ev_ready`` high. Since frames are at
+least 11.5 ``ev_clk`` cycles apart and ``ev_ready`` falls within two cycles of
+the first byte of the frame that fills the FIFO, a sender that keeps to this
+rule never loses an event.
+
+A frame is dropped whole and counted in ``DROPS`` when
+
+* it starts while it would not be accepted by the rule above,
+* ``ev_frame`` falls after fewer than 22 bytes, or
+* ``ev_frame`` stays high for more than 22 bytes (the frame is counted once,
+  when ``ev_frame`` falls).
+
+Every dropped frame also sets ``IRQ_STATUS.drop``. Bytes with ``ev_frame``
+high that follow a reset without a rising ``ev_frame`` are ignored and not
+counted.
+
+Result output
+-------------
+
+``res_clk`` is ``clk`` divided by two from a divider on the falling edge of
+``clk``. It runs whenever ``rst_n`` is high, including during a soft reset, and
+is low while ``rst_n`` is low. ``res_data`` and ``res_valid`` change only on the
+rising edge of ``clk`` that lies half a ``clk`` period after a falling edge of
+``res_clk``, so ``res_clk`` rises 1.5 ``clk`` periods (14.3 ns) after every data
+change and the next change comes 0.5 ``clk`` periods (4.8 ns) after that rise.
+The receiver samples ``res_data`` and ``res_valid`` at the rising edge of
+``res_clk``.
+
+A result is 64 bits, sent as 8 bytes, most significant byte first, with
+``res_valid`` high on each of the 8 bytes. At least one byte with ``res_valid``
+low separates two results. ``res_data`` is zero when ``res_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:59
+     - ``x``
+     - column of the best point, 0 to 31
+   * - 58:54
+     - ``y``
+     - row of the best point, 0 to 31
+   * - 53:52
+     - ``z``
+     - depth layer of the best point, 0 at the entrance face
+   * - 51:40
+     - ``energy``
+     - sum of the 16 input sums, shifted right by 2
+   * - 39:16
+     - ``score``
+     - score of the best point, signed
+   * - 15:0
+     - ``timestamp``
+     - the event's timestamp
+
+Results leave in the order in which their frames were accepted.
+
+``res_stall`` is asynchronous and is synchronized by two ``clk`` flip-flops. No
+result starts while the synchronized ``res_stall`` is high, and a result that
+has started always completes. After ``res_stall`` rises, at most the rest of the
+current result and one whole further result can be sent. ``res_stall`` must be
+held high or low for at least two ``res_clk`` cycles to be seen.
+
+SPI
+---
+
+``spi_sck`` idles low (SPI mode 0 for the host's output). The host changes
+``spi_mosi`` while ``spi_sck`` is low, and the chip samples it at the rising
+edge of ``spi_sck``. The chip changes ``spi_miso`` just after a rising edge of
+``spi_sck``, and the host samples it at the next rising edge. Bits are sent
+most significant first. Rising edges are numbered from 1 in each frame. A frame
+ends when ``spi_cs_n`` rises, which discards any partial command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Edges
+     - Content of ``spi_mosi``
+     - Takes effect
+   * - register write
+     - 24
+     - ``1``, ``address[6:0]``, ``data[15:0]``
+     - after edge 24
+   * - register read
+     - 32
+     - ``0``, ``address[6:0]``, 8 bits ignored, 16 bits ignored
+     - data on ``spi_miso`` at edges 17 to 32
+   * - table write
+     - 152
+     - ``1``, ``7'h7F``, point address ``[15:0]``, word 0 ``[63:0]``, word 1 ``[63:0]``
+     - after edge 152
+
+In a read frame the host samples ``data[15]`` at edge 17 and ``data[0]`` at edge
+32. ``spi_miso`` is low at all other times, while ``spi_cs_n`` is high and
+while ``rst_n`` is low. Bits after the last edge of a frame are ignored.
+
+A register write reaches the register file within 8 ``clk`` cycles after edge
+24. A table write is written to both SRAMs of its bank within 16 ``clk`` cycles
+after edge 152. Both are far shorter than any following frame, so successive
+writes are never merged or lost.
+
+The point address of a table write is ``{4'b0, z[1:0], y[4:0], x[4:0]}``.
+
+Registers
+---------
+
+Registers are 16 bits wide. Reads of a reserved or unused address return zero,
+and writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x7105
+     - design identifier
+   * - 0x01
+     - ``CTRL``
+     - W
+     - 0
+     - bit 0 ``soft_reset``, self-clearing, reads as 0
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``busy`` (as ``stat_busy``), bit 1 FIFO not empty, bits 3:2 slots in use, bit 4 result pending
+   * - 0x03
+     - ``DROPS``
+     - R
+     - 0
+     - number of dropped frames, wrapping at 16 bits
+   * - 0x04
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - bit 0 ``drop``, set by every dropped frame
+   * - 0x05
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 enables ``drop`` onto ``stat_irq``
+   * - 0x08 to 0x0B
+     - reserved
+     - 
+     - 0
+     - four depth-correction registers of a later revision
+   * - 0x7F
+     - ``TABLE``
+     - W
+     - 
+     - table write frame (see SPI)
+
+When a dropped frame sets ``IRQ_STATUS.drop`` in the same cycle as a write of 1
+clears it, the bit stays set. ``stat_irq`` is
+``|(IRQ_STATUS & IRQ_ENABLE)``, registered on ``clk``. ``stat_busy`` is high
+while the event FIFO is not empty, a slot holds an event, or a result is
+waiting or being sent.
+
+Response table
+--------------
+
+The table holds a mean light response for each of 32 x 32 positions ``(x, y)``
+at 4 depth layers ``z``. A point holds sixteen 7-bit log-means ``L0`` to ``L15``
+and a 16-bit sum term ``S``, which are fixed-point versions of the means
+``mu_i`` of the 16 sums:
+
+* ``L_i = min(127, max(0, round(16 * ln(mu_i))))``
+* ``S = min(65535, round(16 * (mu_0 + ... + mu_15)))``
+
+The scale of 16 is the same for both, so the chip's score
+``sum(n_i * L_i) - S`` is 16 times the Poisson log-likelihood of the thesis
+plus a term that is equal for all points of one event (equation 3.23 in
+section 3.5 of L. S. Jorge, *Processamento de sinais em FPGA para a determinação
+da posição de interação do fóton gama em detectores cintiladores monolíticos de
+sistemas PET*, doctoral thesis, IRD/CNEN, 2017). It is a signed 24-bit number.
+
+Word 0 of a point is ``{S[7:0], L7, L6, ..., L0}`` with ``L_i`` at bits
+``[7i+6:7i]`` and ``S[7:0]`` at bits ``[63:56]``. Word 1 is
+``{S[15:8], L15, ..., L8}`` in the same way.
+
+Each point lives in one bank, ``b = {x[1]^x[2], y[1]^y[2]} ^ z``, at SRAM
+address ``{y, x}``. Bank ``b`` is the tile ``u_tile<b>``. Word 0 is held in the
+tile's lower SRAM and word 1 in its upper SRAM. A table write writes both words
+of a point in one clock cycle.
+
+A search read of a point that is being rewritten returns either the whole old
+point or the whole new one; which of the two is free.
+
+Search
+------
+
+For each event the chip searches three levels. Each level's centre comes from
+the previous level's best point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Points
+     - Order
+   * - 1
+     - ``x = 2 + 4c``, ``y = 2 + 4r`` for ``c``, ``r`` in 0 to 7, ``z = 2``
+     - ``8r + c``
+   * - 2
+     - centre ``(cx, cy)`` = level-1 best clamped to 3 to 28, ``x = cx + 2k - 3``, ``y = cy + 2j - 3`` for ``k``, ``j`` in 0 to 3, ``z = 2``
+     - ``4j + k``
+   * - 3
+     - centre = level-2 best clamped to 1 to 30, ``x = cx + k - 1``, ``y = cy + j - 1`` for ``k``, ``j`` in 0 to 2, every ``z``
+     - ``z`` first by bank, then ``3j + k``
+
+The best point of a level has the highest score. Of equal scores, the point in
+the lower-numbered bank wins, and within one bank the point earlier in the
+level's order. The result reports the best point of level 3 with its score.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it keeps
+     - Ports meanwhile
+   * - ``rst_n`` low
+     - everything
+     - the table contents
+     - ``ev_ready``, ``res_valid``, ``res_clk``, ``res_data``, ``spi_miso``, ``stat_irq`` and ``stat_busy`` low
+   * - ``CTRL.soft_reset``
+     - the event FIFO (both sides), both slots, the lanes, the comparators, the result FIFO and serializer, for 16 cycles
+     - registers, ``DROPS``, ``IRQ_STATUS``, the table and a table write in progress
+     - ``ev_ready`` and ``res_valid`` low, ``res_clk`` running
+   * - ``spi_cs_n`` high
+     - the SPI frame logic
+     - everything else
+     - ``spi_miso`` low
+
+``rst_n`` is asserted asynchronously and released through synchronizers, so
+the chip leaves reset within 3 ``clk`` cycles and 3 ``ev_clk`` cycles of its
+rise. ``spi_cs_n`` must be high when ``rst_n`` rises, and the first SPI frame
+may start at once. A soft reset starts when its register write takes effect.
+A result that is being sent is cut off, and the receiver must discard the
+partial result (``res_valid`` falls before its eighth byte). The event FIFO's
+write side is cleared whether or not ``ev_clk`` runs. A frame in progress when
+a reset ends is ignored up to its end and is not counted.
+
+After each reset, the port accepts its next transfer at the first chance:
+
+* ``ev_ready`` rises within 4 ``ev_clk`` cycles after the reset ends, and a
+  frame may start at the first rising edge at which it is high,
+* the first SPI frame after ``rst_n`` or after a soft reset works normally,
+* a result is sent as soon as its search ends.
+
+Test mode
+---------
+
+With ``test_mode`` high, every flip-flop is clocked by ``clk``, every reset pin
+follows ``rst_n`` alone, and ``res_clk`` is held low. With ``scan_en`` also high,
+the four scan chains shift in from ``ev_data[3:0]`` and out at
+``res_data[3:0]``, one bit per ``clk`` cycle at up to 25 MHz. ``test_mode`` and
+``scan_en`` must be low in normal operation.
+
+Partition ``score_tile``
+------------------------
+
+The chip contains four copies of the hardened partition ``score_tile``. Each
+holds one table bank and its scoring lane. The partition's ports are the
+interface that chip integration connects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Timing
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - the tile's gated branch of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous assert
+     - datapath reset
+   * - ``bank_id``
+     - in
+     - 2
+     - static
+     - bank number, tied per instance
+   * - ``rd_en``
+     - in
+     - 1
+     - straight to the SRAMs
+     - read the point at ``rd_addr`` at this edge
+   * - ``rd_addr``
+     - in
+     - 10
+     - straight to the SRAMs
+     - ``{y, x}`` of the point
+   * - ``rd_first``, ``rd_last``
+     - in
+     - 1 each
+     - registered at the edge
+     - first and last read of a level
+   * - ``rd_slot``
+     - in
+     - 1
+     - registered at the edge
+     - event slot of the read
+   * - ``wr_en``
+     - in
+     - 1
+     - registered at the edge
+     - write a whole point
+   * - ``wr_addr``
+     - in
+     - 10
+     - registered at the edge
+     - ``{y, x}`` of the point
+   * - ``wr_data``
+     - in
+     - 128
+     - registered at the edge
+     - ``{word 1, word 0}``
+   * - ``cnt_data``
+     - in
+     - 80
+     - registered at the edge
+     - eight 10-bit sums of the current half
+   * - ``best_valid``
+     - out
+     - 1
+     - registered
+     - the lane's best point of a level is on ``best_*``
+   * - ``best_slot``
+     - out
+     - 1
+     - registered
+     - its slot
+   * - ``best_score``
+     - out
+     - 24
+     - registered
+     - its score
+   * - ``best_x``, ``best_y``, ``best_z``
+     - out
+     - 5, 5, 2
+     - registered
+     - its position
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - 
+     - scan chain of the tile
+   * - ``scan_out``
+     - out
+     - 1
+     - 
+     - scan chain of the tile
+
+A point read takes two cycles of the lane. When the SRAMs sample a read at edge
+``t``, ``cnt_data`` must carry the sums ``n0`` to ``n7`` of the read's event at
+edge ``t + 1`` and ``n8`` to ``n15`` at edge ``t + 2``, with channel ``i`` of
+the half at bits ``[10i+9:10i]``. Reads are at least two cycles apart. The reads
+of one level come from one slot, with ``rd_first`` on the first and
+``rd_last`` on the last (both on a level of one point). ``best_valid`` is high
+for one cycle at edge ``t + 8`` after the ``rd_last`` read at edge ``t``.
+
+A write registered at edge ``e`` is written to both SRAMs at the first edge
+after ``e`` at which ``rd_en`` is low, so at ``e + 1`` or ``e + 2``. The tile's
+clock must run until then. Only one write may be pending at a time.
