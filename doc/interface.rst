@@ -544,14 +544,22 @@ interface that chip integration connects.
      - 
      - scan chain of the tile
 
-A point read takes two cycles of the lane. When the SRAMs sample a read at edge
-``t``, ``cnt_data`` must carry the sums ``n0`` to ``n7`` of the read's event at
-edge ``t + 1`` and ``n8`` to ``n15`` at edge ``t + 2``, with channel ``i`` of
-the half at bits ``[10i+9:10i]``. Reads are at least two cycles apart. The reads
-of one level come from one slot, with ``rd_first`` on the first and
-``rd_last`` on the last (both on a level of one point). ``best_valid`` is high
-for one cycle at edge ``t + 8`` after the ``rd_last`` read at edge ``t``.
+The figures below are for eight channels per lane (``C = 8``). A point read
+takes two cycles of the lane. When the SRAMs sample a read at edge ``t``,
+``cnt_data`` must carry the sums ``n0`` to ``n7`` of the read's event at edge
+``t + 1`` and ``n8`` to ``n15`` at edge ``t + 2``, with channel ``i`` of the
+half at bits ``[10i+9:10i]``. Reads are at least two cycles apart. At ``C = 4``
+a point takes four cycles, the bus carries four sums, and reads are at least
+four cycles apart. The sequencer never interleaves the reads of two levels, but
+the lane keeps a running best for each slot, so it would give the right result
+if it did. ``rd_first`` marks the first read and ``rd_last`` the last read of a
+level (both on a level of one point). ``best_valid`` is high for one cycle at
+edge ``t + 8`` after the ``rd_last`` read at edge ``t``.
 
 A write registered at edge ``e`` is written to both SRAMs at the first edge
 after ``e`` at which ``rd_en`` is low, so at ``e + 1`` or ``e + 2``. The tile's
-clock must run until then. Only one write may be pending at a time.
+clock must run until then. Only one write may be pending at a time. The tile's
+``rst_n`` is the datapath reset, which a soft reset also asserts. A table write
+reaches the tile within 16 cycles after its SPI frame ends, and a soft reset
+needs a further SPI frame of at least 24 ``spi_sck`` cycles (about 100 ``clk``
+cycles), so a soft reset never meets a write that is still pending in a tile.
