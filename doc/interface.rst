@@ -181,8 +181,9 @@ A frame is dropped whole and counted in ``DROPS`` when
 
 * it starts while it would not be accepted by the rule above,
 * ``ev_frame`` falls after fewer than 22 bytes, or
-* ``ev_frame`` stays high for more than 22 bytes (the frame is counted once,
-  when ``ev_frame`` falls).
+* ``ev_frame`` stays high for more than 22 bytes.
+
+Every dropped frame is counted once, at the byte at which ``ev_frame`` falls.
 
 Every dropped frame also sets ``IRQ_STATUS.drop``. Bytes with ``ev_frame``
 high that follow a reset without a rising ``ev_frame`` are ignored and not
@@ -276,7 +277,8 @@ A register write reaches the register file within 8 ``clk`` cycles after edge
 after edge 152. Both are far shorter than any following frame, so successive
 writes are never merged or lost.
 
-The point address of a table write is ``{4'b0, z[1:0], y[4:0], x[4:0]}``.
+The point address of a table write is ``{4'b0, z[1:0], y[4:0], x[4:0]}``. The
+host must send bits 15:12 as zero, and the chip ignores them.
 
 Registers
 ---------
@@ -347,7 +349,7 @@ at 4 depth layers ``z``. A point holds sixteen 7-bit log-means ``L0`` to ``L15``
 and a 16-bit sum term ``S``, which are fixed-point versions of the means
 ``mu_i`` of the 16 sums:
 
-* ``L_i = min(127, max(0, round(16 * ln(mu_i))))``
+* ``L_i = min(127, max(0, round(16 * ln(mu_i))))``, with halves rounded up
 * ``S = min(65535, round(16 * (mu_0 + ... + mu_15)))``
 
 The scale of 16 is the same for both, so the chip's score
@@ -389,7 +391,7 @@ the previous level's best point.
      - ``4j + k``
    * - 3
      - centre = level-2 best clamped to 1 to 30, ``x = cx + k - 1``, ``y = cy + j - 1`` for ``k``, ``j`` in 0 to 2, every ``z``
-     - ``z`` first by bank, then ``3j + k``
+     - by bank, then ``3j + k``
 
 The best point of a level has the highest score. Of equal scores, the point in
 the lower-numbered bank wins, and within one bank the point earlier in the
