@@ -114,7 +114,9 @@ Signal ports
      - scan test mode
 
 Every signal port has its own I/O pad. The ten outputs of the east side
-drive 10 pF each. There are 24 supply pads, listed in the plan.
+drive 10 pF each, and the other outputs are specified for 10 pF as well. There
+are 24 supply pads. The plan gives their number per side and the integration
+notes their order.
 
 Port timing
 -----------

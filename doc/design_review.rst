@@ -1,0 +1,176 @@
+Truss-POS design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Each row below is a
+fault shown with a failing case, and each was fixed in the plan without easing
+a requirement. Rows R1 to R8 are the serious findings of the first review, L1
+to L6 its lesser ones, and S1 to S4 the cases of a second review of the fixed
+plan. Bench runs are named by their ``+test`` plusarg (see the verification
+plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gate enabled only while the bank reads closes before the level's last
+       points reach the best, so an event at (14, 29) is placed at y = 26 or
+       below. A sequencer that gates its own clock never wakes for an event
+       after idle.
+     - serious
+     - Enables follow work in flight, from the cycle before the first read to
+       the last read plus 10 edges. The comparator and result branches have
+       their own conditions, and the wake-up logic is on the free-running
+       clock.
+     - ``+test=idle`` (lone event at (14, 29) after idle), ``+test=stall``
+   * - R2
+     - A soft reset with ``ev_clk`` stopped cleared only the FIFO read
+       pointer, so stale events were read after release. A soft reset sent as
+       an odd-numbered SPI write reset one side of the toggle handshake and
+       was replayed for ever.
+     - serious
+     - The soft reset covers the datapath and FIFO read side, is self-clearing
+       and stretched, and resets the FIFO write side asynchronously. The SPI
+       handshake, register file and table writer stay on ``rst_n``.
+     - ``+test=soft_reset`` (``ev_clk`` running and stopped, odd and even
+       number of SPI writes)
+   * - R3
+     - A reset synchronizer on ``spi_sck`` released only on the first edges of
+       the first frame, so the first command after every reset was decoded two
+       bits off.
+     - serious
+     - The SPI frame logic is reset while ``spi_cs_n`` is high and released
+       when it falls. ``spi_cs_n`` must be high when ``rst_n`` rises.
+     - ``+test=spi`` and ``+test=reset_pin`` (register write in the first frame
+       after ``rst_n`` and after a soft reset)
+   * - R4
+     - ``ev_ready`` counted a frame only at its end and reached the pin several
+       ``ev_clk`` cycles late, so a compliant sender overfilled the FIFO in
+       every burst. A cut frame followed at once by another merged into one
+       false event.
+     - serious
+     - Frames count from their first byte, ``ev_ready`` leaves room beyond
+       every started frame with a stated margin, frames are separated by a low
+       byte and start on a rising ``ev_frame``, and frames of the wrong length
+       are dropped whole and counted.
+     - ``+test=fifo``
+   * - R5
+     - Words 0 and 1 of a point written by separate frames let a search read a
+       sum term that was in neither table (0x00FF to 0x0100 read as 0x0000).
+     - serious
+     - Table writes are whole points, held and written to both SRAMs of the
+       bank at one edge.
+     - ``+test=rewrite``
+   * - R6
+     - The depth correction of the ECO is applied inside the tile, which could
+       neither tell the depth of a read nor receive the correction.
+     - serious
+     - A ``bank_id`` strap gives each tile its depth mapping. The ECO
+       re-implements the tile on its frozen outline with a correction input on
+       free pin slots of its spine edge, and reroutes the frozen top.
+     - The ECO's own sign-off at both levels with its ``[frozen]`` table, and
+       the ECO bench against the model (not built yet)
+   * - R7
+     - A serializer on ``res_clk`` shifted at half rate in scan shift. One on
+       ``clk`` with ``res_clk`` from the same edge left -0.28 ns of setup
+       against the 9.5 ns output budget.
+     - serious
+     - Serializer on ``clk`` with a phase enable, ``res_clk`` from a
+       falling-edge divider 1.5 ``clk`` periods after each data change, a
+       phase assertion for the multicycle, and the divider held in reset in
+       test mode.
+     - Scan shift simulation through all four chains, sign-off timing of the
+       ``res_`` ports in ``func`` mode, the ``res_clk`` phase assertion in every
+       run
+   * - R8
+     - At C = 4 the products take four edges, and the stage list of C = 8 gives
+       a turnaround of 12 cycles.
+     - serious
+     - At C = 4 the adder tree and the accumulate merge into one stage, which
+       gives 10.
+     - A bench assertion on the turnaround at the chosen C, and
+       ``+test=workload`` (event interval at most 64 cycles)
+   * - L1
+     - The final compare to SRAM address budget did not add up and left out
+       clock-to-Q and derate.
+     - lesser
+     - Recomputed in the plan, with the next level's first addresses computed
+       in parallel so that the final compare drives only a 2-to-1 select.
+     - Sign-off timing in ``func`` mode at the slow corner, flat timing across
+       both levels
+   * - L2
+     - SRAM hold at the slow corner is about 1.0 ns on the address, data and
+       bit-mask pins, more than the tile edge flops give.
+     - lesser
+     - Delay cells on the write path, counted in the tile. The SRAM clock
+       stays within 0.5 ns of the tile's mean arrival, so the read path does
+       without an advanced SRAM clock.
+     - Sign-off hold at the slow and fast corners in both modes, tile level
+   * - L3
+     - Sign-off's ``utilisation_pct`` counts each tile at its full area (about
+       71%) and would read as a miss of the 54% target.
+     - lesser
+     - The 54% is the plan's own formula, and the two are never compared.
+     - Utilization script and the floorplan target check in CI
+   * - L4
+     - ``res_stall`` cannot stop a result that starts inside the synchronizer's
+       window.
+     - lesser
+     - The interface specification states how many bytes may follow the rise
+       and the minimum pulse width.
+     - ``+test=stall``
+   * - L5
+     - In shift mode not every reset pin was controlled by ``rst_n``, so a
+       synchronizer or the soft reset could clear flops of a chain while it
+       shifts.
+     - lesser
+     - In test mode every reset pin sees ``rst_n`` alone.
+     - Scan shift simulation, four-state reset check, sign-off crossings in
+       ``shift`` mode
+   * - L6
+     - ``ev_ready``, ``stat_irq`` and ``stat_busy`` had no output budget, and
+       the event input's hold is about zero at the slow corner.
+     - lesser
+     - Budgets in the interface specification, capture flops next to the
+       event pads with matched routes and delay cells if needed.
+     - Sign-off timing of these ports in ``func`` mode at the slow and fast
+       corners
+   * - S1
+     - A table write to an idle tile could be issued before the tile's clock
+       started, and nothing held the gate open for the SRAM write edge.
+     - serious
+     - The table writer requests the tile's clock at least two cycles ahead of
+       the write and holds the request for at least three cycles after it.
+     - ``+test=spi`` (table load into an idle chip, then a search of those
+       points)
+   * - S2
+     - Gating the result path would stop ``res_clk`` or break its phase.
+     - serious
+     - The divider and the phase flop are on the free-running clock and on
+       ``rst_n`` alone, so ``res_clk`` runs whenever ``rst_n`` is high.
+     - The ``res_clk`` phase assertion in every run, ``res_clk`` checked
+       running in ``+test=idle`` and ``+test=soft_reset``
+   * - S3
+     - Scan capture between clock domains was timed in neither mode.
+     - serious
+     - The shift-mode constraints fix ``test_mode`` at 1 and leave ``scan_en``
+       free, so capture across the muxed domains is timed at 25 MHz.
+     - Sign-off timing in ``shift`` mode
+   * - S4
+     - The dropped-frame count had no defined crossing, and a soft reset could
+       falsify it.
+     - lesser
+     - A toggle synchronizer with both ends on ``rst_n`` alone. ``DROPS``
+       survives the soft reset.
+     - ``+test=soft_reset`` (after an odd and an even number of drops)
+
+The same work found these sound: the bank hash at every clamped centre (16, 4
+and 9 points per bank), the two-slot schedule (58 to 59 cycles per event at
+C = 8 and 116 at C = 4), the frame and field widths, the pad counts per side,
+the core and die sizes, and the slack of the SRAM read path.

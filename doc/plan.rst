@@ -1,0 +1,737 @@
+Truss-POS plan
+==============
+
+Truss-POS finds where a gamma photon struck the continuous crystal of a gamma
+camera. One chip sits in each detector module after the front-end digitizer and
+takes the place of the FPGA positioner of the previous camera. For every event
+it receives the 16 row and column sums of the 8x8 photosensor array, searches a
+table of mean light responses for the grid point with the highest Poisson
+log-likelihood, and sends that point's position and depth with its score, the
+event's energy and its timestamp.
+
+The chip is built in IHP SG13G2 at 105 MHz. It has 56 pads, eight
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and about 32,000 standard cells. What
+is seen at the ports and registers is specified in the interface
+specification, which this plan does not repeat. Here we explain how the design
+meets it, and derive the floorplan, the clocking and the budgets.
+
+Algorithm
+---------
+
+For an event with sums ``n_i`` and a table point with means ``mu_i``, the
+log-likelihood is ``sum(n_i * ln mu_i) - sum(mu_i)`` up to a term that is equal
+for all points of one event (L. S. Jorge, "Processamento de sinais em FPGA para
+a determinação da posição de interação do fóton gama em detectores
+cintiladores monolíticos de sistemas PET", doctoral thesis, IRD/CNEN, Rio de
+Janeiro, 2017, section 3.5, equation 3.23). The table stores ``ln mu_i`` as
+7-bit log-means and the sum of the means as a 16-bit sum term, both at the
+fixed-point scale given in the interface specification, so the chip's score is
+a sum of 16 small products minus one subtraction.
+
+Scoring all 4,096 points of the table would take 2,048 cycles per event even in
+four lanes, so the chip searches coarse to fine as in section 3.4.1 of the same
+thesis. Level 1 scores 64 points on a pitch of four at mid depth. Level 2
+scores 16 points at half that pitch around the level-1 winner. Level 3 scores
+the 3x3 neighbourhood of the level-2 winner at all four depths. Each level's
+addresses come from the previous level's winner, which is why the turnaround
+between levels is the critical latency of the design.
+
+Levels and units
+----------------
+
+The design has two levels. The hardened partition ``score_tile`` holds one
+table bank and the scoring lane that reads it, and it is placed four times
+(``u_tile0`` to ``u_tile3``). The chip top ``truss_pos`` holds the pad ring,
+the four tiles and the common logic in a central spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+     - Planned cells
+   * - ``score_tile``
+     - bank
+     - two SRAM wrappers (word 0 below, word 1 above), read and write address
+       mux, the 128-bit read register at the DOUT pins, the held table write
+     -
+   * - ``score_tile``
+     - lane
+     - C multipliers (10-bit count by 7-bit log-mean), adder tree, accumulator
+       preloaded with minus the sum term, running best per event slot
+     -
+   * - ``score_tile``
+     - one tile in total
+     -
+     - 6,000
+   * - ``truss_pos``
+     - event receiver
+     - DDR capture on ``ev_clk``, byte assembly, frame checks, event FIFO write
+       side
+     -
+   * - ``truss_pos``
+     - event buffer
+     - two event slots and the count broadcast to the tiles
+     -
+   * - ``truss_pos``
+     - sequencer
+     - slot scheduling, per-bank read addresses for the three levels, clock
+       gate enables
+     -
+   * - ``truss_pos``
+     - comparator tree
+     - 4-to-2 compare of the lane bests, final compare with coordinate add and
+       clamp
+     -
+   * - ``truss_pos``
+     - result path
+     - result FIFO, serializer on ``clk`` with a phase enable, ``res_clk``
+       divider, stall handling
+     -
+   * - ``truss_pos``
+     - SPI and registers
+     - SPI slave on ``spi_sck``, register file, table writer
+     -
+   * - ``truss_pos``
+     - clock, reset and test
+     - root clock gates, reset synchronizers, test-mode clock muxes and reset
+       bypass, scan pin muxing
+     -
+   * - ``truss_pos``
+     - own cells in total
+     -
+     - 8,000
+
+The number of channels that a lane takes per cycle, C, sizes the design. It is
+planned at 8 and may be set from 4 to 8 after the first synthesis. A point then
+takes 16/C cycles of its lane. The planned total of 4 x 6,000 + 8,000 = 32,000
+cells is an estimate, and the measured counts are in runs/.
+
+Tables and banking
+------------------
+
+Each of the 4,096 points holds two 64-bit words, word 0 with the row channels
+and the low byte of the sum term, word 1 with the column channels and the high
+byte. The four banks each hold 1,024 points in two SRAMs, word 0 in the tile's
+lower SRAM and word 1 in its upper SRAM, at the same address. One bank access
+therefore reads a whole point of 128 bits.
+
+Point ``(x, y, z)`` lives in bank ``{x[1]^x[2], y[1]^y[2]} ^ z`` at SRAM
+address ``{y, x}``. For every ``(x, y)`` each bank stores exactly one depth,
+because the XOR with ``z`` maps the four depths onto the four banks.
+
+The hash is chosen so that every level gives every bank the same number of
+points, wherever its window lies:
+
+* In level 1, ``x = 4c + 2``, so ``x[1]`` is 1 and ``x[2]`` alternates with
+  ``c``. The same holds for ``y``, so the 8 x 8 coarse points fall 16 into each
+  bank.
+* In level 2, the offsets -3, -1, +1 and +3 give four consecutive values of
+  ``x[4:1]``. Their two low bits take all four values, so ``x[1]^x[2]`` is 0
+  twice and 1 twice, and the same holds for ``y``. Each bank gets 2 x 2 = 4
+  points.
+* In level 3, the four depths of each ``(x, y)`` go to four different banks
+  at the same address. Each bank gets one depth of each of the 9 positions.
+
+The window centre is clamped (to 3 to 28 in level 2 and 1 to 30 in level 3)
+rather than cut at the crystal's edge, so a window always has its full number
+of points and the evenness holds at the edges and corners too. For example, a
+level-1 winner at (30, 30) gives the level-2 centre (28, 28). The banks of its
+16 points at ``z = 2`` are:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 25
+     - 27
+     - 29
+     - 31
+   * - 25
+     - 2
+     - 0
+     - 0
+     - 2
+   * - 27
+     - 3
+     - 1
+     - 1
+     - 3
+   * - 29
+     - 3
+     - 1
+     - 1
+     - 3
+   * - 31
+     - 2
+     - 0
+     - 0
+     - 2
+
+Every bank appears exactly four times. A level-2 winner at (31, 0) gives the
+level-3 centre (30, 1), and each bank then reads one depth of each point from
+x = 29 to 31 and y = 0 to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Points
+     - Per bank
+     - Lane cycles at C = 8
+   * - 1, coarse
+     - 64
+     - 16
+     - 32
+   * - 2, half pitch
+     - 16
+     - 4
+     - 8
+   * - 3, full pitch
+     - 36
+     - 9
+     - 18
+
+Because every bank has the same points per level, the four lanes run in
+lockstep on the same event, level and half, and one count broadcast serves all
+of them. The read data never leaves its tile. The SRAMs block Metal1 to Metal4
+over their whole area, so keeping the 512 bits of read data inside the tiles
+avoids routing them across the core.
+
+Table writes are whole points. The SPI slave receives both words of a point,
+the table writer holds them, and both SRAMs of the bank are written at the
+same edge, so a search never sees a point whose words come from different
+writes. Reads have priority and a write waits for an edge at which its bank is
+not reading. A bank never reads on two consecutive edges at C = 8, so the write
+waits at most one cycle.
+
+An idle tile has its clock stopped. The table writer therefore raises its clock
+request for the bank at least two cycles before it drives ``wr_en`` and keeps
+it raised for at least three cycles after, which covers the gate's retiming
+register and the write edge one or two cycles after ``wr_en``.
+
+Search pipeline
+---------------
+
+A bank reads one point every 16/C cycles and the lane consumes it over the
+same number of cycles. The counts reach the tiles on one broadcast bus of C
+sums of 10 bits (80 bits at C = 8), registered at each tile input.
+
+The turnaround of an event, from the edge at which the SRAMs sample a level's
+last address to the edge at which they sample the next level's first address,
+must be at most 10 cycles. The table counts edges after the SRAMs sample the
+last address and follows the last part of the level's last point. At C = 8 the
+first half runs one edge ahead through the same stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - C = 8
+     - C = 4
+   * - 1
+     - read register at the DOUT pins
+     - read register at the DOUT pins
+   * - 2
+     - products, channels 0 to 7
+     - products, channels 0 to 3
+   * - 3
+     - products, channels 8 to 15
+     - products, channels 4 to 7
+   * - 4
+     - adder tree, first stage
+     - products, channels 8 to 11
+   * - 5
+     - adder tree, second stage
+     - products, channels 12 to 15
+   * - 6
+     - accumulate
+     - carry-save tree and accumulate with one 24-bit adder
+   * - 7
+     - running best of the slot
+     - running best of the slot
+   * - 8
+     - tile output register (``best_valid``)
+     - tile output register (``best_valid``)
+   * - 9
+     - 4-to-2 compare in the spine
+     - 4-to-2 compare in the spine
+   * - 10
+     - final compare, add and clamp, sampled by the SRAMs as the next level's
+       first address
+     - the same
+
+At C = 4 the products take four edges, so the adder tree and the accumulate
+merge into one stage to stay at 10 edges. The accumulator is preloaded with
+minus the sum term on the first beat, so the subtraction costs no stage.
+
+The last stage must be one cycle by requirement, so no register may be put
+between the final compare and the SRAM address pins. To keep it short, the
+clamped centres and all four banks' first addresses of the next level are
+computed for both 4-to-2 survivors in parallel with the final compare, which
+then only drives a 2-to-1 select. For the tie rule of the interface
+specification, the lane's running best is replaced only by a higher score, and
+every compare in the spine prefers the lower bank on equal scores.
+
+Throughput
+----------
+
+Per event a lane reads 16 + 4 + 9 = 29 points, so at C = 8 the lanes are busy
+58 cycles. A lone event waits for each turnaround. From its first read to its
+final compare it takes 30 + 10 + 6 + 10 + 16 + 10 = 82 cycles.
+
+Two event slots are in flight, and the turnaround of one slot is filled with a
+level of the other. A slot may start a level only after the older slot has
+started it, so results leave in arrival order. At full load the schedule
+settles to the pattern below, which repeats every 116 cycles for two events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Reads
+     - Turnaround that they cover
+   * - 0 to 31
+     - slot A, level 1
+     -
+   * - 32 to 63
+     - slot B, level 1
+     - slot A, level 1 to 2
+   * - 64 to 71
+     - slot A, level 2
+     - slot B, level 1 to 2
+   * - 72 to 79
+     - slot B, level 2
+     - slot A, level 2 to 3
+   * - 80 to 97
+     - slot A, level 3
+     - slot B, level 2 to 3
+   * - 98 to 115
+     - slot B, level 3
+     - slot A, last read to final compare, then its next event
+
+The tight gaps are those covered by a level-2 block of 8 cycles. Slot B's last
+level-1 read is at cycle 62 and its first level-2 read at 72, exactly 10
+cycles later, and slot A's level 2 to 3 gap is the same. With a turnaround of
+10 the lanes never wait, so the event interval is 58 cycles. Every 2 cycles of
+turnaround beyond 10 add one cycle per event (59 at 12), against the 64
+required. At C = 4 the same schedule gives 116 cycles per event.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Logic
+   * - ``clk``
+     - pad ``clk``
+     - 105 MHz in ``func``, 25 MHz in ``shift``
+     - everything but the two domains below
+   * - ``ev_clk``
+     - pad ``ev_clk``
+     - 50 MHz, both edges used
+     - DDR capture, frame checks, event FIFO write side, drop toggle
+   * - ``spi_sck``
+     - pad ``spi_sck``
+     - 25 MHz at most
+     - SPI shift register and command decode
+   * - ``res_clk``
+     - generated, ``clk`` / 2 by a divider on the falling edge of ``clk``
+     - 52.5 MHz
+     - none inside, forwarded on the ``res_clk`` port with ``res_data``
+
+``ev_clk`` and ``spi_sck`` are asynchronous to ``clk`` and to each other. Every
+crossing has one of the schemes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``ev_clk``
+     - ``clk``
+     - event FIFO write pointer
+     - Gray code, two-flop synchronizer
+   * - ``ev_clk``
+     - ``clk``
+     - event FIFO words
+     - qualified by the synchronized write pointer
+   * - ``clk``
+     - ``ev_clk``
+     - event FIFO read pointer, for ``ev_ready``
+     - Gray code, two-flop synchronizer
+   * - ``ev_clk``
+     - ``clk``
+     - dropped-frame toggle
+     - toggle synchronizer, both ends on ``rst_n`` alone
+   * - ``spi_sck``
+     - ``clk``
+     - register write and table write requests
+     - toggle synchronizer
+   * - ``spi_sck``
+     - ``clk``
+     - address, register data, table point
+     - held, qualified by the request toggle
+   * - ``clk``
+     - ``spi_sck``
+     - acknowledge toggle, register read data
+     - synchronizer, read data held and qualified
+   * - ``res_stall``
+     - ``clk``
+     - asynchronous input
+     - two-flop synchronizer
+   * - ``rst_n``
+     - ``clk``, ``ev_clk``
+     - reset
+     - reset synchronizers, asynchronous assert
+   * - ``clk``
+     - ``ev_clk``
+     - soft reset of the event receiver and FIFO write side
+     - asynchronous assert, released by an ``ev_clk`` synchronizer
+   * - ``spi_cs_n``
+     - SPI frame logic
+     - frame reset
+     - asynchronous, released while ``spi_sck`` is low
+   * - ``test_mode``, ``scan_en``
+     - all
+     - mode pins
+     - static
+
+``res_data`` and ``res_valid`` are not a crossing. The serializer flops run on
+``clk`` and change only in the phase that a phase flop marks, so the data
+changes 1.5 ``clk`` periods before each rise of ``res_clk``. The constraints
+time this as a multicycle path against the generated clock, and every
+testbench run asserts the phase. The divider and the phase flop are on the
+free-running ``clk`` and on ``rst_n`` alone, so no clock gate and no soft reset
+can stop ``res_clk`` or shift its phase.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and releases through a synchronizer
+in the ``clk`` and ``ev_clk`` domains. The SPI frame logic cannot use a
+synchronizer, because ``spi_sck`` does not run between frames and a
+synchronizer would eat the first bits of the first frame. It is held in reset
+while ``spi_cs_n`` is high or ``rst_n`` is low, and leaves reset when
+``spi_cs_n`` falls. The SPI side of every handshake is on ``rst_n`` alone.
+
+``CTRL.soft_reset`` clears the datapath and nothing that could replay the
+write that caused it. It is self-clearing and stretched by a counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Reset by ``rst_n``
+     - Reset by the soft reset
+   * - event FIFO read side, event buffer, sequencer, lanes, comparator tree,
+       result FIFO and serializer
+     - yes
+     - yes
+   * - event receiver and FIFO write side (``ev_clk``)
+     - yes
+     - yes, asserted asynchronously and released by an ``ev_clk``
+       synchronizer, so both pointers are zero together even with ``ev_clk``
+       stopped
+   * - register file, ``DROPS`` and both ends of its toggle synchronizer,
+       ``clk`` side of the SPI handshakes, table writer, clock gate control,
+       reset logic, ``res_clk`` divider and phase flop
+     - yes
+     - no
+   * - SPI frame logic
+     - yes, and while ``spi_cs_n`` is high
+     - no
+
+A soft reset can never meet a table write inside a tile, although the tile's
+reset port is the datapath reset. Both come over the one SPI link, a table
+write reaches the SRAMs a few cycles after its frame ends, and the next frame
+takes far longer than the stretched soft reset.
+
+Modes and scan
+--------------
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low. In
+``shift``, ``test_mode`` is high and ``clk`` runs at 25 MHz. In test mode the
+``ev_clk`` and ``spi_sck`` domains take ``clk`` through clock muxes behind a
+wrapper, every reset pin sees ``rst_n`` alone (the reset synchronizers, the soft
+reset, the FIFO flush and the ``spi_cs_n`` reset are bypassed), every root
+clock gate is held open by its test enable, and the ``res_clk`` divider is held
+in reset and kept out of the chains. The serializer is on ``clk``, so it shifts
+with the rest.
+
+The shift-mode constraints fix ``test_mode`` at 1 and leave ``scan_en`` free.
+Both shift and capture paths, including captures between the muxed domains, are
+therefore timed at 25 MHz.
+
+There are four scan chains. Chain ``k`` enters at ``ev_data[k]``, runs through
+one quarter of the top's flops and then through ``u_tile<k>``, and leaves at
+``res_data[k]``, where a mux selects the chain over the serializer while
+``test_mode`` is high. Each tile has its own ``scan_in``, ``scan_out``,
+``scan_en`` and ``test_mode`` ports, and its part of the chain is stitched
+after placement like the top's. ``scan_en`` gets its own buffer tree.
+
+The falling-edge capture flops of the event receiver sit at the head of their
+chain or behind a lockup latch, because a falling-edge flop after a
+rising-edge one would take the bit that its neighbour has just received. A
+lockup latch also sits at each tile's scan input, since the top's and the
+tile's clock trees are balanced only at the tile pin. No chain ends on the
+first stage of a synchronizer. Chain lengths come from the stitched netlist
+and are in runs/.
+
+Floorplan
+---------
+
+Core and die are square. We define utilization as the standard-cell area of
+every level's synthesized netlist plus the area of the eight SRAMs, over the
+core area, and we size the core so that this is 54% at RTL freeze:
+
+.. code-block:: text
+
+   core area = (top cell area + 4 x tile cell area + 8 x SRAM area) / 0.54
+
+One SRAM is 784.48 x 336.46 um, so the eight take 2.11 mm2. The estimate of
+32,000 cells at about 15.6 um2 each gives 0.50 mm2. The core then needs
+2.61 / 0.54 = 4.84 mm2, which is about 2,200 um on a side. The first synthesis
+replaces the cell estimate, and runs/ gives the figure.
+
+The die adds the pad ring on each side: a core margin of about 70 um, pads
+180 um deep, and 140 um from the pads' outer edge to the die edge for the bond
+pads and the seal ring. That is 2,200 + 2 x (70 + 180 + 140) = 2,980 um. Each
+side then has 2,340 um between its 180 um corner cells for 14 pads of 80 um,
+about 167 um apart.
+
+.. code-block:: text
+
+                        north pads
+          +------------------------------------------+
+          | +-----------+   SPI and    +-----------+ |
+          | |  u_tile2  |   registers  |  u_tile3  | |
+          | |           |              | mirrored  | |
+          | +-----------+ event buffer +-----------+ |
+     west | event         sequencer         result   | east
+     pads | receiver      comparators   serializer   | pads
+          | +-----------+              +-----------+ |
+          | |  u_tile0  |              |  u_tile1  | |
+          | |           |   clock,     | mirrored  | |
+          | +-----------+ reset, test  +-----------+ |
+          +------------------------------------------+
+                        south pads
+
+Each tile is about 800 x 1,030 um. The lower SRAM is mirrored so that its pins,
+which all lie on one long edge, face up, and the upper SRAM is unmirrored so
+that its pins face down. The lane band between the two pin edges is about
+300 um high, with a halo of about 28 um at each pin edge for the pin escapes,
+so the height is 2 x 336.46 + 300 + 2 x 28 = 1,029 um. The width is the SRAM's
+784.48 um plus about 8 um on each side. The 128-bit read register lies
+along the two pin edges, because the SRAM's clock-to-DOUT takes most of the
+cycle at the slow corner (see the timing budgets).
+
+The tiles fill the four corners of the core, with ``u_tile0`` south-west,
+``u_tile1`` south-east, ``u_tile2`` north-west and ``u_tile3`` north-east. The
+eastern tiles are mirrored so that every tile's signal pins face the spine. The
+tile rows take 2 x 1,030 = 2,060 um of the core's height, which leaves a
+channel of 140 um between them. The tile columns take 1,600 um of the width,
+which leaves 600 um, of which the spine takes about 550 um and the rest is
+kept free beside the tiles.
+
+The spine runs the full height of the core between the tile columns. The clock
+root, reset and test control sit at its south end under the clock pad, the SPI
+slave and registers at its north end under the SPI pads, and the event buffer,
+sequencer and comparator tree at its centre, at equal distance from the four
+tiles' address pins. The channel carries the event receiver at its west end,
+next to the event pads, and the result serializer at its east end, next to the
+result pads.
+
+Each side holds 14 pads. The pad sides follow the data flow, and every side
+has at least three supply pads. The east side drives ten outputs into 10 pF
+each, so it gets an I/O supply pair of its own. The integration notes give
+each pad's place and cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+   * - west
+     - ``ev_clk``, ``ev_frame``, ``ev_data[7:0]``, ``ev_ready``
+     - VDD, VSS, IOVDD
+   * - east
+     - ``res_clk``, ``res_valid``, ``res_data[7:0]``, ``res_stall``
+     - VSS, IOVDD, IOVSS
+   * - north
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``stat_irq``,
+       ``stat_busy``
+     - 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 3 VDD, 2 VSS, 2 IOVDD, 3 IOVSS
+
+Sign-off's ``utilisation_pct`` counts each tile as a macro at its full area,
+which gives about (4 x 0.824 + 0.125) / 4.84 = 71% at the top, the second
+term being the top's own 8,000 cells. It measures something else and is never
+compared with the 54% above.
+
+Timing budgets
+--------------
+
+Setup closes at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 0.3 ns of setup uncertainty, 0.05 ns of hold uncertainty and 5%
+OCV on cells and nets, in both modes. Of the 9.523 ns period, 9.22 ns is usable
+for setup. Figures taken from the SRAM's Liberty model are estimates until the
+routed design is timed, and the measured slack is in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM clock to read register
+     - The slow model gives 7.2 to 7.6 ns of clock-to-DOUT over its slew and
+       load range, and about 7.35 ns at typical slew and load. With 5%
+       derate that is about 7.7 ns, which leaves about 1.2 ns after the
+       flop's setup and wire (estimate). No logic sits between DOUT and
+       the read register, the flops are within 50 um of the pins, and
+       the SRAM clock stays within 0.5 ns of the tile's mean clock
+       arrival, as sign-off's port-register rule asks.
+   * - Final compare to SRAM address
+     - About 6.6 ns at slow: clock-to-Q 0.5, compare 1.8, 2-to-1 select 0.5,
+       spine to tile 1.5, tile mux and wire 0.8, derate 0.3 and address setup
+       at most 0.3 ns (negative at typical slews, estimate). These come to
+       5.7 ns, and the remaining 0.9 ns is held for buffering the fan-out to
+       eight macros. About 2.6 ns of the usable period is left for clock skew
+       and repair.
+   * - SRAM hold
+     - The slow model asks 0.2 to 1.4 ns of hold on A_ADDR, A_DIN and A_BM
+       (about 1.0 ns at typical slews, estimate). The write data and write
+       address come from flops at the tile edge, so they get delay cells
+       before the address mux, where they do not slow the read address. The
+       flow keeps 0.1 ns of hold margin at the SRAMs, and the delay cells are
+       counted in the tile's cells.
+   * - ``rd_addr`` and ``rd_en`` at the tile pin
+     - Arrival by 70% of the period (6.67 ns). Every other tile input and
+       every tile output is registered at the tile edge.
+   * - Event input hold
+     - About zero at slow before derate, because the clock passes a pad and
+       a tree while the data passes only a pad. The capture flops sit at the
+       west end of the channel with matched ``ev_clk`` and data routes, and
+       delay cells go on the data if needed.
+   * - Event input setup
+     - The sender's 5 ns leaves 5 ns of each 10 ns half period at the pin.
+   * - ``res_data``, ``res_valid``
+     - ``res_clk`` rises 14.3 ns after each data change and the receiver needs
+       9.5 ns, so 4.8 ns covers the skew between the data and clock output
+       paths. The next change comes 4.8 ns after the rise.
+   * - ``spi_mosi``, ``spi_cs_n``
+     - The host's 18 ns leaves about 22 ns to the next rising edge of
+       ``spi_sck``.
+   * - ``spi_miso``
+     - Launched on the rising edge of ``spi_sck``, which leaves about 22 ns for
+       clock insertion, clock-to-Q and the pad. A launch on the falling
+       edge would leave 2 ns, 5% of the period.
+   * - ``ev_ready``
+     - About 12 ns from ``ev_clk`` at its pin for clock insertion, clock-to-Q
+       and the pad.
+   * - ``stat_irq``, ``stat_busy``
+     - 4.2 ns from ``clk`` at its pin for clock insertion, clock-to-Q and the
+       pad. This is the tightest port budget, because the clock enters at the
+       south side and these pads are on the north side, so both come from
+       flops next to their pads.
+
+Power
+-----
+
+Idle standard-cell power (clock running, tables loaded, no events) must be at
+most 15% of the figure under the sustained workload. To get there, every tile
+and every large branch of the spine is fed by a root clock gate at the spine's
+south end. A gate near the root also stops the clock tree below it.
+
+Enables follow work in flight, never single read cycles. A gate that followed
+the reads would close while the lane still holds the level's last points, and
+the rows read last would never reach the level's best. Each enable is computed
+one cycle early and retimed by a register next to its gate, since an enable
+from the spine's centre cannot reach a gate at the root within the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Open while
+   * - ``u_tile<k>``
+     - from the cycle before a slot's first read until the last read plus 10
+       edges, or while the table writer requests bank ``k``
+   * - event buffer
+     - a slot holds an event or one is being taken from the FIFO
+   * - sequencer datapath
+     - a slot holds an event
+   * - comparator tree
+     - from the first tile result of a level through its final compare
+   * - result path
+     - the result FIFO holds a result, a byte is being sent, or the stall is
+       set
+
+The wake-up logic stays on the free-running clock: the FIFO's not-empty flag
+after its synchronizer, slot occupancy, the enable logic and the sequencer's
+control state, about 150 flops. A new event therefore always opens the gates,
+even when every gated branch is stopped. The register file, the ``clk`` side of
+the SPI handshakes, the table writer, the reset logic and the ``res_clk``
+divider are on the free-running clock too. SRAM enables are low when no access
+is made.
+
+Both figures come from the power check on the final netlist, one with the
+sustained-workload run and one with the idle run.
+
+Power grid and layers
+---------------------
+
+Static IR drop may be at most 3% per rail, and the drops of the two levels
+add. We give 2.0% to the top and 1.0% to the inside of a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top
+     - Tile
+   * - Metal1
+     - cell rails, signals
+     - cell rails, signals
+   * - Metal2 to Metal4
+     - signals
+     - signals, SRAM pins, blocked over the SRAMs
+   * - Metal5
+     - signals, grid
+     - signals, straps across the SRAMs' Metal4 supply pins
+   * - TopMetal1
+     - signals, core ring and mesh
+     - VDD and VSS pins over the whole tile
+   * - TopMetal2
+     - core ring and mesh, joins to the tiles, power only
+     - not used
+
+The top's ring and mesh are fed from the 12 core supply pads and join each
+tile's TopMetal1 pins from TopMetal2. DC electromigration is checked against
+the technology LEF's limits. Seal ring and metal fill are added to the top's
+GDS.
+
+ECO provision
+-------------
+
+A later calibration adds four 16-bit depth-correction registers, and each
+bank subtracts the selected one from the sum term right after its read
+register. The sum term is not needed before the accumulate stage, so the
+subtract fits beside the products without a cycle more of turnaround, and the
+preload widens to 18 bits signed. A tile knows the depth of each read from its
+``bank_id`` strap and ``(x, y)``. The register map reserves the four addresses,
+each tile keeps pin slots free on its spine edge for the correction input, and
+spare cells are placed in each lane band and in the spine after global
+placement. The ECO re-implements the tile on its frozen outline and macro
+placement and reroutes the top on its frozen die, pads and tile placement.
