@@ -1,0 +1,125 @@
+# Tool commands of the flow: synthesis, place and route, equivalence check, simulation
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOOLS_DIR)/..)
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+
+NUM_CORES ?= 4
+SYNTH_EFFORT ?= medium
+EQUIV_BUDGET_S ?= 1800
+SIM_SEED ?= 1
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM ?= ihp-sg13g2
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+TOOLS_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+TOOLS_SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Rules for one level. Before the call, a level NAME sets:
+#   NAME_RTL            RTL files, package first
+#   NAME_SDC            constraints of the flow
+#   NAME_CONFIG         the flow's config.mk
+#   NAME_BUILD          build folder (an absolute path)
+#   NAME_MACRO_LIBS     slow Liberty of macros, read after the cells
+#   NAME_MACRO_LEFS     LEF of macros
+#   NAME_DONT_USE       cells that synthesis must not pick
+#   NAME_KEEP_MODULES   modules kept as levels of the netlist (may be empty)
+#   NAME_SCAN_OUTPUTS   ports that stitching drives, left out of the equivalence check
+#   NAME_EQUIV_CONSTANTS  inputs held in the equivalence check, as "scan_en: 0"
+# and then runs $(eval $(call tool_rules,NAME)).
+# The targets are NAME-synth, NAME-equiv, NAME-stage-STAGE (a stage of the flow: floorplan,
+# place, cts, route, finish, generate_abstract), and the files NAME_NETLIST and NAME_RESULTS.
+define tool_rules
+$(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
+$(1)_RESULTS := $$($(1)_BUILD)/orfs/results/$(PLATFORM)/$(1)/base
+$(1)_REPORTS := $$($(1)_BUILD)/orfs/reports/$(PLATFORM)/$(1)/base
+$(1)_LOGS := $$($(1)_BUILD)/orfs/logs/$(PLATFORM)/$(1)/base
+
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	env DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    VERILOG_FILES="$$(abspath $$($(1)_RTL))" RTL_INCLUDE_DIR=$(PROJECT_ROOT)/rtl \
+	    SDC_FILE=$$(abspath $$($(1)_SDC)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	    SLOW_LIB_FILES="$(TOOLS_SC_SLOW_LIB)" MACRO_SLOW_LIBS="$$($(1)_MACRO_LIBS)" \
+	    TECH_LEF=$(TOOLS_TECH_LEF) SC_LEF=$(TOOLS_SC_LEF) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    DONT_USE_CELLS="$$($(1)_DONT_USE)" SYNTH_KEEP_MODULES="$$($(1)_KEEP_MODULES)" \
+	    $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -40 $$(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-9]|cells|area|slack" $$(@D)/synth.log | head -20
+
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_NETLIST)
+
+# The flow takes the netlist as it stands: the two files of its synthesis step are
+# copies, and make is told with -o not to rebuild them.
+$(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_BUILD)/orfs \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$@
+	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
+
+$(1)-stage-%: $$($(1)_RESULTS)/1_2_yosys.v
+	$$($(1)_FLOW) $$*
+
+# DEF of a saved stage, for pictures and early sign-off
+$$($(1)_RESULTS)/%.odb.def: $$($(1)_RESULTS)/%.odb
+	$$($(1)_FLOW) $$*.odb.def
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses links and
+# inputs in its own folder, so it runs in the real build folder with inputs one below.
+$(1)_EQUIV := $$(realpath $$($(1)_BUILD))/equiv
+
+.PHONY: $(1)-equiv
+$(1)-equiv: $$($(1)_NETLIST)
+	rm -rf $$($(1)_EQUIV) && mkdir -p $$($(1)_EQUIV)/in
+	$(SYNTH_EXE) ref --top $(1) --lib $(TOOLS_SC_SLOW_LIB) $$(addprefix --lib ,$$($(1)_MACRO_LIBS)) \
+	    $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUTS)) \
+	    --findings $$($(1)_EQUIV)/in/ref.found -o $$($(1)_EQUIV)/in/ref.v \
+	    -I $(PROJECT_ROOT)/rtl $$(abspath $$($(1)_RTL)) > $$($(1)_EQUIV)/ref.log 2>&1 \
+	    || (tail -20 $$($(1)_EQUIV)/ref.log; exit 1)
+	cp $$($(1)_NETLIST) $$($(1)_EQUIV)/in/net.v
+	$$(foreach port,$$($(1)_SCAN_OUTPUTS),sed -i -E -e '1,/;/ s/,\s*$$(port)\b//' \
+	    -e 's/^(\s*)output $$(port);/\1wire $$(port);/' $$($(1)_EQUIV)/in/net.v &&) true
+	cp -r $$(dir $$($(1)_NETLIST))stages $$($(1)_EQUIV)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: $$(call yaml_list,$(TOOLS_SC_SLOW_LIB) $$($(1)_MACRO_LIBS))" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {$$($(1)_EQUIV_CONSTANTS)}" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: $(EQUIV_BUDGET_S)" > $$($(1)_EQUIV)/job.yml
+	cd $$($(1)_EQUIV) && $(EQUIV_EXE) --config job.yml > equiv.log 2>&1 \
+	    || (tail -30 equiv.log; echo "equivalence check of $(1) failed"; exit 1)
+	tail -5 $$($(1)_EQUIV)/equiv.log
+endef
+
+# Simulation: $(call simulate,FILE_LIST,TOP,EXTRA) compiles and runs a testbench in four
+# states, and fails on an error or a failed assertion.
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
+
+# A Tcl script of OpenROAD commands in the router: $(call pnr_script,SCRIPT)
+pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1)
