@@ -1,0 +1,7 @@
+# Picture of a placed or routed tile from its DEF
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_def $::env(TILE_DEF)
+save_image -resolution 1.0 $::env(TILE_IMAGE)
