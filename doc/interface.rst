@@ -171,9 +171,9 @@ For example, sums ``n0 = 0x155``, ``n1 = 0x0AA`` and all others zero give the
 bytes ``0x55 0xA9 0x02 0x00 ...``.
 
 ``ev_ready`` is high when the event FIFO (four events) has room for one whole
-event beyond every frame that has already started. A frame is accepted when
-``ev_ready`` was high at the frame's first byte or at one of the two rising
-edges of ``ev_clk`` before it, so a sender may start a frame up to two
+event beyond every frame that has already started. The sender samples ``ev_ready`` at rising edges of ``ev_clk``. A frame is
+accepted when ``ev_ready`` was high at the frame's first byte or at one of the
+two rising edges of ``ev_clk`` before it, so a sender may start a frame up to two
 ``ev_clk`` cycles after it last sampled ``ev_ready`` high. Since frames are at
 least 11.5 ``ev_clk`` cycles apart and ``ev_ready`` falls within two cycles of
 the first byte of the frame that fills the FIFO, a sender that keeps to this
@@ -197,7 +197,7 @@ Result output
 ``res_clk`` is ``clk`` divided by two from a divider on the falling edge of
 ``clk``. It runs whenever ``rst_n`` is high, including during a soft reset, and
 is low while ``rst_n`` is low. ``res_data`` and ``res_valid`` change only on the
-rising edge of ``clk`` that lies half a ``clk`` period after a falling edge of
+rising edge of ``clk`` that lies half a ``clk`` period after a rising edge of
 ``res_clk``, so ``res_clk`` rises 1.5 ``clk`` periods (14.3 ns) after every data
 change and the next change comes 0.5 ``clk`` periods (4.8 ns) after that rise.
 The receiver samples ``res_data`` and ``res_valid`` at the rising edge of
@@ -271,7 +271,8 @@ ends when ``spi_cs_n`` rises, which discards any partial command.
      - after edge 152
 
 In a read frame the host samples ``data[15]`` at edge 17 and ``data[0]`` at edge
-32. ``spi_miso`` is low at all other times, while ``spi_cs_n`` is high and
+32. The chip needs the eight ``spi_sck`` periods of the dummy byte to fetch the
+register, so ``spi_sck`` must keep to its 25 MHz limit there. ``spi_miso`` is low at all other times, while ``spi_cs_n`` is high and
 while ``rst_n`` is low. Bits after the last edge of a frame are ignored.
 
 A register write reaches the register file within 8 ``clk`` cycles after edge
@@ -426,8 +427,9 @@ Resets
 the chip leaves reset within 3 ``clk`` cycles and 3 ``ev_clk`` cycles of its
 rise. ``spi_cs_n`` must be high when ``rst_n`` rises, and the first SPI frame
 may start at once. A soft reset starts when its register write takes effect.
-A result that is being sent is cut off, and the receiver must discard the
-partial result (``res_valid`` falls before its eighth byte). The event FIFO's
+A result that is being sent is cut off at the next data change of the link,
+at most two ``clk`` cycles later, and the receiver must discard the partial
+result (``res_valid`` falls before its eighth byte). The event FIFO's
 write side is cleared whether or not ``ev_clk`` runs. A frame in progress when
 a reset ends is ignored up to its end and is not counted.
 

@@ -1,0 +1,89 @@
+{
+ "top": "score_tile",
+ "files": [
+  "rtl/truss_pkg.sv",
+  "rtl/truss_sram.sv",
+  "rtl/tile_bank.sv",
+  "rtl/tile_lane.sv",
+  "rtl/score_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 9.523,
+   "target_ns": 9.523
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "truss_pos_tb",
+  "files": [
+   "rtl/truss_sync.sv",
+   "rtl/truss_reset_sync.sv",
+   "rtl/truss_clock_gate.sv",
+   "rtl/truss_clock_mux.sv",
+   "rtl/truss_pad_in.sv",
+   "rtl/truss_pad_out.sv",
+   "rtl/clock_reset.sv",
+   "rtl/event_receiver.sv",
+   "rtl/event_fifo.sv",
+   "rtl/event_buffer.sv",
+   "rtl/search_address.sv",
+   "rtl/search_walker.sv",
+   "rtl/search_sequencer.sv",
+   "rtl/compare_tree.sv",
+   "rtl/gate_control.sv",
+   "rtl/result_fifo.sv",
+   "rtl/result_serializer.sv",
+   "rtl/result_path.sv",
+   "rtl/spi_slave.sv",
+   "rtl/spi_registers.sv",
+   "rtl/register_file.sv",
+   "rtl/table_writer.sv",
+   "rtl/truss_pos.sv",
+   "tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+   "tb/truss_tb_pkg.sv",
+   "tb/event_sender.sv",
+   "tb/spi_host.sv",
+   "tb/result_receiver.sv",
+   "tb/truss_pos_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.u_tile0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/truss_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/score_tile/config.mk",
+  "sdc": [
+   "constraints/score_tile.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "doc/plan.rst",
+   "doc/interface.rst"
+  ]
+ }
+}

@@ -1,0 +1,39 @@
+# Sign-off of the Truss-POS chip top
+include = "signoff/truss_pos.limits.toml"
+design = "designs/truss_pos.json"
+
+[files]
+synth = "build/truss_pos/synth/truss_pos.v"
+def = "build/truss_pos/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
+gds = "build/truss_pos/final/truss_pos.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "score_tile"
+lef = "build/score_tile/views/score_tile.lef"
+gds = "build/score_tile/orfs/results/ihp-sg13g2/score_tile/base/6_final.gds"
+lib = { slow = "build/score_tile/views/score_tile_slow.lib", fast = "build/score_tile/views/score_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/truss_pos.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/truss_pos.shift.sdc"]
+
+# I/O pad views at the core voltage of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
