@@ -1,0 +1,69 @@
+# Truss-POS: model, testbench, both levels' flows and sign-off
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := all
+
+include flow/score_tile/score_tile.mk
+include flow/truss_pos/truss_pos.mk
+
+SHELL := /bin/bash
+
+.PHONY: all ci model cases bench mutants early tile-ci check-floorplan signoff signoff-tile signoff-top summary
+
+all: truss_pos-place
+
+# Reference model and generated cases
+model:
+	$(PYTHON) tests/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Testbench on the RTL at both levels
+bench:
+	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/truss_pos.toml --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run signoff/truss_pos.toml --only mutants
+
+# The tile through global placement, its equivalence with the RTL, and the
+# placed layout against the floorplan and scan targets
+TILE_GP_ODB := $(score_tile_RESULTS)/3_3_place_gp.odb
+TILE_GP_DEF := $(score_tile_RESULTS)/3_3_place_gp.odb.def
+
+tile-ci: score_tile-floorplan-scripts
+	$(MAKE) score_tile-stage-$(TILE_GP_ODB)
+	$(MAKE) $(TILE_GP_DEF)
+	$(MAKE) score_tile-equiv
+
+TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --level score_tile \
+	--config flow/score_tile/config.mk --floorplan flow/score_tile/floorplan.mk
+
+# The check must also be seen to fail: a copy with the lower SRAM unmirrored.
+check-floorplan:
+	$(TILE_CHECK) --def $(TILE_GP_DEF)
+	sed -E 's/(u_bank.u_sram_word0.u_macro \S+ \+ FIXED \( [0-9]+ [0-9]+ \)) FS/\1 N/' \
+	    $(TILE_GP_DEF) > $(score_tile_BUILD)/unmirrored.def
+	! $(TILE_CHECK) --def $(score_tile_BUILD)/unmirrored.def
+
+# Constraints and taps before routing, on each level
+early:
+	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF)
+	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST)
+
+ci: model bench tile-ci check-floorplan truss_pos-synth early
+	@echo "ci: passed, 0 failed"
+
+# Full sign-off of both levels, tile first
+signoff-tile:
+	$(SIGNOFF) run signoff/score_tile.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/truss_pos.toml
+
+signoff: signoff-tile signoff-top

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Hold a placed level to its floorplan and scan targets.
+
+Reads the placed DEF, the level's flow settings and the kit's LEFs, and fails
+(exit 1) on the first list of misses. A DEF or setting that can't be read is a
+failure too.
+"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", SRAM + ".lef")
+IO_LEF = os.path.join(KIT, "sg13g2_io", "lef", "sg13g2_io.lef")
+
+# Targets of each level, from the plan
+TARGETS = {
+    "score_tile": {
+        "macros": {"u_bank.u_sram_word0.u_macro": "FS", "u_bank.u_sram_word1.u_macro": "N"},
+        "signal_pin_side": "east",
+        "max_routing_layer": "Metal5",
+        "chains": [("scan_in", "scan_out")],
+        "halo_um": 8.0,
+    },
+}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components[name] = (master, int(x), int(y), orient)
+        elif entry.strip():
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                components[match.group(1)] = (match.group(2), None, None, None)
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no PINS section")
+    for entry in section.group(1).split(";\n"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET\s+(\S+)", entry)
+        if not match:
+            continue
+        name = match.group(1)
+        use = re.search(r"\+ USE (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        pins[name] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "xy": (int(place.group(2)), int(place.group(3))) if place else None,
+            "layer": layer.group(1) if layer else None,
+        }
+
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no NETS section")
+    for entry in section.group(1).split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        body = match.group(2).split("+ ROUTED")[0]
+        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+    return units, die, components, pins, nets
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def side_of(xy, die):
+    x, y = xy
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def trace_chain(start, end, pins, nets, components, limit):
+    """Follow scan data from a port through SCD -> Q of each flop to a port."""
+    drivers = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            drivers.setdefault(net, [])
+    pin_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    loads = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            loads[net].append((instance, pin))
+
+    net = pin_net.get(("PIN", start))
+    visited = []
+    while net is not None and len(visited) <= limit:
+        step = None
+        for instance, pin in loads[net]:
+            if instance == "PIN" and pin == end:
+                return visited, True
+            if pin == "SCD":
+                step = instance
+                break
+        if step is None:
+            # through buffers or inverters of the chain
+            for instance, pin in loads[net]:
+                master = components.get(instance, ("",))[0]
+                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                    net = pin_net.get((instance, "X"))
+                    break
+            else:
+                return visited, False
+            continue
+        visited.append(step)
+        net = pin_net.get((step, "Q"))
+    return visited, False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", action="append", required=True)
+    parser.add_argument("--floorplan", action="append", default=[])
+    args = parser.parse_args()
+    target = TARGETS[args.level]
+    misses = []
+
+    sizes = read_lef_sizes([CELL_LEF, SRAM_LEF, IO_LEF])
+    units, die, components, pins, nets = read_def(args.def_file)
+    settings = read_settings(args.config + args.floorplan)
+
+    # macro placement and orientation
+    macros = {name: comp for name, comp in components.items() if comp[0] == SRAM}
+    for name, orient in target["macros"].items():
+        if name not in macros:
+            misses.append("macro %s is missing" % name)
+        elif macros[name][3] != orient:
+            misses.append("macro %s is %s, not %s" % (name, macros[name][3], orient))
+    for name in macros:
+        if name not in target["macros"]:
+            misses.append("unexpected macro %s" % name)
+
+    # keep-out around the SRAMs
+    halo = target["halo_um"] * units
+    boxes = []
+    for name, (master, x, y, orient) in macros.items():
+        width, height = sizes[master]
+        boxes.append((name, x - halo, y - halo, x + width * units + halo, y + height * units + halo))
+    intruders = 0
+    for name, (master, x, y, orient) in components.items():
+        if master == SRAM or x is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for _, x0, y0, x1, y1 in boxes:
+            if x < x1 and x + width * units > x0 and y < y1 and y + height * units > y0:
+                intruders += 1
+                break
+    if intruders:
+        misses.append("%d cells inside the SRAM keep-out of %.1f um" % (intruders, target["halo_um"]))
+
+    # every instance placed
+    unplaced = [name for name, comp in components.items() if comp[1] is None]
+    if unplaced:
+        misses.append("%d instances unplaced, first %s" % (len(unplaced), unplaced[0]))
+
+    # signal pins on their side
+    wrong_side = []
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["xy"] is None:
+            wrong_side.append(name + " (unplaced)")
+        elif side_of(pin["xy"], die) != target["signal_pin_side"]:
+            wrong_side.append(name)
+    if wrong_side:
+        misses.append("%d signal pins off the %s edge, first %s" % (len(wrong_side), target["signal_pin_side"], wrong_side[0]))
+
+    # routing layers
+    layer = settings.get("MAX_ROUTING_LAYER")
+    if layer != target["max_routing_layer"]:
+        misses.append("MAX_ROUTING_LAYER is %s, not %s" % (layer, target["max_routing_layer"]))
+
+    # scan flops and chains
+    flops = [name for name, comp in components.items() if re.match(r"sg13g2_s?df", comp[0])]
+    plain = [name for name in flops if not components[name][0].startswith("sg13g2_sdf")]
+    if plain:
+        misses.append("%d flip-flops are not scan flops, first %s" % (len(plain), plain[0]))
+    in_chains = set()
+    for start, end in target["chains"]:
+        chain, complete = trace_chain(start, end, pins, nets, components, len(flops) + 1)
+        if not complete:
+            misses.append("chain %s -> %s is broken after %d flops" % (start, end, len(chain)))
+        in_chains.update(chain)
+    outside = [name for name in flops if name not in in_chains]
+    if outside:
+        misses.append("%d flip-flops in no chain, first %s" % (len(outside), outside[0]))
+
+    # utilization of the standard-cell area over the core, for the record
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                    if c[0] in sizes and c[0] != SRAM and not c[0].startswith("sg13g2_fill"))
+    sram_area = sum(sizes[SRAM][0] * sizes[SRAM][1] for _ in macros)
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+    print("%s: %d instances, %d flops, %d in chains, cells %.0f um2, SRAMs %.0f um2, die %.0f um2"
+          % (args.level, len(components), len(flops), len(in_chains), cell_area, sram_area, die_area))
+
+    for miss in misses:
+        print("MISS " + miss)
+    if misses:
+        print("floorplan check of %s: FAIL (%d misses)" % (args.level, len(misses)))
+        return 1
+    print("floorplan check of %s: PASS" % args.level)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print("floorplan check: FAIL, cannot read the inputs: %s" % error)
+        sys.exit(1)
