@@ -143,11 +143,17 @@ Port timing
      - ``spi_sck`` at its pin, rising
      - output delay 45% of the period (18 ns at 25 MHz)
    * - ``stat_irq``, ``stat_busy``
-     - ``clk`` at its pin
-     - output delay 5 ns maximum, 0 ns minimum
+     - none
+     - asynchronous levels, at the pin within one ``clk`` period of their
+       launch
    * - ``res_stall``, ``rst_n``
      - none
      - asynchronous, synchronized on chip
+
+In scan shift the test equipment drives the scan inputs (``ev_data[3:0]``) with
+an input delay of 2 ns minimum and 10 ns maximum, and samples the scan outputs
+(``res_data[3:0]``) with an output delay of 10 ns maximum, both against ``clk``
+at its pin.
 
 Event input
 -----------
