@@ -59,7 +59,7 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +tables=tests/cases/tables/crystal"
   ],
   "instance": "dut.u_tile0"
  },

@@ -69,15 +69,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=idle",
-   "+test=edges",
-   "+test=stall",
-   "+test=fifo",
-   "+test=spi",
-   "+test=rewrite",
-   "+test=reset_pin",
-   "+test=soft_reset"
+   "+test=workload +tables=tests/cases/tables/crystal",
+   "+test=idle +tables=tests/cases/tables/crystal",
+   "+test=edges +tables=tests/cases/tables/ties",
+   "+test=stall +tables=tests/cases/tables/crystal",
+   "+test=fifo +tables=tests/cases/tables/crystal",
+   "+test=spi +tables=tests/cases/tables/crystal",
+   "+test=rewrite +tables=tests/cases/tables/crystal",
+   "+test=reset_pin +tables=tests/cases/tables/crystal",
+   "+test=soft_reset +tables=tests/cases/tables/crystal"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(slow_1p08V_125C) with 0.3 ns setup uncertainty and 5% derates, in ns. Hold
+before the clock tree is read with ideal clocks and no hold repair, so it is
+not a result yet. Overflow is from a trial global route of the placed
+database. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - `tile-synth-1 <score_tile/synth-1.rst>`_
+     - score_tile
+     - synthesis
+     - +0.21 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - `tile-place-1 <score_tile/place-1.rst>`_
+     - score_tile
+     - detailed placement
+     - +0.99
+     - 0
+     - -0.61
+     - 0
+     - not run
+     - 0.827
+   * - `top-synth-1 <truss_pos/synth-1.rst>`_
+     - truss_pos
+     - synthesis
+     - -1.19 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `top-place-1 <truss_pos/place-1.rst>`_
+     - truss_pos
+     - detailed placement
+     - -1.21
+     - -7.64
+     - +0.23
+     - 6 edges
+     - not run
+     - 8.880
