@@ -566,7 +566,8 @@ four cycles apart. The sequencer never interleaves the reads of two levels, but
 the lane keeps a running best for each slot, so it would give the right result
 if it did. ``rd_first`` marks the first read and ``rd_last`` the last read of a
 level (both on a level of one point). ``best_valid`` is high for one cycle at
-edge ``t + 8`` after the ``rd_last`` read at edge ``t``.
+edge ``t + 8`` after the ``rd_last`` read at edge ``t``, so the tile's clock
+must run until edge ``t + 9`` at least, for ``best_valid`` to fall.
 
 A write registered at edge ``e`` is written to both SRAMs at the first edge
 after ``e`` at which ``rd_en`` is low, so at ``e + 1`` or ``e + 2``. The tile's
