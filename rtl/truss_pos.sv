@@ -644,7 +644,9 @@ module truss_pos
 
   // SPI, registers and table writes
   assign status_slots = ~slot_empty;
-  assign status_busy = fifo_valid | (|status_slots) | result_pending;
+  // A result leaves its slot one edge before the result FIFO holds it, so the
+  // push itself keeps busy high in between.
+  assign status_busy = fifo_valid | (|status_slots) | result_push | result_pending;
 
   spi_registers u_spi_registers (
     .clk                   (clk_core),
