@@ -25,11 +25,11 @@ cases:
 
 # Testbench on the RTL at both levels
 bench:
-	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/truss_pos.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/score_tile
+	$(SIGNOFF) run signoff/truss_pos.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/truss_pos
 
 mutants:
-	$(SIGNOFF) run signoff/truss_pos.toml --only mutants
+	$(SIGNOFF) run signoff/truss_pos.toml --only mutants,coverage --out $(BUILD_DIR)/signoff_mutants
 
 # The tile through global placement, its equivalence with the RTL, and the
 # placed layout against the floorplan and scan targets
@@ -53,10 +53,10 @@ check-floorplan:
 
 # Constraints and taps before routing, on each level
 early:
-	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF)
-	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST)
+	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
+	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-ci: model bench tile-ci check-floorplan truss_pos-synth early
+ci: model bench mutants tile-ci check-floorplan truss_pos-synth early
 	@echo "ci: passed, 0 failed"
 
 # Full sign-off of both levels, tile first

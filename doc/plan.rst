@@ -270,8 +270,10 @@ minus the sum term on the first beat, so the subtraction costs no stage.
 The last stage must be one cycle by requirement, so no register may be put
 between the final compare and the SRAM address pins. To keep it short, the
 clamped centres and all four banks' first addresses of the next level are
-computed for both 4-to-2 survivors in parallel with the final compare, which
-then only drives a 2-to-1 select. For the tie rule of the interface
+computed for both survivors already in the 4-to-2 stage and registered with
+them, one stage earlier than the architecture first placed this work. The
+final compare then only drives a 2-to-1 select between two registered address
+sets, which leaves more of the cycle for the wire to the tiles. For the tie rule of the interface
 specification, the lane's running best is replaced only by a higher score, and
 every compare in the spine prefers the lower bank on equal scores.
 
