@@ -39,6 +39,9 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 #   NAME_KEEP_MODULES   modules kept as levels of the netlist (may be empty)
 #   NAME_SCAN_OUTPUTS   ports that stitching drives, left out of the equivalence check
 #   NAME_EQUIV_CONSTANTS  inputs held in the equivalence check, as "scan_en: 0"
+#   NAME_CLOCK_SKEW     bound on the clock tree's skew in ns (optional; the router
+#                       otherwise spends skew on data paths). It sets the hook before
+#                       the clock tree, clock_tree.tcl, in place of the level's own.
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-stage-STAGE (a stage of the flow: floorplan,
 # place, cts, route, finish, generate_abstract), and the files NAME_NETLIST and NAME_RESULTS.
@@ -68,6 +71,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_BUILD)/orfs \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+	$$(if $$($(1)_CLOCK_SKEW),CTS_MAX_SKEW=$$($(1)_CLOCK_SKEW) PRE_CTS_TCL=$(TOOLS_DIR)/clock_tree.tcl) \
 	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
