@@ -14,16 +14,21 @@ export SDC_FILE = $(SCORE_TILE_ROOT)/constraints/score_tile.sdc
 export SCORE_TILE_SDC = $(SDC_FILE)
 
 # Libraries and corners
+# The SRAM views are run-time copies from the tile's make rules: the kit's give A_DOUT a
+# max_capacitance of 6.4e-14 pF, and repair put a buffer on every read data bit for it.
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_LIBS := $(WORK_HOME)/liberty
 export ADDITIONAL_LEFS = $(PLATFORM_LIBS)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_LIBS)/gds/$(SRAM).gds
-export ADDITIONAL_LIBS = $(PLATFORM_LIBS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PLATFORM_LIBS)/lib/$(SRAM)_slow_1p08V_125C.lib
+	$(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(PLATFORM_LIBS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+	$(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # Floorplan
@@ -51,7 +56,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCORE_TILE_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# The SRAMs need 0.1 ns of hold margin. Routed wires took about 0.06 ns off the repair's
+# estimate on the SRAM address at the fast corner, so repair aims 0.05 ns higher.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(SCORE_TILE_DIR)/routing_layers.tcl
