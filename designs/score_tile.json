@@ -59,7 +59,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +tables=tests/cases/tables/crystal"
+   "+test=workload +tables=tests/cases/tables/crystal",
+   "+test=idle +tables=tests/cases/tables/crystal",
+   "+test=edges +tables=tests/cases/tables/ties",
+   "+test=stall +tables=tests/cases/tables/crystal",
+   "+test=fifo +tables=tests/cases/tables/crystal",
+   "+test=spi +tables=tests/cases/tables/crystal",
+   "+test=rewrite +tables=tests/cases/tables/crystal",
+   "+test=reset_pin +tables=tests/cases/tables/crystal",
+   "+test=soft_reset +tables=tests/cases/tables/crystal"
   ],
   "instance": "dut.u_tile0"
  },

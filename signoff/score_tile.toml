@@ -19,6 +19,36 @@ sdc = ["constraints/score_tile.sdc"]
 name = "shift"
 sdc = ["constraints/score_tile.sdc"]
 
+# Port budgets, in percent of the period, against the mean clock arrival at the
+# tile's registers. rd_en and rd_addr go straight to the SRAMs and arrive by 70%;
+# every other input is registered at the tile edge.
+[[timing.port]]
+name = ["rd_en", "rd_addr"]
+input_pct = [16, 70]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = ["rst_n", "bank_id", "rd_first", "rd_last", "rd_slot", "wr_en", "wr_addr", "wr_data", "cnt_data", "scan_in", "scan_en", "test_mode"]
+input_pct = [0, 40]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = ["best_valid", "best_slot", "best_score", "best_x", "best_y", "best_z", "scan_out"]
+output_pct = [0, 60]
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or clock mux for test mode to bypass, so the port only carries the mode into the constraints"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out"]

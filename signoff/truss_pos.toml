@@ -15,7 +15,7 @@ model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
 name = "score_tile"
 lef = "build/score_tile/views/score_tile.lef"
 gds = "build/score_tile/orfs/results/ihp-sg13g2/score_tile/base/6_final.gds"
-lib = { slow = "build/score_tile/views/score_tile_slow.lib", fast = "build/score_tile/views/score_tile_fast.lib" }
+lib = { slow = "build/score_tile/views/score_tile_slow.lib", typical = "build/score_tile/views/score_tile_typ.lib", fast = "build/score_tile/views/score_tile_fast.lib" }
 
 [[mode]]
 name = "func"
