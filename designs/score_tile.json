@@ -67,7 +67,8 @@
    "+test=spi +tables=tests/cases/tables/crystal",
    "+test=rewrite +tables=tests/cases/tables/crystal",
    "+test=reset_pin +tables=tests/cases/tables/crystal",
-   "+test=soft_reset +tables=tests/cases/tables/crystal"
+   "+test=soft_reset +tables=tests/cases/tables/crystal",
+   "+test=test_mode +tables=tests/cases/tables/crystal"
   ],
   "instance": "dut.u_tile0"
  },

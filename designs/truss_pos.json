@@ -77,7 +77,8 @@
    "+test=spi +tables=tests/cases/tables/crystal",
    "+test=rewrite +tables=tests/cases/tables/crystal",
    "+test=reset_pin +tables=tests/cases/tables/crystal",
-   "+test=soft_reset +tables=tests/cases/tables/crystal"
+   "+test=soft_reset +tables=tests/cases/tables/crystal",
+   "+test=test_mode +tables=tests/cases/tables/crystal"
   ]
  },
  "spec": "doc/interface.rst",

@@ -238,7 +238,10 @@ low separates two results. ``res_data`` is zero when ``res_valid`` is low.
      - ``timestamp``
      - the event's timestamp
 
-Results leave in the order in which their frames were accepted.
+Results leave in the order in which their frames were accepted. A lone event
+on an idle chip has its result start about 101 ``clk`` cycles after the last
+byte of its frame; with two events in flight the interval between results is
+about 58 cycles.
 
 ``res_stall`` is asynchronous and is synchronized by two ``clk`` flip-flops. No
 result starts while the synchronized ``res_stall`` is high, and a result that
@@ -348,7 +351,10 @@ When a dropped frame sets ``IRQ_STATUS.drop`` in the same cycle as a write of 1
 clears it, the bit stays set. ``stat_irq`` is
 ``|(IRQ_STATUS & IRQ_ENABLE)``, registered on ``clk``. ``stat_busy`` is high
 while the event FIFO is not empty, a slot holds an event, or a result is
-waiting or being sent.
+waiting or being sent. It rises within 16 ``clk`` cycles after the last byte
+of an accepted frame and falls within 8 ``clk`` cycles after the last byte of
+the last result. Register bits not named in the table read as zero, and so does
+``TABLE``.
 
 Response table
 --------------
@@ -431,7 +437,8 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through synchronizers, so
 the chip leaves reset within 3 ``clk`` cycles and 3 ``ev_clk`` cycles of its
-rise. ``spi_cs_n`` must be high when ``rst_n`` rises, and the first SPI frame
+rise. A soft reset ends 16 ``clk`` cycles after its register write takes
+effect. ``spi_cs_n`` must be high when ``rst_n`` rises, and the first SPI frame
 may start at once. A soft reset starts when its register write takes effect.
 A result that is being sent is cut off at the next data change of the link,
 at most two ``clk`` cycles later, and the receiver must discard the partial
@@ -453,7 +460,8 @@ With ``test_mode`` high, every flip-flop is clocked by ``clk``, every reset pin
 follows ``rst_n`` alone, and ``res_clk`` is held low. With ``scan_en`` also high,
 the four scan chains shift in from ``ev_data[3:0]`` and out at
 ``res_data[3:0]``, one bit per ``clk`` cycle at up to 25 MHz. ``test_mode`` and
-``scan_en`` must be low in normal operation.
+``scan_en`` must be low in normal operation. In test mode the other outputs
+carry no specified values.
 
 Partition ``score_tile``
 ------------------------
