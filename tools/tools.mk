@@ -127,3 +127,7 @@ simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 
 # A Tcl script of OpenROAD commands in the router: $(call pnr_script,SCRIPT)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1)
+
+# Simulation with the kit's cell models (pads, clock gates, netlists), whose specify
+# blocks are left out: $(call simulate_cells,FILE_LIST,TOP,EXTRA)
+simulate_cells = $(call simulate,$(1),$(2),-nospecify $(3))
