@@ -1,0 +1,193 @@
+# Own checks of what sign-off does not measure. Each check-X target has a check-X-fails
+# companion that runs the check on a damaged copy of its input and requires it to fail
+# for the reason that the damage gives.
+
+CHECKS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(CHECKS_SCRIPTS)/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+PYTHON ?= python3
+CHECKS_BUILD := $(BUILD_DIR)/checks
+KIT_LEF := $(PLATFORM_DIR)/lef
+KIT_LIB := $(PLATFORM_DIR)/lib
+CHECK_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Inputs: the flows' results, the synthesized netlists and sign-off's output folders
+CHECK_TILE_RESULTS ?= $(BUILD_DIR)/score_tile/orfs/results/$(PLATFORM)/score_tile/base
+CHECK_TOP_RESULTS ?= $(BUILD_DIR)/truss_pos/orfs/results/$(PLATFORM)/truss_pos/base
+CHECK_TILE_SYNTH ?= $(BUILD_DIR)/score_tile/synth/score_tile.v
+CHECK_TOP_SYNTH ?= $(BUILD_DIR)/truss_pos/synth/truss_pos.v
+CHECK_TILE_VIEWS ?= $(BUILD_DIR)/score_tile/views
+CHECK_SRAM_LIBERTY ?= $(BUILD_DIR)/score_tile/orfs/liberty
+SIGNOFF_TILE_OUT ?= $(BUILD_DIR)/signoff/score_tile
+SIGNOFF_TOP_OUT ?= $(BUILD_DIR)/signoff/truss_pos
+SIGNOFF_TILE_IDLE_OUT ?= $(BUILD_DIR)/signoff/score_tile.idle
+SIGNOFF_TOP_IDLE_OUT ?= $(BUILD_DIR)/signoff/truss_pos.idle
+
+# Liberty of each corner
+CHECK_LIBS_slow_1p08V_125C := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(CHECK_SRAM_LIBERTY)/$(CHECK_SRAM)_slow_1p08V_125C.lib \
+	$(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CHECK_LIBS_fast_1p32V_m40C := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(CHECK_SRAM_LIBERTY)/$(CHECK_SRAM)_fast_1p32V_m55C.lib \
+	$(KIT_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+.PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-four-state-netlist \
+	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-power-ratio \
+	check-power-ratio-fails check-em check-em-fails check-utilization check-utilization-fails \
+	check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails
+
+own-checks: check-four-state check-four-state-netlist check-scan-shift check-power-ratio check-em \
+	check-utilization check-clocks check-flat-timing
+
+own-checks-fail: check-four-state-fails check-scan-shift-fails check-power-ratio-fails check-em-fails \
+	check-utilization-fails check-clocks-fails check-flat-timing-fails
+
+# A companion run: $(call must_fail,COMMAND,TEXT) passes only when COMMAND fails and prints TEXT.
+must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "the check passed a damaged input"; exit 1; fi; \
+	echo "$$out" | grep -q -- "$(2)" || { echo "the check failed, but not on the damage"; exit 1; }; \
+	echo "seen to fail as it should"
+
+# Four-state reset check
+FOUR_STATE_RUN = $(PYTHON) scripts/four_state_check --file-list $(1)/files.f --log $(1)/sim.log $(2) \
+	-- $(call simulate_cells,$(1)/files.f,four_state_tb)
+
+check-four-state:
+	mkdir -p $(CHECKS_BUILD)/four_state
+	$(call FOUR_STATE_RUN,$(CHECKS_BUILD)/four_state,)
+
+check-four-state-netlist:
+	mkdir -p $(CHECKS_BUILD)/four_state_netlist
+	$(call FOUR_STATE_RUN,$(CHECKS_BUILD)/four_state_netlist,\
+	    --netlist $(SIGNOFF_TOP_OUT)/layout/final.v --netlist $(SIGNOFF_TILE_OUT)/layout/final.v)
+
+# Damage: stat_busy loses its reset.
+check-four-state-fails:
+	rm -rf $(CHECKS_BUILD)/four_state_bad && mkdir -p $(CHECKS_BUILD)/four_state_bad/rtl
+	cp rtl/*.sv $(CHECKS_BUILD)/four_state_bad/rtl/
+	sed -i '/^ *stat_busy <= 1.b0;$$/d' $(CHECKS_BUILD)/four_state_bad/rtl/register_file.sv
+	! cmp -s rtl/register_file.sv $(CHECKS_BUILD)/four_state_bad/rtl/register_file.sv
+	@$(call must_fail,$(call FOUR_STATE_RUN,$(CHECKS_BUILD)/four_state_bad,\
+	    --rtl-dir $(CHECKS_BUILD)/four_state_bad/rtl),unknown: stat_busy)
+
+# Scan shift through every chain
+SCAN_RUN = $(PYTHON) scripts/scan_shift_sim --lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/sg13g2_io.lef \
+	--file-list $(1)/files.f --log $(1)/sim.log
+SCAN_TILE = $(call SCAN_RUN,$(1)) --netlist $(2) --top score_tile --chain scan_in:scan_out \
+	--testbench tests/scan_shift_tile_tb.sv --testbench-top scan_shift_tile_tb \
+	-- $(call simulate_cells,$(1)/files.f,scan_shift_tile_tb)
+
+check-scan-shift:
+	mkdir -p $(CHECKS_BUILD)/scan_chip
+	$(call SCAN_RUN,$(CHECKS_BUILD)/scan_chip) --netlist $(CHECK_TOP_RESULTS)/6_final.v \
+	    --netlist $(CHECK_TILE_RESULTS)/6_final.v --top truss_pos \
+	    $(foreach chain,0 1 2 3,'--chain=ev_data[$(chain)]:res_data[$(chain)]') \
+	    --testbench tests/scan_shift_tb.sv --testbench-top scan_shift_tb \
+	    -- $(call simulate_cells,$(CHECKS_BUILD)/scan_chip/files.f,scan_shift_tb)
+
+check-scan-shift-tile:
+	mkdir -p $(CHECKS_BUILD)/scan_tile
+	$(call SCAN_TILE,$(CHECKS_BUILD)/scan_tile,$(CHECK_TILE_RESULTS)/6_final.v)
+
+# Damage: the first scan flop of the tile's netlist has its scan enable tied low.
+check-scan-shift-fails:
+	mkdir -p $(CHECKS_BUILD)/scan_bad
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_bad/score_tile.v
+	! cmp -s $(CHECK_TILE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_bad/score_tile.v
+	@$(call must_fail,$(call SCAN_TILE,$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_bad/score_tile.v),scan_out x)
+
+# Idle power ratio, from the power check of the workload and idle runs at both levels
+POWER_RUN = $(PYTHON) scripts/power_ratio.py --workload $(SIGNOFF_TOP_OUT)/report.json \
+	--idle $(SIGNOFF_TOP_IDLE_OUT)/report.json --tile-workload $(1) --tile-idle $(SIGNOFF_TILE_IDLE_OUT)/report.json
+
+check-power-ratio:
+	$(call POWER_RUN,$(SIGNOFF_TILE_OUT)/report.json)
+
+# Damage: the tile's workload report loses its macro power.
+check-power-ratio-fails:
+	mkdir -p $(CHECKS_BUILD)/power_bad
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); del report['figures']['macro_power_mw']; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_TILE_OUT)/report.json $(CHECKS_BUILD)/power_bad/report.json
+	@$(call must_fail,$(PYTHON) scripts/power_ratio.py --workload $(CHECKS_BUILD)/power_bad/report.json \
+	    --idle $(SIGNOFF_TILE_OUT)/report.json,has no macro_power_mw)
+
+# DC electromigration of each level's grid, from sign-off's currents and layout
+EM_LEFS_score_tile := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(CHECK_SRAM).lef
+EM_LEFS_truss_pos := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
+	$(CHECK_TILE_VIEWS)/score_tile.lef
+EM_SHAPES = mkdir -p $(CHECKS_BUILD)/em_$(1) && \
+	nets=$$(cd $(2)/ir && ls *.current.csv | sed 's/\.current\.csv$$//') && \
+	env EM_LEFS="$(EM_LEFS_$(1))" EM_DEF=$(2)/layout/final.def EM_NETS="$$nets" \
+	    EM_SHAPES=$(CHECKS_BUILD)/em_$(1)/shapes.tsv $(call pnr_script,scripts/em_shapes.tcl) \
+	    > $(CHECKS_BUILD)/em_$(1)/shapes.log 2>&1 || { tail -5 $(CHECKS_BUILD)/em_$(1)/shapes.log; exit 1; }
+EM_RUN = $(PYTHON) scripts/em_check.py --shapes $(CHECKS_BUILD)/em_$(1)/shapes.tsv \
+	--tech-lef $(KIT_LEF)/sg13g2_tech.lef $(addprefix --current ,$(2))
+
+check-em:
+	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT))
+	$(call EM_RUN,score_tile,$(wildcard $(SIGNOFF_TILE_OUT)/ir/*.current.csv))
+	$(call EM_SHAPES,truss_pos,$(SIGNOFF_TOP_OUT))
+	$(call EM_RUN,truss_pos,$(wildcard $(SIGNOFF_TOP_OUT)/ir/*.current.csv))
+
+# Damage: one segment of the tile's VDD carries 10 mA.
+check-em-fails:
+	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT))
+	mkdir -p $(CHECKS_BUILD)/em_bad
+	awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0e-02" } { print }' $(SIGNOFF_TILE_OUT)/ir/VDD.current.csv \
+	    > $(CHECKS_BUILD)/em_bad/VDD.current.csv
+	@$(call must_fail,$(call EM_RUN,score_tile,$(CHECKS_BUILD)/em_bad/VDD.current.csv),FAIL worst current)
+
+# Utilization by the plan's formula
+UTILIZATION_RUN = $(PYTHON) scripts/utilization.py --top-netlist $(CHECK_TOP_SYNTH) \
+	--tile-netlist $(CHECK_TILE_SYNTH) --lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/$(CHECK_SRAM).lef
+
+check-utilization:
+	$(UTILIZATION_RUN) --floorplan flow/truss_pos/floorplan.mk
+
+# Damage: a core 200 um wider and taller.
+check-utilization-fails:
+	mkdir -p $(CHECKS_BUILD)/utilization_bad
+	awk '/CORE_AREA/ { $$6 += 200; $$7 += 200 } { print }' flow/truss_pos/floorplan.mk \
+	    > $(CHECKS_BUILD)/utilization_bad/floorplan.mk
+	@$(call must_fail,$(UTILIZATION_RUN) --floorplan $(CHECKS_BUILD)/utilization_bad/floorplan.mk,utilization: FAIL)
+
+# Insertion delay and skew per clock, the tile's own tree first
+CLOCK_STAGE ?= 6_final
+CLOCK_RUN = mkdir -p $(CHECKS_BUILD)/clocks && env CLOCK_DB=$(1)/$(2).odb CLOCK_SDC=$(1)/$(2).sdc \
+	CLOCK_SPEF=$(wildcard $(1)/$(2).spef) CLOCK_LIBS="$(3)" CLOCK_NAMES="$(4)" \
+	CLOCK_SUMMARY=$(CHECKS_BUILD)/clocks/$(5).tsv CLOCK_BLOCKS="$(6)" $(call pnr_script,scripts/clock_report.tcl)
+CLOCK_TILE_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM_LIBERTY)/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CLOCK_TOP_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(CHECK_TILE_VIEWS)/score_tile_slow.lib
+CLOCK_QUIET = > $(CHECKS_BUILD)/clocks_$(1).log 2>&1; status=$$?; grep -v "^read \|^\[INFO" $(CHECKS_BUILD)/clocks_$(1).log; exit $$status
+
+check-clocks:
+	$(call CLOCK_RUN,$(CHECK_TILE_RESULTS),$(CLOCK_STAGE),$(CLOCK_TILE_LIBS),clk,score_tile,) \
+	    $(call CLOCK_QUIET,score_tile)
+	$(call CLOCK_RUN,$(CHECK_TOP_RESULTS),$(CLOCK_STAGE),$(CLOCK_TOP_LIBS),clk ev_clk spi_sck res_clk,truss_pos,\
+	    score_tile $(CHECKS_BUILD)/clocks/score_tile.tsv) $(call CLOCK_QUIET,truss_pos)
+
+# Damage: the tile before its clock tree.
+check-clocks-fails:
+	@$(call must_fail,$(call CLOCK_RUN,$(CHECK_TILE_RESULTS),3_place,$(CLOCK_TILE_LIBS),clk,bad,),no clock tree yet)
+
+# Flat timing of both levels in both modes at the slow and fast corners
+FLAT_RUN = $(PYTHON) scripts/flat_timing --top truss_pos --top-netlist $(SIGNOFF_TOP_OUT)/layout/final.v \
+	--top-spef '$(SIGNOFF_TOP_OUT)/parasitics/{corner}.spef' \
+	--block-netlist $(SIGNOFF_TILE_OUT)/layout/final.v --block-spef '$(SIGNOFF_TILE_OUT)/parasitics/{corner}.spef' \
+	$(foreach tile,0 1 2 3,--block-instance u_tile$(tile)) \
+	$(foreach corner,$(2),--corner '$(corner)=$(CHECK_LIBS_$(corner))') $(1) \
+	-- $(call pnr_script,scripts/flat_timing.tcl)
+
+check-flat-timing:
+	$(call FLAT_RUN,--mode func=constraints/truss_pos.func.sdc --mode shift=constraints/truss_pos.shift.sdc \
+	    --work $(CHECKS_BUILD)/flat_timing,slow_1p08V_125C fast_1p32V_m40C)
+
+# Damage: the functional clock cut to 4 ns.
+check-flat-timing-fails:
+	mkdir -p $(CHECKS_BUILD)/flat_timing_bad
+	sed -E 's/(create_clock -name clk -period )\S+/\14.0/' constraints/truss_pos.func.sdc \
+	    > $(CHECKS_BUILD)/flat_timing_bad/func.sdc
+	@$(call must_fail,$(call FLAT_RUN,--mode func=$(CHECKS_BUILD)/flat_timing_bad/func.sdc \
+	    --work $(CHECKS_BUILD)/flat_timing_bad,slow_1p08V_125C),FAIL negative slack)
