@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 
 include flow/score_tile/score_tile.mk
 include flow/truss_pos/truss_pos.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 
@@ -66,4 +67,9 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/truss_pos.toml
 
-signoff: signoff-tile signoff-top
+# Idle power runs for the power ratio, after the whole runs
+signoff-idle:
+	$(SIGNOFF) run signoff/score_tile.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile.idle
+	$(SIGNOFF) run signoff/truss_pos.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos.idle
+
+signoff: signoff-tile signoff-top signoff-idle own-checks own-checks-fail

@@ -1,5 +1,5 @@
 # Sign-off of the Truss-POS chip top
-include = "signoff/truss_pos.limits.toml"
+include = ["signoff/truss_pos.limits.toml", "signoff/power_$power_run.toml"]
 design = "designs/truss_pos.json"
 
 [files]
@@ -37,3 +37,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The power run: "workload" for the sign-off, "idle" for the idle power ratio (-D power_run=idle)
+[vars]
+power_run = "workload"
