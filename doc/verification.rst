@@ -135,63 +135,143 @@ throughout:
        first chance after the reset ends.
      - R2, S2, S4
 
-The runs must take under 40 s together. The sustained figure must be at most 64
-cycles, the goal ``bench_event_interval_cycles`` in the top's limits. R8 also
-needs an assertion in the bench that measures the turnaround from a level's
-last read to the next level's first read at the chosen C. The testbench's SRAM
-model exists, and the bench top, its runs and that assertion are being
-written.
+   * - ``+test=test_mode``
+     - ``res_clk`` held low while ``test_mode`` is high, and normal operation
+       after ``rst_n`` follows.
+     - R7
+
+The ten runs take about 1 s of simulation together in Verilator. The sustained
+figure must be at most 64 cycles, the goal ``bench_event_interval_cycles`` in
+the top's limits; the workload run measured 57.8. The 10-cycle turnaround of
+R8 is checked by an assertion in the sequencer's RTL (the bench may not look
+inside the chip), which fires if a slot's next level starts more than 10 edges
+after its last read while the lanes are free, and by the throughput figure.
 
 Own scripts
 -----------
 
-The sign-off command covers most checks. A few short scripts of our own cover
-the rest, each run by ``make signoff``. Each is seen to fail once on a bad
-input, and a script that cannot run (a missing tool or file, a crash, a time
-limit) fails. None of them exists yet.
+The sign-off command covers most checks. Short scripts of our own in
+``scripts/`` measure the rest, and ``scripts/checks.mk`` runs them. Each prints
+one PASS or FAIL line and exits non-zero on a failure, and a script that cannot
+run (a missing file or tool, a line it cannot read, a crash or a time limit)
+fails. ``make own-checks`` runs them all. Each ``check-X`` target has a
+``check-X-fails`` companion that runs the script on a damaged copy of its input
+and passes only if the script fails for the reason the damage gives, so every
+script is seen to fail. ``make own-checks-fail`` runs the companions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Damaged input
+   * - ``check-four-state``
+     - A short four-state simulation of the chip top (``tests/four_state_tb.sv``)
+       with the kit's pad and cell models. ``rst_n`` goes from unknown to low
+       before the first clock edge and is released after 400 ns. From 100 ns
+       after it falls to 3 us after release, ``ev_ready``, ``res_clk``,
+       ``res_valid``, ``res_data``, ``spi_miso``, ``stat_irq`` and
+       ``stat_busy`` must be known at every edge of ``clk``. It runs on the RTL,
+       and ``check-four-state-netlist`` runs it on both levels' final netlists.
+     - A copy of the RTL in which ``stat_busy`` has lost its reset.
+   * - ``check-scan-shift``
+     - Traces each of the four chains in the top's routed netlist, from
+       ``ev_data[k]`` through the top's flops, lockup latches and ``u_tile<k>``
+       (in the tile's routed netlist) to ``res_data[k]``, and counts its flops.
+       It then simulates both netlists in ``shift`` (``test_mode`` and
+       ``scan_en`` high, ``clk`` at 25 MHz) and shifts 256 random bits through
+       all four chains together. Each bit must leave at ``res_data[k]`` exactly
+       the traced length later, in one polarity. ``check-scan-shift-tile`` does
+       the same for the tile's own chain (``scan_in`` to ``scan_out``).
+     - The tile's netlist with the first scan flop's scan enable tied low.
+   * - ``check-power-ratio``
+     - Idle standard-cell power over the sustained figure, at most 15%. Each
+       figure is the power check's ``power_mw`` less ``macro_power_mw`` and
+       ``pad_power_mw``, for the top plus four times the tile, because the
+       top's report counts each tile at its own workload power. The workload
+       figures come from the whole sign-off runs, the idle ones from a power
+       check of the idle run over its idle window (``idle_start_ns`` to
+       ``idle_end_ns``).
+     - A tile report without ``macro_power_mw``.
+   * - ``check-em``
+     - DC electromigration of each level's supply grid. It reads the power
+       check's per-segment currents (``ir/NET.current.csv``), takes each
+       segment's width and each via's cut count from the layout that the
+       sign-off command solved, and compares them with the
+       ``DCCURRENTDENSITY`` limits of the technology LEF (mA per um of width
+       for wires, per cut for vias). It prints the worst ratio per layer and
+       fails above 1. A segment with no matching shape is taken at the layer's
+       minimum width or as one cut, which can only overstate it.
+     - A copy of the tile's ``VDD.current.csv`` in which one segment carries
+       10 mA.
+   * - ``check-utilization``
+     - Utilization by the plan's formula: the standard-cell area of the top's
+       and the tile's synthesized netlists (four tiles) plus the eight SRAMs,
+       over the top's core area. It prints the figure against 54% and fails
+       only outside 50 to 58%, which would mean a mis-sized core. Sign-off's
+       ``utilisation_pct`` is a different figure and is not compared.
+     - A floorplan whose core is 200 um wider and taller.
+   * - ``check-clocks``
+     - Insertion delay (late arrival, derates included, slow corner) and skew
+       at the register clock pins of each clock (``clk``, ``ev_clk``,
+       ``spi_sck``, ``res_clk``), on the routed databases. The tile is
+       reported first, and at the top every tile clock pin counts as the
+       tile's registers at their own arrival plus the pin's. ``res_clk``
+       clocks nothing inside, so its arrival at its port is given. Before the
+       clock tree exists the script fails with "no clock tree yet".
+     - The tile's placed database, which has no clock tree.
+   * - ``check-flat-timing``
+     - Times the chip flat, because the top's sign-off sees each tile only
+       through its Liberty view. The top's final netlist is linked with the
+       tile's for each ``u_tile<k>``, every level's extracted parasitics are
+       read (the tile's under its instance path), and each mode is timed at
+       the slow and fast corners in a session of its own. It prints WNS, TNS
+       and hold per mode and corner and the five worst endpoints, and fails on
+       negative setup or hold slack or on more than 50 drivers without
+       parasitics (a level whose parasitics were not read).
+     - The functional constraints with ``clk`` cut to 4 ns.
+   * - ``check-floorplan``
+     - In CI, holds the placed design and the flow's settings to the plan's
+       floorplan and scan targets.
+     - The tile's DEF with the lower SRAM unmirrored.
+
+Current results:
 
 .. list-table::
    :header-rows: 1
 
    * - Script
-     - What it checks
-     - Status
+     - Run on
+     - Result
+   * - four-state
+     - RTL, and the synthesized netlists of both levels
+     - pass (693 samples, every output known); the damaged RTL fails
+       (``stat_busy`` unknown while ``rst_n`` is low)
    * - scan shift
-     - Shifts a pattern through each of the four chains in ``shift`` mode on
-       the stitched netlist and compares what comes out at ``res_data[3:0]``
-       with what went in at ``ev_data[3:0]``, after the expected chain length.
-     - planned
-   * - four-state reset
-     - A short four-state simulation of the final netlist from an unknown
-       state, in which no control output (``ev_ready``, ``res_clk``,
-       ``res_valid``, ``spi_miso``, ``stat_irq``, ``stat_busy``) is unknown
-       after ``rst_n`` has been low.
-     - planned
-   * - flat timing
-     - Times both levels together from each level's final netlist and
-       parasitics, in both modes at the slow and fast corners, because the top's
-       own sign-off times the tiles only by their Liberty views.
-     - planned
-   * - utilization
-     - The plan's formula (standard-cell area of every level plus the eight
-       SRAMs, over the core area) against 54% at RTL freeze.
-     - planned
-   * - skew and insertion delay
-     - The clock's arrival at the tiles' pins, at the SRAM clock pins against
-       the tile's mean, and on gated against free branches.
-     - planned
+     - the routed tile (one chain of 822 flops)
+     - pass; the damaged netlist fails (``scan_out`` unknown). The chip's
+       four chains are not run yet, because the top is not routed.
    * - idle power ratio
-     - Idle standard-cell power over the sustained figure, from the power
-       check's two runs, against 15%.
-     - planned
+     - nothing yet
+     - fails, because no idle power run exists at either level
    * - DC electromigration
-     - Current density in the power grid against the technology LEF's limits.
-     - planned
-   * - floorplan and scan targets
-     - In CI, holds the placed design and the flow's settings to the plan:
-       utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers.
-     - planned
+     - the routed tile, from a sign-off run of its layout
+     - pass, worst ratio 0.10 (Metal1, VDD); the doctored currents fail
+       (22.7 times the Metal1 limit on a 0.44 um rail). The top is not run yet.
+   * - utilization
+     - both synthesized netlists and the top's floorplan
+     - 53.3% (pass); the enlarged core fails at 44.8%
+   * - skew and insertion delay
+     - the routed tile
+     - ``clk``: 822 flops and 2 SRAMs, 0.563 to 0.659 ns, mean 0.625 ns,
+       skew 0.096 ns (slow corner, late arrivals). The top fails with "no
+       clock tree yet"; the placed tile fails so too.
+   * - flat timing
+     - nothing yet
+     - fails, because the top has no final netlist or parasitics. The script
+       was tried on the routed tile alone, where it matches the tile's own
+       slack (setup 1.205 ns at slow, hold 0.096 ns at fast), and a clock cut
+       to 4 ns failed there with -4.318 ns.
 
 Sign-off
 --------
@@ -215,7 +295,7 @@ an illegal macro or an unconnected supply, and the equivalence check then
 proves that netlist equal to the RTL. It also runs the early sign-off on every
 level and the floorplan and scan target script.
 
-``make signoff`` rebuilds every level from a clean checkout to GDS, the ECO
-included, and runs the sign-off command and the own scripts. The design is
+``make signoff`` rebuilds every level from a clean checkout to GDS (and any
+ECO, once there is one), and runs the sign-off command and the own scripts. The design is
 signed off when one such run passes at every level together with those
 scripts. Until then, each miss stands in ``signoff/pending`` with its figure.
