@@ -37,8 +37,8 @@ mutants:
 TILE_GP_ODB := $(score_tile_RESULTS)/3_3_place_gp.odb
 TILE_GP_DEF := $(score_tile_RESULTS)/3_3_place_gp.odb.def
 
-tile-ci: score_tile-floorplan-scripts
-	$(MAKE) score_tile-stage-$(TILE_GP_ODB)
+tile-ci: score_tile-floorplan-scripts $(score_tile_RESULTS)/1_2_yosys.v
+	$(score_tile_FLOW) $(TILE_GP_ODB)
 	$(MAKE) $(TILE_GP_DEF)
 	$(MAKE) score_tile-equiv
 
@@ -57,7 +57,7 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-ci: model bench mutants tile-ci check-floorplan truss_pos-synth early
+ci: model bench mutants tile-ci check-floorplan truss_pos-synth check-utilization early
 	@echo "ci: passed, 0 failed"
 
 # Full sign-off of both levels, tile first
