@@ -42,6 +42,12 @@ tile-ci: score_tile-floorplan-scripts $(score_tile_RESULTS)/1_2_yosys.v
 	$(MAKE) $(TILE_GP_DEF)
 	$(MAKE) score_tile-equiv
 
+# The top's synthesis needs the tile's views. Where no routed views exist yet (a
+# clean checkout), first views are written from the globally placed tile.
+tile-ci-views: tile-ci
+	test -f $(SCORE_TILE_VIEW_DIR)/score_tile_slow.lib || $(MAKE) score_tile-abstract \
+	    TILE_VIEW_STAGE=3_3_place_gp TILE_VIEW_SDC=$(score_tile_RESULTS)/2_floorplan.sdc
+
 TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --level score_tile \
 	--config flow/score_tile/config.mk --floorplan flow/score_tile/floorplan.mk
 
@@ -57,7 +63,7 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-ci: model bench mutants tile-ci check-floorplan truss_pos-synth check-utilization early
+ci: model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth check-utilization early
 	@echo "ci: passed, 0 failed"
 
 # Full sign-off of both levels, tile first

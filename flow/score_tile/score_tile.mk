@@ -67,12 +67,13 @@ score_tile-gds: $(SCORE_TILE_GENERATED) score_tile-stage-finish
 # first LEF.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_CORNERS ?= fast typ slow
+TILE_VIEW_SDC ?= $(score_tile_RESULTS)/$(TILE_VIEW_STAGE).sdc
 SCORE_TILE_VIEWS := $(score_tile_BUILD)/orfs/results/$(PLATFORM)/score_tile/views
 SCORE_TILE_VIEW_DIR := $(score_tile_BUILD)/views
 score_tile-abstract:
 	mkdir -p $(SCORE_TILE_VIEWS) $(SCORE_TILE_VIEW_DIR)
 	cp $(score_tile_RESULTS)/$(TILE_VIEW_STAGE).odb $(SCORE_TILE_VIEWS)/
-	grep -v "^set_driving_cell" $(score_tile_RESULTS)/$(TILE_VIEW_STAGE).sdc > $(SCORE_TILE_VIEWS)/$(TILE_VIEW_STAGE).sdc
+	grep -v "^set_driving_cell" $(TILE_VIEW_SDC) > $(SCORE_TILE_VIEWS)/$(TILE_VIEW_STAGE).sdc
 	if [ -f $(score_tile_RESULTS)/$(TILE_VIEW_STAGE).spef ]; then \
 	    cp $(score_tile_RESULTS)/$(TILE_VIEW_STAGE).spef $(SCORE_TILE_VIEWS)/; fi
 	for corner in $(TILE_VIEW_CORNERS); do \
