@@ -73,10 +73,12 @@ module gate_control
   );
 
   // gate register copies
+  // They reset high like the gate registers, which hold the gates open in
+  // reset and for the first edge after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lanes_gate_open <= 1'b0;
-      buffer_gate_open <= 1'b0;
+      lanes_gate_open <= 1'b1;
+      buffer_gate_open <= 1'b1;
     end else begin
       lanes_gate_open <= lanes_active;
       buffer_gate_open <= buffer_enable;

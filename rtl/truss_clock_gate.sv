@@ -9,9 +9,12 @@ module truss_clock_gate (
 
   logic enable;
 
+  // Reset opens the gate, so the flops behind it see clock edges while their
+  // own reset is asserted. A derived reset net that is already low from a
+  // random start has no edge in simulation, and these edges clear them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
+      enable <= 1'b1;
     end else begin
       enable <= enable_next;
     end

@@ -46,6 +46,13 @@ module truss_pos
   logic       scan_en_core;
   logic       test_mode_core;
 
+  // port outputs ahead of their reset gating
+  logic       ev_ready_logic;
+  logic       res_clk_logic;
+  logic       res_valid_logic;
+  logic       stat_irq_logic;
+  logic       stat_busy_logic;
+
   // clocks and resets
   logic clk_ev;
   logic clk_spi;
@@ -402,7 +409,7 @@ module truss_pos
     .test_enable    (test_mode_core),
     .ev_frame       (ev_frame_core),
     .ev_data        (ev_data_core),
-    .ev_ready       (ev_ready_core),
+    .ev_ready       (ev_ready_logic),
     .fifo_valid     (fifo_valid),
     .fifo_counts    (fifo_counts),
     .fifo_timestamp (fifo_timestamp),
@@ -607,10 +614,12 @@ module truss_pos
   // lane timing check
   // The comparator tree takes the lane bests at a fixed edge after the last
   // read, so every tile must report exactly then and for the draining slot.
-  assert property (@(posedge clk_core) best_valid == {BANKS{survivor_load}})
+  assert property (@(posedge clk_core) disable iff (!rst_n_core || rst_dp_n !== 1'b1)
+                   best_valid == {BANKS{survivor_load}})
     else $error("lane bests %b off the comparator's edge", best_valid);
 
-  assert property (@(posedge clk_core) survivor_load |-> best_slot == {BANKS{survivor_slot}})
+  assert property (@(posedge clk_core) disable iff (!rst_n_core || rst_dp_n !== 1'b1)
+                   survivor_load |-> best_slot == {BANKS{survivor_slot}})
     else $error("lane bests of slot %b", best_slot);
 `endif
 
@@ -628,17 +637,27 @@ module truss_pos
     .result_room    (result_room),
     .result_pending (result_pending),
     .res_stall      (res_stall_core),
-    .res_clk        (res_clk_core),
-    .res_valid      (res_valid_core),
+    .res_clk        (res_clk_logic),
+    .res_valid      (res_valid_logic),
     .res_data       (res_data_serial)
   );
+
+  // port outputs in reset
+  // From a random start a derived reset net can be low without ever falling,
+  // so a simulation keeps the flops behind these ports until a clock edge. The
+  // synchronizer outputs, which rst_n clears directly, hold the ports low.
+  assign ev_ready_core = ev_ready_logic & rst_ev_chip_n;
+  assign res_clk_core = res_clk_logic & rst_clk_n;
+  assign res_valid_core = res_valid_logic & rst_clk_n;
+  assign stat_irq_core = stat_irq_logic & rst_clk_n;
+  assign stat_busy_core = stat_busy_logic & rst_clk_n;
 
   // scan outputs on res_data[3:0]
   for (genvar k = 0; k < 8; k++) begin : g_res_data
     if (k < BANKS) begin : g_scan
-      assign res_data_core[k] = test_mode_core ? scan_out[k] : res_data_serial[k];
+      assign res_data_core[k] = test_mode_core ? scan_out[k] : (res_data_serial[k] & rst_clk_n);
     end else begin : g_data
-      assign res_data_core[k] = res_data_serial[k];
+      assign res_data_core[k] = res_data_serial[k] & rst_clk_n;
     end
   end
 
@@ -663,8 +682,8 @@ module truss_pos
     .status_slots          (status_slots),
     .status_result_pending (result_pending),
     .soft_reset_request    (soft_reset_request),
-    .stat_irq              (stat_irq_core),
-    .stat_busy             (stat_busy_core),
+    .stat_irq              (stat_irq_logic),
+    .stat_busy             (stat_busy_logic),
     .wr_en                 (wr_en),
     .wr_addr               (wr_addr),
     .wr_data               (wr_data),
