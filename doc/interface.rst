@@ -150,10 +150,10 @@ Port timing
      - none
      - asynchronous, synchronized on chip
 
-In scan shift the test equipment drives the scan inputs (``ev_data[3:0]``) with
-an input delay of 2 ns minimum and 10 ns maximum, and samples the scan outputs
-(``res_data[3:0]``) with an output delay of 10 ns maximum, both against ``clk``
-at its pin.
+In scan shift the test equipment drives every input with an input delay of
+2 ns minimum and 10 ns maximum, and samples every output with an output delay
+of 10 ns maximum into 10 pF, all against ``clk`` at its pin. The scan inputs are
+``ev_data[3:0]`` and the scan outputs ``res_data[3:0]``.
 
 Event input
 -----------

@@ -25,6 +25,30 @@ sdc = ["constraints/truss_pos.func.sdc"]
 name = "shift"
 sdc = ["constraints/truss_pos.shift.sdc"]
 
+# Port budgets that the specification gives beyond the locked ones: ev_ready and
+# the 10 pF load of every output in func, and the tester's budgets in shift.
+[[timing.port]]
+name = ["ev_ready"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["spi_miso", "stat_irq", "stat_busy"]
+modes = ["func"]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["ev_frame", "ev_data*", "res_stall", "spi_mosi", "spi_cs_n", "rst_n", "scan_en"]
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+
+[[timing.port]]
+name = ["ev_ready", "res_clk", "res_valid", "res_data*", "spi_miso", "stat_irq", "stat_busy"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000.0
+
 # I/O pad views at the core voltage of each corner
 [[corner]]
 name = "slow_1p08V_125C"
