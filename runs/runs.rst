@@ -37,6 +37,42 @@ database. Area is the die.
      - 0
      - not run
      - 0.827
+   * - `tile-place-2 <score_tile/place-2.rst>`_
+     - score_tile
+     - detailed placement
+     - +0.99
+     - 0
+     - -0.61
+     - 0
+     - not run
+     - 0.827
+   * - `tile-cts-1 <score_tile/cts-1.rst>`_
+     - score_tile
+     - clock tree
+     - +1.20
+     - 0
+     - +0.14 (fast)
+     - 
+     - not run
+     - 0.827
+   * - `tile-route-1 <score_tile/route-1.rst>`_
+     - score_tile
+     - GDS
+     - +1.201
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 0.827
+   * - `tile-route-2 <score_tile/route-2.rst>`_
+     - score_tile
+     - GDS, sign-off
+     - +1.205
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 0.827
    * - `top-synth-1 <truss_pos/synth-1.rst>`_
      - truss_pos
      - synthesis
