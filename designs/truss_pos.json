@@ -85,7 +85,14 @@
  "model": "model/truss_model.py",
  "macros": [
   "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-  "score_tile"
+  "score_tile",
+  "sg13g2_IOPadIn",
+  "sg13g2_IOPadOut16mA",
+  "sg13g2_IOPadOut30mA",
+  "sg13g2_IOPadVdd",
+  "sg13g2_IOPadVss",
+  "sg13g2_IOPadIOVdd",
+  "sg13g2_IOPadIOVss"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

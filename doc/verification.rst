@@ -62,6 +62,11 @@ preloads.
      - crystal
      - a byte stream with short, long, merged and refused frames, the accepted
        events' results and the drop count
+   * - ``busy_write``
+     - crystal
+     - 16 table writes sent back to back while filler events keep the lanes
+       reading, eight of them to bank 0 at columns with x bit 2 clear, and one
+       event per written point that must end at that point
 
 Testbench
 ---------
@@ -120,7 +125,9 @@ throughout:
      - R3, S1
    * - ``+test=rewrite``
      - A point rewritten over SPI during a search, with each result equal to
-       the old or the new table's.
+       the old or the new table's. Then the ``busy_write`` case: table writes
+       that collide with search reads and must wait a cycle, each checked by a
+       search that ends at the written point.
      - R5
    * - ``+test=reset_pin``
      - ``rst_n`` alone in mid-traffic with events, SPI frames and results in
@@ -146,6 +153,51 @@ the top's limits; the workload run measured 57.8. The 10-cycle turnaround of
 R8 is checked by an assertion in the sequencer's RTL (the bench may not look
 inside the chip), which fires if a slot's next level starts more than 10 edges
 after its last read while the lanes are free, and by the throughput figure.
+
+Known weaknesses
+----------------
+
+The mutant check passes at both levels, and every survivor was given a better
+test where one can exist. Two survivors of the tile (a write address bit stuck
+at 1, and a write that ignores a colliding read) are now caught by the
+``busy_write`` part of the ``rewrite`` run. The survivors below cannot be seen
+at the chip's ports, for the reason given, and stay listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no port shows it
+   * - A tile's root clock gate held open in func mode
+     - It only adds clock edges to a tile that holds still, which costs power.
+       The idle power figure is the check that would show it.
+   * - The SPI clock mux's test-mode input stuck at 1
+     - It changes ``spi_miso`` only in test mode, where the specification
+       leaves that output open. The scan shift simulation covers the mux.
+   * - The first stage of the clk reset synchronizer never reset
+     - The clk domain then leaves reset one edge earlier. The specification
+       allows up to 3 cycles, so no test can fail it, and the metastability
+       protection it removes does not show in a zero-delay simulation. The
+       specification gives no exact release edge, which is a gap.
+   * - A slot's registered next-level address overwritten by the other slot's
+       final compare
+     - A slot only waits for the lanes while the other slot reads, and then
+       starts within two edges of that slot's last read, eight edges before
+       that slot's final compare writes. 442 such starts over all runs had
+       none in between.
+   * - A tile's best x of slot 1 cleared by a slot 0 update, and ``best_slot``
+       stuck at 0
+     - Both need the two slots' reads interleaved within one level, which the
+       sequencer never does, or a tile-level bench, which the project does not
+       have. The chip reads ``best_slot`` only in an assertion.
+   * - Registers that lose their reset (the winner's y, the tile's write data
+       and running best score)
+     - Each is always written before it is used.
+   * - A tile's ``best_y`` loaded every cycle
+     - The chip samples it only when ``best_valid`` is high.
+   * - The constant of the test-mode ``res_data`` mux inverted
+     - It inverts the tile's scan output, which the RTL ties low until the
+       chains are stitched, and only in test mode.
 
 Own scripts
 -----------

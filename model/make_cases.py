@@ -151,6 +151,7 @@ def make_workload(root, table):
         case.add(counts, "", truth_text(x, y, depth))
     case.write(table)
     case.write_readme([], ["", "truth.txt gives the true point of each event."])
+    return case
 
 
 # Edges, lone event and ties
@@ -354,6 +355,11 @@ REWRITE_TARGET = (20, 11, 2)
 REWRITE_SUM_INCREASE = 1024
 IDLE_LOAD_TARGETS = [(6, 7, 1), (25, 6, 2), (7, 24, 3), (23, 25, 2)]
 IDLE_LOAD_SUM_DECREASE = 160
+BUSY_WRITE_TARGETS = [(2, 5, 1), (10, 4, 0), (17, 6, 2), (25, 12, 3), (9, 13, 1), (18, 20, 0),
+                      (26, 27, 2), (1, 19, 0), (12, 20, 2), (20, 12, 3), (27, 20, 1), (5, 26, 2),
+                      (13, 27, 3), (21, 26, 1), (28, 5, 0), (14, 9, 2)]
+BUSY_WRITE_BANK0 = 8
+BUSY_WRITE_FILLERS = 40
 
 
 def make_rewrite(root, table):
@@ -393,6 +399,7 @@ def make_rewrite(root, table):
              "expected.hex holds the results with the old point and expected_new.hex with the new one.",
              "An event searched while the write lands may match either line."]
     case.write_readme(results, extra)
+    return new_table
 
 
 def make_idle_load(root, table):
@@ -436,6 +443,106 @@ def make_idle_load(root, table):
              "table and a sum term lower by %d, so it wins with a score higher by %d."
              % (IDLE_LOAD_SUM_DECREASE, IDLE_LOAD_SUM_DECREASE),
              "expected.hex holds the results with the written points."]
+    for point, _, source in writes:
+        extra.append("  (%d, %d, %d) bank %d, address 0x%04x, log-means of (%d, %d, %d)"
+                     % (point + (model.bank_of(*point), model.point_address(*point)) + source))
+    case.write_readme(results, extra)
+
+
+def busy_write_choice(trace, best, used, want_bank0):
+    """A level-3 point other than the best for a written copy, or None.
+
+    The first targets write bank 0 at columns with bit 2 clear, so a write that
+    waits behind a read and then lands four columns off is seen.
+    """
+    choices = []
+    for point, _ in trace[2]:
+        point = point[:3]
+        bank = model.bank_of(*point)
+        if point == best or point in used:
+            continue
+        if want_bank0 and (bank != 0 or model.bit(point[0], 2)):
+            continue
+        if not want_bank0 and bank == 0:
+            continue
+        choices.append(point)
+    choices.sort(key=lambda point: (point[2] == best[2], point))
+    return choices[0] if choices else None
+
+
+def make_busy_write(root, table, workload):
+    """Table writes during search traffic, each then won by its own event."""
+    written = table.copy()
+    writes = []
+    targets = []
+    for index, target in enumerate(BUSY_WRITE_TARGETS):
+        counts = grid_counts(*target)
+        trace = []
+        best = model.search(counts, table, trace)[:3]
+        point = busy_write_choice(trace, best, [write[0] for write in writes], index < BUSY_WRITE_BANK0)
+        if point is None:
+            raise RuntimeError("no point to write for target %r" % (target,))
+        logs, sum_term = table.read_point(*best)
+        words = model.pack_point(logs, sum_term - IDLE_LOAD_SUM_DECREASE)
+        written.write_words(*point, *words)
+        writes.append((point, words, best))
+        targets.append((counts, target))
+
+    # Each target must end at its own point with every write, and elsewhere
+    # when its write is lost or lands four columns off.
+    for (point, words, _), (counts, _) in zip(writes, targets):
+        if model.search(counts, written)[:3] != point:
+            raise RuntimeError("written point (%d, %d, %d) does not win" % point)
+        lost = written.copy()
+        lost.write_words(*point, *table.read_words(*point))
+        if model.search(counts, lost)[:3] == point:
+            raise RuntimeError("written point (%d, %d, %d) wins without its write" % point)
+        if model.bank_of(*point) == 0:
+            moved = lost.copy()
+            moved_x = point[0] | 4
+            moved.write_words(moved_x, point[1], model.depth_in_bank(moved_x, point[1], 0), *words)
+            if model.search(counts, moved)[:3] == point:
+                raise RuntimeError("written point (%d, %d, %d) wins with its write moved" % point)
+
+    # Fillers read no written point, so their results hold at every stage of
+    # the writes.
+    points = {write[0] for write in writes}
+    fillers = []
+    for (counts, _), truth in zip(workload.events, workload.truth):
+        if not points & points_read(counts, table):
+            fillers.append((counts, truth))
+        if len(fillers) == BUSY_WRITE_FILLERS:
+            break
+    else:
+        raise RuntimeError("too few filler events for busy_write")
+
+    case = Case(root, "busy_write", "crystal",
+                "Table writes over SPI during continuous search traffic, so that writes meet "
+                "reads in the tiles, followed by one event per written point.")
+    for counts, truth in fillers:
+        case.add(counts, "filler, reads no written point", truth)
+    for (point, _, _), (counts, target) in zip(writes, targets):
+        case.add(counts, "reads written point (%d, %d, %d) bank %d" % (point + (model.bank_of(*point),)),
+                 grid_truth(*target))
+    results = case.write(written)
+    for counts, timestamp in case.events[:len(fillers)]:
+        if model.position_event(counts, timestamp, table) != model.position_event(counts, timestamp, written):
+            raise RuntimeError("a filler depends on the written points")
+    case.write_hex("points.hex", [model.table_write_line(model.point_address(*point), *words)
+                                  for point, words, _ in writes])
+    extra = ["",
+             "The preloaded table is the crystal table with the point of case rewrite already",
+             "rewritten, as the rewrite run leaves it.",
+             "The first %d events are fillers, which the bench sends without pause while it makes"
+             % len(fillers),
+             "the table writes of points.hex. They read no written point, so their results do not",
+             "depend on how far the writes have come. The last %d events each read one written point,"
+             % len(writes),
+             "in the order of points.hex, and are sent after the last write. Each written point gets",
+             "the log-means of its event's best point and a sum term lower by %d. The first %d writes"
+             % (IDLE_LOAD_SUM_DECREASE, BUSY_WRITE_BANK0),
+             "are in bank 0 at columns with bit 2 clear. Each event ends elsewhere if its write is",
+             "lost, or, in bank 0, if it lands at the column with bit 2 set."]
     for point, _, source in writes:
         extra.append("  (%d, %d, %d) bank %d, address 0x%04x, log-means of (%d, %d, %d)"
                      % (point + (model.bank_of(*point), model.point_address(*point)) + source))
@@ -515,6 +622,7 @@ def write_index(root):
              "lone            one event at (14, 29) for the idle run",
              "rewrite         a point rewritten over SPI during a search",
              "idle_load       points written over SPI into an idle chip",
+             "busy_write      points written over SPI during search traffic (after rewrite)",
              "frames          byte stream with short, long, merged and refused frames",
              "",
              "Regenerate with: python3 model/make_cases.py"]
@@ -531,11 +639,12 @@ def main(argv=None):
     crystal = table_gen.build_table()
     crystal.save(os.path.join(root, "tables", "crystal"), "generated by model/table_gen.py")
 
-    make_workload(root, crystal)
+    workload = make_workload(root, crystal)
     make_edges(root, crystal)
     make_lone(root, crystal)
-    make_rewrite(root, crystal)
+    rewritten = make_rewrite(root, crystal)
     make_idle_load(root, crystal)
+    make_busy_write(root, rewritten, workload)
     make_frames(root, crystal)
     write_index(root)
     return 0

@@ -19,10 +19,15 @@ module spi_host (
   bit active = 0;
   event frame_done;
 
+  // spi_cs_n rises once at power-up, before rst_n falls. The SPI frame logic
+  // is reset by the level of spi_cs_n, which an event-driven simulation from
+  // a random start state only applies on an edge.
   initial begin
     spi_sck = 0;
-    spi_cs_n = 1;
+    spi_cs_n = 0;
     spi_mosi = 0;
+    #(1.0);
+    spi_cs_n = 1;
   end
 
   // spi_miso rules

@@ -668,7 +668,51 @@ module truss_pos_tb;
       if (entry.start_time > write_edge + 16 * period_ns && value !== entry.second)
         fail($sformatf("result %0d started after the table write but is %s", i, describe(value)));
     end
+    busy_write();
     finish_run();
+  endtask
+
+  // Table writes under search traffic
+  // The fillers keep the lanes reading, so many writes meet a read in their
+  // tile and must wait for the next free edge. Each written point then wins
+  // the search of its own event.
+  task automatic busy_write();
+    int filler_count;
+    int next_filler;
+
+    load_events("busy_write", events);
+    load_results("busy_write", "expected.hex", results);
+    load_points("busy_write", "points.hex", points);
+    filler_count = events.size() - points.size();
+    if (filler_count < 1 || results.size() != events.size()) begin
+      fail("busy_write: case files do not match");
+      return;
+    end
+
+    feeding = 1;
+    next_filler = 0;
+    fork
+      while (feeding) begin
+        if (u_sender.frames.size() < 2) begin
+          u_sender.queue_event(events[next_filler], SOONEST, 1, 1, results[next_filler]);
+          next_filler = (next_filler + 1) % filler_count;
+        end
+        @(posedge ev_clk);
+      end
+    join_none
+    wait (expected.size() >= 2);
+    repeat (200) @(posedge clk);
+
+    foreach (points[i]) begin
+      #($urandom_range(0, 40000) * 1ps);
+      u_spi.write_point(points[i][143:128], points[i][127:64], points[i][63:0]);
+    end
+    feeding = 0;
+    wait_results();
+
+    for (int i = filler_count; i < events.size(); i++)
+      u_sender.queue_event(events[i], SOONEST, 1, 1, results[i]);
+    wait_results();
   endtask
 
   task automatic reset_baseline(output realtime baseline);
