@@ -4,7 +4,11 @@
 # scan_en and test_mode are held low in normal operation, which selects ev_clk and spi_sck
 # at the test clock muxes and the reset synchronizers at the reset bypasses.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(TRUSS_POS_LAYOUT)]} {
+    # The layout flow sets TRUSS_POS_LAYOUT and leaves scan_en free, so that its hold
+    # repair also covers the shift paths between scan flops of one clock.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Clock clk
 set clk_period 9.523
@@ -68,6 +72,13 @@ set_output_delay -clock res_clk -min 0.0 $result_outputs
 set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $result_outputs
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $result_outputs
 
+# The port of the forwarded clock. The output delays above already count from res_clk's
+# arrival at its pin, so this bound only keeps the port from being left open: each edge,
+# launched at a falling edge of clk, must reach the pin within 1.5 clk periods, by the next
+# edge at which the serializer may change the data. Sign-off's timer takes the port for the
+# generated clock's source and times no path to it.
+set_output_delay -clock clk -clock_fall -max [expr {-0.5 * $clk_period}] [get_ports res_clk]
+
 # res_stall is asynchronous and enters through a two-flop synchronizer on clk. The bound
 # keeps its wire to the first stage within one clk period.
 set_input_delay -clock clk 0.0 [get_ports res_stall]
@@ -97,6 +108,13 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The outputs are held low by the synchronized resets, and synthesis takes rst_n itself into
+# that gating. Its assertion then reaches those pads asynchronously, as the ports must go low
+# in reset, and its release cannot change them, because the synchronizers still hold them
+# low. The ports' budgets therefore do not apply to paths from rst_n.
+set reset_gated_outputs [get_ports {ev_ready res_clk res_valid res_data[*] stat_irq stat_busy}]
+set_false_path -setup -from [get_ports rst_n] -to $reset_gated_outputs
+
 # Crossings from ev_clk to clk
 # The event FIFO's Gray write pointer and the drop toggle go through two-flop synchronizers,
 # and the FIFO words are held until the synchronized pointer shows them. One clk period
@@ -125,3 +143,26 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 # them within the same bound as the other direction.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+
+# Test-mode hold in the layout flow
+# The layout flow times the functional mode alone, in which the crossings, res_stall and
+# scan_en have no hold check. In test mode the crossings become paths of one clock between
+# trees that were balanced apart by up to 0.3 ns, so the flow gives every crossing a minimum
+# delay of 0.6 ns, which the capture flops' negative hold times bring down to about that
+# spread. The tester drives its inputs 2 ns after clk, and clk reaches the event and SPI
+# domains through their test muxes about 0.8 ns later than their own clocks do, so the flow
+# times those inputs against the functional clocks with 1.2 ns. Sign-off times the test mode
+# itself and does not read this.
+if {[info exists ::env(TRUSS_POS_LAYOUT)]} {
+    foreach {from to} {ev_clk clk clk ev_clk spi_sck clk clk spi_sck} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+        set_min_delay -ignore_clock_latency 0.6 -from [get_clocks $from] -to [get_clocks $to]
+    }
+    unset_path_exceptions -hold -from [get_ports res_stall]
+    set_input_delay -clock clk 2.0 [get_ports res_stall]
+    set_input_delay -clock ev_clk -min 1.2 $event_inputs
+    set_input_delay -clock ev_clk -clock_fall -min 1.2 -add_delay $event_inputs
+    set_input_delay -clock clk 2.0 [get_ports scan_en]
+    set_input_delay -clock ev_clk 1.2 -add_delay [get_ports scan_en]
+    set_input_delay -clock spi_sck 1.2 -add_delay [get_ports scan_en]
+}

@@ -8,6 +8,11 @@ export DESIGN_NICKNAME = truss_pos
 export PLATFORM = ihp-sg13g2
 
 export SDC_FILE = $(TRUSS_POS_ROOT)/constraints/truss_pos.func.sdc
+export TRUSS_POS_SDC = $(SDC_FILE)
+# The constraints leave scan_en free and bound the crossings' hold for the layout flow,
+# so that hold repair covers the shift paths.
+export TRUSS_POS_LAYOUT = 1
+export SKIP_REPORT_METRICS = 1
 
 # Libraries and corners
 # The tiles are hard macros with their abstract and a timing view a corner; the SRAMs are
@@ -34,6 +39,8 @@ export MAKE_TRACKS = $(TRUSS_POS_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(TRUSS_POS_DIR)/routing_layers.tcl
 export TAPCELL_TCL = $(TRUSS_POS_DIR)/rows.tcl
 export PDN_TCL = $(TRUSS_POS_DIR)/pdn.tcl
+# Scan flops replace the plain ones before the power grid is built.
+export POST_FLOORPLAN_TCL = $(TRUSS_POS_DIR)/scan_swap.tcl
 # The tile placement adds its own keep-outs.
 export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2
@@ -46,11 +53,14 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(TRUSS_POS_DIR)/scan_stitch.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRUSS_POS_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
@@ -58,3 +68,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRUSS_POS_DIR)/routing_layers.tcl
 
 # Finishing: fill cells only, because decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The tiles' layout comes from their own routed GDS.
+TRUSS_POS_TILE_GDS ?= $(TRUSS_POS_ROOT)/build/score_tile/orfs/results/ihp-sg13g2/score_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TRUSS_POS_TILE_GDS)

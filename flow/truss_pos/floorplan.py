@@ -38,6 +38,16 @@ TILE_PIN_HALO = 12.0
 MIN_SPINE = 500.0
 MIN_CHANNEL = 120.0
 
+# Soft blockages at the four corners where the channel meets the spine, each side in um
+MOUTH_BLOCKAGE = 60.0
+
+# Regions for the link registers at the channel's two ends, next to their pads
+PORT_REGION_WIDTH = 80.0
+PORT_REGIONS = {
+    "west": ("event_capture", ["u_event_receiver.rise_*", "u_event_receiver.fall_*", "u_clock_reset.u_ev_clock_mux.*"]),
+    "east": ("result_launch", ["u_result_path.u_serializer.res_*", "u_result_path.u_serializer.phase*", "u_pad_res_*"]),
+}
+
 
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
@@ -163,7 +173,71 @@ def write_macros(path, fp):
         "        [expr {[$box xMax] + [ord::microns_to_dbu $east]}] [expr {[$box yMax] + $halo}]",
         "}",
         "",
+        "# Link registers next to their pads",
+        "# The event link's DDR capture flops and the ev_clk test mux sit at the channel's west end",
+        "# beside the event pads, so that data and ev_clk reach them by matched short routes, and",
+        "# the ev_clk tree starts next to its pad. The result link's output",
+        "# flops and the res_clk divider sit at its east end, so that data and forwarded clock",
+        "# leave through equal paths. A pattern that names an output pad takes the cell that",
+        "# drives it, such as the scan output mux in front of res_data[3:0].",
+        "proc port_region {name box patterns} {",
+        "    set block [ord::get_db_block]",
+        "    set region [odb::dbRegion_create $block $name]",
+        "    $region setRegionType INCLUSIVE",
+        "    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1",
+        "    odb::dbBox_create $region $x0 $y0 $x1 $y1",
+        "    set group [odb::dbGroup_create $region $name]",
+        "    foreach inst [$block getInsts] {",
+        "        foreach pattern $patterns {",
+        "            if {![string match $pattern [$inst getName]]} {",
+        "                continue",
+        "            }",
+        "            set member $inst",
+        "            if {[[$inst getMaster] isPad]} {",
+        "                set output [$inst findITerm c2p]",
+        "                if {$output eq \"NULL\"} {",
+        "                    continue",
+        "                }",
+        "                foreach iterm [[$output getNet] getITerms] {",
+        "                    if {[$iterm isOutputSignal]} {",
+        "                        set member [$iterm getInst]",
+        "                    }",
+        "                }",
+        "            }",
+        "            if {![[$member getMaster] isPad] && [$member getGroup] eq \"NULL\"} {",
+        "                $group addInst $member",
+        "            }",
+        "        }",
+        "    }",
+        "}",
     ]
+    lines += [
+        "",
+        "# Channel mouths",
+        "# Where the channel meets the spine, the buses that run up the spine's edges to the tile",
+        "# pins cross the channel's own wires beside the tile corners. Soft blockages keep the",
+        "# placer from packing cells there, which overflowed global routing by a few tracks.",
+    ]
+    half = MOUTH_BLOCKAGE / 2
+    for x in fp["spine"]:
+        for y in fp["channel"]:
+            box = (x - half, y - half, x + half, y + half)
+            lines.append(
+                "[odb::dbBlockage_create [ord::get_db_block] "
+                + " ".join(f"[ord::microns_to_dbu {value:.2f}]" for value in box)
+                + "] setSoft"
+            )
+    x0, _, x1, _ = fp["core"]
+    low, high = fp["channel"]
+    halo = TILE_HALO + 1.0
+    boxes = {
+        "west": (x0, low + halo, x0 + PORT_REGION_WIDTH, high - halo),
+        "east": (x1 - PORT_REGION_WIDTH, low + halo, x1, high - halo),
+    }
+    for side, (name, patterns) in PORT_REGIONS.items():
+        box = " ".join(f"{value:.2f}" for value in boxes[side])
+        lines.append(f"port_region {name} {{{box}}} {{{' '.join(patterns)}}}")
+    lines.append("")
     path.write_text("\n".join(lines))
 
 

@@ -19,3 +19,52 @@ foreach inst [[ord::get_db_block] getInsts] {
         [expr {[$box xMin] - [ord::microns_to_dbu $west]}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + [ord::microns_to_dbu $east]}] [expr {[$box yMax] + $halo}]
 }
+
+# Link registers next to their pads
+# The event link's DDR capture flops and the ev_clk test mux sit at the channel's west end
+# beside the event pads, so that data and ev_clk reach them by matched short routes, and
+# the ev_clk tree starts next to its pad. The result link's output
+# flops and the res_clk divider sit at its east end, so that data and forwarded clock
+# leave through equal paths. A pattern that names an output pad takes the cell that
+# drives it, such as the scan output mux in front of res_data[3:0].
+proc port_region {name box patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            set member $inst
+            if {[[$inst getMaster] isPad]} {
+                set output [$inst findITerm c2p]
+                if {$output eq "NULL"} {
+                    continue
+                }
+                foreach iterm [[$output getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set member [$iterm getInst]
+                    }
+                }
+            }
+            if {![[$member getMaster] isPad] && [$member getGroup] eq "NULL"} {
+                $group addInst $member
+            }
+        }
+    }
+}
+
+# Channel mouths
+# Where the channel meets the spine, the buses that run up the spine's edges to the tile
+# pins cross the channel's own wires beside the tile corners. Soft blockages keep the
+# placer from packing cells there, which overflowed global routing by a few tracks.
+[odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu 1161.36] [ord::microns_to_dbu 1391.28] [ord::microns_to_dbu 1221.36] [ord::microns_to_dbu 1451.28]] setSoft
+[odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu 1161.36] [ord::microns_to_dbu 1527.36] [ord::microns_to_dbu 1221.36] [ord::microns_to_dbu 1587.36]] setSoft
+[odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu 1758.96] [ord::microns_to_dbu 1391.28] [ord::microns_to_dbu 1818.96] [ord::microns_to_dbu 1451.28]] setSoft
+[odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu 1758.96] [ord::microns_to_dbu 1527.36] [ord::microns_to_dbu 1818.96] [ord::microns_to_dbu 1587.36]] setSoft
+port_region event_capture {390.24 1427.28 470.24 1551.36} {u_event_receiver.rise_* u_event_receiver.fall_* u_clock_reset.u_ev_clock_mux.*}
+port_region result_launch {2510.08 1427.28 2590.08 1551.36} {u_result_path.u_serializer.res_* u_result_path.u_serializer.phase* u_pad_res_*}

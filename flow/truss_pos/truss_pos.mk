@@ -1,4 +1,4 @@
-# Truss-POS chip top: synthesis with the tiles as macros, floorplan with the pad ring, placement
+# Truss-POS chip top: synthesis with the tiles as macros, the layout flow and the chip GDS
 
 TRUSS_POS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(TRUSS_POS_DIR)/../..)
@@ -20,6 +20,7 @@ truss_pos_MACRO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 truss_pos_MACRO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(TRUSS_POS_TILE_VIEWS)/score_tile.lef
 truss_pos_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 truss_pos_KEEP_MODULES :=
+truss_pos_CLOCK_SKEW := 0.2
 truss_pos_SCAN_OUTPUTS :=
 truss_pos_EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
 
@@ -31,22 +32,55 @@ TRUSS_POS_GENERATED := $(TRUSS_POS_DIR)/floorplan.mk $(TRUSS_POS_DIR)/macro_plac
 $(TRUSS_POS_GENERATED) &: $(TRUSS_POS_DIR)/floorplan.py $(PROJECT_ROOT)/flow/score_tile/floorplan.mk
 	python3 $(TRUSS_POS_DIR)/floorplan.py --platform $(PLATFORM_DIR) --out $(TRUSS_POS_DIR)
 
-.PHONY: truss_pos-floorplan-scripts truss_pos-floorplan truss_pos-place truss_pos-timing truss_pos-picture
+.PHONY: truss_pos-floorplan-scripts truss_pos-floorplan truss_pos-place truss_pos-timing truss_pos-picture \
+	truss_pos-route truss_pos-gds
 truss_pos-floorplan-scripts: $(TRUSS_POS_GENERATED)
 
 truss_pos-floorplan: $(TRUSS_POS_GENERATED) truss_pos-stage-floorplan $(truss_pos_RESULTS)/2_floorplan.odb.def
 
 truss_pos-place: $(TRUSS_POS_GENERATED) truss_pos-stage-place $(truss_pos_RESULTS)/3_place.odb.def
 
-# Slow-corner timing of the placed top, for triage
-truss_pos-timing: $(truss_pos_RESULTS)/3_place.odb
+# Timing of a saved stage at one corner, for triage: make truss_pos-timing STAGE=4_cts CORNER=fast
+STAGE ?= 3_place
+CORNER ?= slow
+truss_pos-timing: $(truss_pos_RESULTS)/$(STAGE).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) TRUSS_POS_TILE_VIEWS=$(TRUSS_POS_TILE_VIEWS) TRUSS_POS_ODB=$< \
-	    TRUSS_POS_SDC=$(truss_pos_SDC) $(PNR_EXE) -exit $(TRUSS_POS_DIR)/timing_report.tcl \
-	    > $(truss_pos_REPORTS)/3_place_timing.txt 2>&1
-	grep -E "^(wns|tns|worst)" $(truss_pos_REPORTS)/3_place_timing.txt
+	    TRUSS_POS_SDC=$(truss_pos_SDC) TRUSS_POS_CORNER=$(CORNER) \
+	    $(if $(filter 2_% 3_%,$(STAGE)),,TRUSS_POS_PROPAGATED=1) \
+	    $(if $(filter 6_final,$(STAGE)),TRUSS_POS_SPEF=$(truss_pos_RESULTS)/6_final.spef) \
+	    $(PNR_EXE) -exit -threads $(NUM_CORES) $(TRUSS_POS_DIR)/timing_report.tcl \
+	    > $(truss_pos_REPORTS)/$(STAGE)_timing_$(CORNER).txt 2>&1
+	grep -E "^(wns|tns|worst)" $(truss_pos_REPORTS)/$(STAGE)_timing_$(CORNER).txt
 
-# Picture of the placed top, drawn from its DEF
-truss_pos-picture: $(truss_pos_RESULTS)/3_place.odb.def
+# Picture of a saved stage, drawn from its DEF: make truss_pos-picture STAGE=6_final
+truss_pos-picture: $(truss_pos_RESULTS)/$(STAGE).odb.def
 	cd $(truss_pos_BUILD) && QT_QPA_PLATFORM=offscreen TRUSS_POS_DEF=$< \
-	    TRUSS_POS_IMAGE=$(truss_pos_REPORTS)/3_place.png TRUSS_POS_TILE_LEF=$(TRUSS_POS_TILE_VIEWS)/score_tile.lef \
+	    TRUSS_POS_IMAGE=$(truss_pos_REPORTS)/$(STAGE).png TRUSS_POS_TILE_LEF=$(TRUSS_POS_TILE_VIEWS)/score_tile.lef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit $(TRUSS_POS_DIR)/picture.tcl
+
+# Layout through detailed routing, filler cells, the flow's GDS and its final report
+truss_pos-route: $(TRUSS_POS_GENERATED) truss_pos-stage-finish $(truss_pos_RESULTS)/6_final.odb.def
+
+# Chip GDS: the flow's GDS with the tiles merged in, then the seal ring and fill
+# The kit's scripts draw the seal ring and the metal fill. Its Activ and GatPoly fill takes
+# far too long on this die, so fill_front_end.py fills those two layers.
+TRUSS_POS_FINAL := $(truss_pos_BUILD)/final
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r
+TRUSS_POS_DIE := $(word 6,$(shell grep DIE_AREA $(TRUSS_POS_DIR)/floorplan.mk))
+
+$(TRUSS_POS_FINAL)/truss_pos_sealed.gds: $(truss_pos_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	$(kit_klayout) $(KIT_SCRIPTS)/sealring.py -rd width=$(TRUSS_POS_DIE) -rd height=$(TRUSS_POS_DIE) \
+	    -rd input=$< -rd output=$@ > $(@D)/sealring.log 2>&1 || (tail -20 $(@D)/sealring.log; exit 1)
+
+$(TRUSS_POS_FINAL)/truss_pos_front_end_fill.gds: $(TRUSS_POS_FINAL)/truss_pos_sealed.gds $(TRUSS_POS_DIR)/fill_front_end.py
+	python3 $(TRUSS_POS_DIR)/fill_front_end.py $< $@ > $(@D)/front_end_fill.log
+	cat $(@D)/front_end_fill.log
+
+$(TRUSS_POS_FINAL)/truss_pos.gds: $(TRUSS_POS_FINAL)/truss_pos_front_end_fill.gds
+	$(kit_klayout) $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	    > $(@D)/metal_fill.log 2>&1 || (tail -20 $(@D)/metal_fill.log; exit 1)
+
+truss_pos-gds: $(TRUSS_POS_FINAL)/truss_pos.gds
