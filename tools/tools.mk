@@ -45,13 +45,36 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-stage-STAGE (a stage of the flow: floorplan,
 # place, cts, route, finish, generate_abstract), and the files NAME_NETLIST and NAME_RESULTS.
+FORCE:
+.PHONY: FORCE
+
 define tool_rules
 $(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
 $(1)_RESULTS := $$($(1)_BUILD)/orfs/results/$(PLATFORM)/$(1)/base
 $(1)_REPORTS := $$($(1)_BUILD)/orfs/reports/$(PLATFORM)/$(1)/base
 $(1)_LOGS := $$($(1)_BUILD)/orfs/logs/$(PLATFORM)/$(1)/base
 
-$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl
+# Stages are redone when the content of their inputs changes, not their dates: each
+# stamp holds the inputs' checksums and is rewritten only when one of them differs.
+$(1)_SYNTH_STAMP := $$($(1)_BUILD)/stamps/synth.sha256
+$(1)_LAYOUT_STAMP := $$($(1)_BUILD)/stamps/layout.sha256
+$(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$(dir $$($(1)_CONFIG))*.mk \
+	$$(dir $$($(1)_CONFIG))*.py $(PROJECT_ROOT)/flow/common/*.tcl $(TOOLS_DIR)/*.tcl)
+
+$$($(1)_SYNTH_STAMP): FORCE
+	mkdir -p $$(@D)
+	{ sha256sum $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS); \
+	  echo "$$($(1)_DONT_USE) $$($(1)_KEEP_MODULES)"; } > $$@.new
+	cmp -s $$@.new $$@ || mv $$@.new $$@
+	rm -f $$@.new
+
+$$($(1)_LAYOUT_STAMP): $$($(1)_NETLIST) FORCE
+	mkdir -p $$(@D)
+	sha256sum $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_LAYOUT_INPUTS) > $$@.new
+	cmp -s $$@.new $$@ || mv $$@.new $$@
+	rm -f $$@.new
+
+$$($(1)_NETLIST): $$($(1)_SYNTH_STAMP)
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	env DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    VERILOG_FILES="$$(abspath $$($(1)_RTL))" RTL_INCLUDE_DIR=$(PROJECT_ROOT)/rtl \
@@ -74,7 +97,10 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$$(if $$($(1)_CLOCK_SKEW),CTS_MAX_SKEW=$$($(1)_CLOCK_SKEW) PRE_CTS_TCL=$(TOOLS_DIR)/clock_tree.tcl) \
 	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC)
+# A changed netlist, constraint or layout script clears every saved stage, since the
+# flow itself goes by dates and would keep them.
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_LAYOUT_STAMP)
+	rm -rf $$($(1)_RESULTS) $$($(1)_LOGS) $$($(1)_REPORTS)
 	mkdir -p $$(@D)
 	cp $$($(1)_NETLIST) $$@
 	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
