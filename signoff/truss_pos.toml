@@ -22,84 +22,83 @@ lib = { slow = "build/score_tile/views/score_tile_slow.lib", typical = "build/sc
 name = "sg13g2_IOPadIn"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadOut30mA"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "sg13g2_IOPadVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadVss"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVss"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler200"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler1000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler2000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler4000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "flow/truss_pos/views/bondpad_70x70.lib", typical = "flow/truss_pos/views/bondpad_70x70.lib", fast = "flow/truss_pos/views/bondpad_70x70.lib" }
+model = ["tb/models/bondpad_70x70.v"]
 
 # Each output pad drives the board's 10 pF, which lies inside its Liberty tables
 # but above the pad's own max_capacitance.
@@ -115,9 +114,50 @@ reason = "scan lockup latches, one in front of each tile's scan input and one at
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = []
+ports = ["u_tile0/scan_in", "u_tile1/scan_in", "u_tile2/scan_in", "u_tile3/scan_in"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement"
+
+# Clock-domain crossings and asynchronous inputs, each with its scheme
+[[crossing]]
+scheme = "synchroniser"
+from = ["res_stall"]
+to = ["u_result_path.u_serializer.u_stall_sync.first_stage"]
+reason = "the receiver's stall is asynchronous and enters through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_receiver.drop_toggle", "u_event_receiver.u_fifo.read_pointer_gray", "u_event_receiver.u_fifo.write_pointer_gray", "u_spi_registers.u_register_file.read_done_toggle", "u_spi_registers.u_spi_slave.read_toggle", "u_spi_registers.u_spi_slave.table_toggle", "u_spi_registers.u_spi_slave.write_toggle"]
+reason = "Gray-coded FIFO pointers and handshake toggles, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_clock_reset.soft_reset_active"]
+modes = ["func"]
+reason = "the chip reset and the soft reset assert asynchronously and are released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_tile*.rst_n"]
+modes = ["func"]
+reason = "the tiles' datapath reset comes from the clk reset synchronizer, which rst_n clears asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_registers.u_register_file.read_data"]
+to = ["u_spi_registers.u_spi_slave.read_shift"]
+reason = "register read data is held on clk and loaded into the SPI shift register only after the synchronized response toggle shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_registers.u_spi_slave.data_shift", "u_spi_registers.u_spi_slave.register_address"]
+reason = "the SPI side holds the written address and data until the clk side has taken them on its synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_receiver.u_fifo.g_entry[*].storage"]
+reason = "a FIFO entry is written before its Gray write pointer moves, and is read only after the synchronized pointer shows it"
 
 [[mode]]
 name = "func"

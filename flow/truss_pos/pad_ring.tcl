@@ -108,3 +108,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] {*}$pad_cells
 
 remove_io_rows
+
+# Port pins on TopMetal1
+# Signals stay on TopMetal1 and below; TopMetal2 carries power only. The bond pad holds
+# the whole metal stack, so each signal port's pin moves from its TopMetal2 shape to the
+# TopMetal1 shape under it, which the bond pad joins to the pad opening.
+set tech [ord::get_db_tech]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] ne $top_metal2} {
+                continue
+            }
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $pin $top_metal1 {*}$rect
+        }
+    }
+}
