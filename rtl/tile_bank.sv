@@ -51,7 +51,10 @@ module tile_bank
   end
 
   // read and write mux
-  assign sram_enable = rd_en | write_pending;
+  // The SRAMs are disabled in reset, because a pending write that starts set
+  // behind a reset net already low (a random start in simulation) is cleared
+  // only at the first edge, where the SRAMs would take it into the table.
+  assign sram_enable = rst_n & (rd_en | write_pending);
   assign sram_write = write_pending & ~rd_en;
   assign sram_address = rd_en ? rd_addr : write_address;
 
