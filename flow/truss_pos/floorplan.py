@@ -20,7 +20,9 @@ GRID = 0.005
 
 # Core sizing
 UTILIZATION = 0.54
-CELL_AREA_UM2 = 0.50e6
+# Standard-cell area of both levels' synthesized netlists at RTL freeze (the top's own
+# cells and four tiles), from the freeze record in runs/truss_pos/freeze.rst
+CELL_AREA_UM2 = 0.4722e6
 SRAM_COUNT = 8
 SRAM_LEF = "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
 
