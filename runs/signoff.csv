@@ -3,15 +3,15 @@ score_tile,bench_event_interval_cycles,57.8
 score_tile,bench_idle_end_ns,28815
 score_tile,bench_idle_start_ns,251
 score_tile,bench_lone_event_latency_cycles,101.3
-score_tile,cell_area_um2,105743
+score_tile,cell_area_um2,107516
 score_tile,core_area_um2,239230
 score_tile,die_area_um2,826708
 score_tile,excepted_endpoints,0
 score_tile,exceptions,4
-score_tile,hold_slack_ns,0.096325
+score_tile,hold_slack_ns,0.098132
 score_tile,period_ns,9.523
-score_tile,power_mw,11.7458
-score_tile,setup_slack_ns,1.20505
-score_tile,synth_cells,4684
+score_tile,power_mw,12.199
+score_tile,setup_slack_ns,1.11473
+score_tile,synth_cells,4720
 score_tile,timed_endpoints,5318
-score_tile,wire_length_um,299108
+score_tile,wire_length_um,309180
