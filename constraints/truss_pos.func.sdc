@@ -111,9 +111,10 @@ set_false_path -hold -from [get_ports rst_n]
 # The outputs are held low by the synchronized resets, and synthesis takes rst_n itself into
 # that gating. Its assertion then reaches those pads asynchronously, as the ports must go low
 # in reset, and its release cannot change them, because the synchronizers still hold them
-# low. The ports' budgets therefore do not apply to paths from rst_n.
-set reset_gated_outputs [get_ports {ev_ready res_clk res_valid res_data[*] stat_irq stat_busy}]
-set_false_path -setup -from [get_ports rst_n] -to $reset_gated_outputs
+# low. The ports' budgets therefore do not apply to paths from rst_n. The exception runs
+# through the output pads' core pins, so that it also covers the bond pad on each port.
+set reset_gated_pads [get_pins {u_pad_ev_ready*/c2p u_pad_res_*/c2p u_pad_stat_*/c2p}]
+set_false_path -setup -from [get_ports rst_n] -through $reset_gated_pads
 
 # Crossings from ev_clk to clk
 # The event FIFO's Gray write pointer and the drop toggle go through two-flop synchronizers,

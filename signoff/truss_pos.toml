@@ -113,8 +113,8 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches, one in front of each tile's scan input and one at each change of clock domain in a chain"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_tile0/scan_in", "u_tile1/scan_in", "u_tile2/scan_in", "u_tile3/scan_in"]
+hold = { scan_en = 0, "u_tile0/scan_in" = 0, "u_tile1/scan_in" = 0, "u_tile2/scan_in" = 0, "u_tile3/scan_in" = 0 }
+ports = []
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement"
 
@@ -131,17 +131,37 @@ from = ["u_event_receiver.drop_toggle", "u_event_receiver.u_fifo.read_pointer_gr
 reason = "Gray-coded FIFO pointers and handshake toggles, each through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_clock_reset.soft_reset_active"]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_registers.u_spi_slave.*"]
 modes = ["func"]
-reason = "the chip reset and the soft reset assert asynchronously and are released through reset synchronizers in each domain"
+reason = "the SPI side is reset by rst_n directly and by spi_cs_n, without a synchronizer, because spi_sck runs only inside a frame and spi_cs_n is high whenever rst_n changes, so no release meets a clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile*.rst_n"]
+modes = ["func"]
+reason = "the hardened tiles' datapath reset comes from the clk reset synchronizer, which rst_n clears asynchronously; inside each tile it reaches only reset pins, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clock_reset.soft_reset_active", "u_clock_reset.soft_reset_count"]
+modes = ["func"]
+reason = "the soft reset's stretch flops are ordinary clk flops on the clk reset synchronizer; their output is the soft reset's own source, not a stage of a rst_n synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_tile*.rst_n"]
 modes = ["func"]
-reason = "the tiles' datapath reset comes from the clk reset synchronizer, which rst_n clears asynchronously"
+reason = "the chip reset asserts asynchronously and is released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.soft_reset_active"]
+modes = ["func"]
+reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,5 +1,5 @@
 // Behavioural model of the kit's bond pad: metal only, so nothing to simulate.
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 endmodule

@@ -15,9 +15,8 @@ library (truss_bondpad) {
     area : 4900;
     dont_use : true;
     dont_touch : true;
-    pad_cell : true;
     pin (pad) {
-      direction : inout;
+      direction : input;
       capacitance : 0;
     }
   }
