@@ -3,8 +3,7 @@
 
 The kit's own fill script takes far too long for these two layers on a die of this size, so
 we fill them here in squares: GatPoly in the strip between the seal ring and the bond pads,
-Activ in the rest of the free area around the core. The kit's script fills the metal
-layers after this step.
+Activ in the rest of the free area around the core. The metal fill comes before this step.
 """
 
 import argparse
@@ -14,6 +13,7 @@ import klayout.db as db
 # Layers (layer, datatype)
 ACTIV_FILLER = (1, 22)
 GATPOLY_FILLER = (5, 22)
+FILLER = 22
 
 # Fill squares and their pitch, um: both layers allow 5 um squares, and 1 um of space meets
 # the spacing rules of either filler to its own kind.
@@ -25,6 +25,10 @@ PITCH = 6.0
 CELL_KEEPOUT = 1.2
 SEAL_RING_INNER = 37.5
 BOND_PAD_OFFSET = 70.0
+
+# The seal ring's inner edge is chamfered at the die corners and reaches further in there,
+# so the fill leaves out a square at each corner.
+CORNER_KEEPOUT = 100.0
 
 
 def fill_cell(layout, name, layer):
@@ -53,14 +57,23 @@ def main():
     die = top.bbox()
 
     # Free area inside the seal ring
-    # Vias of the routing are cells too, and carry no front-end layer.
+    # Vias of the routing and the metal fill are cells too, and carry no front-end layer.
+    drawn = [index for index in layout.layer_indexes() if layout.get_info(index).datatype != FILLER]
     outlines = db.Region()
     for inst in top.each_inst():
-        if not inst.cell.name.startswith(("sealring", "VIA_")):
-            outlines.insert(inst.bbox())
+        cell = inst.cell
+        if cell.name.startswith(("sealring", "VIA_")):
+            continue
+        if all(cell.bbox(index).empty() for index in drawn):
+            continue
+        outlines.insert(inst.bbox())
     outlines.merge()
     keepout = outlines.sized(int(round(CELL_KEEPOUT / dbu)))
     free = shrunk(die, SEAL_RING_INNER, dbu) - keepout
+    corner = int(round(CORNER_KEEPOUT / dbu))
+    for x, y in ((die.left, die.bottom), (die.right - corner, die.bottom),
+                 (die.left, die.top - corner), (die.right - corner, die.top - corner)):
+        free -= db.Region(db.Box(x, y, x + corner, y + corner))
 
     # GatPoly outside the bond pads' line, Activ inside it
     pad_line = shrunk(die, BOND_PAD_OFFSET - CELL_KEEPOUT, dbu)

@@ -62,25 +62,33 @@ truss_pos-picture: $(truss_pos_RESULTS)/$(STAGE).odb.def
 truss_pos-route: $(TRUSS_POS_GENERATED) truss_pos-stage-finish $(truss_pos_RESULTS)/6_final.odb.def
 
 # Chip GDS: the flow's GDS with the tiles merged in, then the seal ring and fill
-# The kit's scripts draw the seal ring and the metal fill. Its Activ and GatPoly fill takes
-# far too long on this die, so fill_front_end.py fills those two layers.
+# The kit's scripts draw the seal ring and most of the metal fill. fill_metal.py fills the
+# sparse parts of the core first, because the kit's 1 um squares leave no room there for a
+# denser fill. The kit's Activ and GatPoly fill takes far too long on this die, so
+# fill_front_end.py fills those two layers last.
 TRUSS_POS_FINAL := $(truss_pos_BUILD)/final
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r
 TRUSS_POS_DIE := $(word 6,$(shell grep DIE_AREA $(TRUSS_POS_DIR)/floorplan.mk))
+TRUSS_POS_CORE := $(wordlist 4,7,$(shell grep CORE_AREA $(TRUSS_POS_DIR)/floorplan.mk))
 
 $(TRUSS_POS_FINAL)/truss_pos_sealed.gds: $(truss_pos_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	$(kit_klayout) $(KIT_SCRIPTS)/sealring.py -rd width=$(TRUSS_POS_DIE) -rd height=$(TRUSS_POS_DIE) \
 	    -rd input=$< -rd output=$@ > $(@D)/sealring.log 2>&1 || (tail -20 $(@D)/sealring.log; exit 1)
 
-$(TRUSS_POS_FINAL)/truss_pos_front_end_fill.gds: $(TRUSS_POS_FINAL)/truss_pos_sealed.gds $(TRUSS_POS_DIR)/fill_front_end.py
-	python3 $(TRUSS_POS_DIR)/fill_front_end.py $< $@ > $(@D)/front_end_fill.log
-	cat $(@D)/front_end_fill.log
+$(TRUSS_POS_FINAL)/truss_pos_core_fill.gds: $(TRUSS_POS_FINAL)/truss_pos_sealed.gds $(TRUSS_POS_DIR)/fill_metal.py
+	python3 $(TRUSS_POS_DIR)/fill_metal.py --area $(TRUSS_POS_CORE) --threads $(NUM_CORES) $< $@ \
+	    > $(@D)/core_fill.log 2>&1 || (tail -20 $(@D)/core_fill.log; exit 1)
+	cat $(@D)/core_fill.log
 
-$(TRUSS_POS_FINAL)/truss_pos.gds: $(TRUSS_POS_FINAL)/truss_pos_front_end_fill.gds
+$(TRUSS_POS_FINAL)/truss_pos_metal_fill.gds: $(TRUSS_POS_FINAL)/truss_pos_core_fill.gds
 	$(kit_klayout) $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	    > $(@D)/metal_fill.log 2>&1 || (tail -20 $(@D)/metal_fill.log; exit 1)
+
+$(TRUSS_POS_FINAL)/truss_pos.gds: $(TRUSS_POS_FINAL)/truss_pos_metal_fill.gds $(TRUSS_POS_DIR)/fill_front_end.py
+	python3 $(TRUSS_POS_DIR)/fill_front_end.py $< $@ > $(@D)/front_end_fill.log
+	cat $(@D)/front_end_fill.log
 
 truss_pos-gds: $(TRUSS_POS_FINAL)/truss_pos.gds
