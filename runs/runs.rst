@@ -91,3 +91,66 @@ database. Area is the die.
      - 6 edges
      - not run
      - 8.880
+   * - `top-route-1 <truss_pos/route-1.rst>`_
+     - truss_pos
+     - GDS
+     - +0.85 (router)
+     - 0
+     - 
+     - a few tracks, Metal2
+     - 0
+     - 8.880
+   * - `top-route-2 <truss_pos/route-2.rst>`_
+     - truss_pos
+     - GDS, timing sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 8.880
+   * - `top-route-3 <truss_pos/route-3.rst>`_
+     - truss_pos
+     - GDS, timing sign-off
+     - +1.63 (fast)
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 8.880
+   * - `top-route-4 <truss_pos/route-4.rst>`_
+     - truss_pos
+     - GDS, whole sign-off
+     - +0.797
+     - 0
+     - +0.105
+     - 0
+     - 30 density windows
+     - 8.880
+   * - `top-fill-1 <truss_pos/fill-1.rst>`_
+     - truss_pos
+     - GDS with own fill (trial)
+     - 
+     - 
+     - 
+     - 
+     - density clean
+     - 8.880
+   * - `tile-signoff-1 <score_tile/signoff-1.rst>`_
+     - score_tile
+     - whole sign-off, PASS
+     - +1.205
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 0.827
+   * - `freeze <truss_pos/freeze.rst>`_
+     - both
+     - RTL freeze, outline
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8.821
