@@ -502,13 +502,22 @@ core area, and we size the core so that this is 54% at RTL freeze:
 One SRAM is 784.48 x 336.46 um, so the eight take 2.11 mm2. The estimate of
 32,000 cells at about 15.6 um2 each gives 0.50 mm2. The core then needs
 2.61 / 0.54 = 4.84 mm2, which is about 2,200 um on a side. The first synthesis
-replaces the cell estimate, and runs/ gives the figure.
+replaces the cell estimate.
+
+The RTL is frozen. At freeze the synthesized netlists hold 0.1612 mm2 of the
+top's own cells and 4 x 0.0778 mm2 of tile cells, 0.4722 mm2 in all, so the core
+is (0.4722 + 2.1116) / 0.54 = 4.785 mm2. Rounded up to whole rows and sites it
+is 2,188.80 x 2,188.62 um, and the die is 2,970 um square (die_area_um2 =
+8,820,900). The spine is then 586.6 um wide and the channel 124.7 um high. The
+freeze record in runs/ has the figures, and the floorplan generator takes the
+cell area from it.
 
 The die adds the pad ring on each side: a core margin of about 70 um, pads
 180 um deep, and 140 um from the pads' outer edge to the die edge for the bond
-pads and the seal ring. That is 2,200 + 2 x (70 + 180 + 140) = 2,980 um. Each
-side then has 2,340 um between its 180 um corner cells for 14 pads of 80 um,
-about 167 um apart.
+pads and the seal ring. With the planned core that is 2,200 + 2 x (70 + 180 +
+140) = 2,980 um, and with the core at freeze 2,970 um. Each side then has about
+2,330 um between its 180 um corner cells for 14 pads of 80 um, about 166 um
+apart.
 
 .. code-block:: text
 
