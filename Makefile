@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 .PHONY: all ci model cases bench mutants early tile-ci check-floorplan signoff signoff-tile signoff-top summary
 
-all: truss_pos-place
+all: truss_pos-gds
 
 # Reference model and generated cases
 model:
@@ -67,10 +67,10 @@ ci: model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth ch
 	@echo "ci: passed, 0 failed"
 
 # Full sign-off of both levels, tile first
-signoff-tile:
+signoff-tile: score_tile-gds
 	$(SIGNOFF) run signoff/score_tile.toml
 
-signoff-top:
+signoff-top: signoff-tile truss_pos-gds
 	$(SIGNOFF) run signoff/truss_pos.toml
 
 # Idle power runs for the power ratio, after the whole runs

@@ -91,4 +91,7 @@ $(TRUSS_POS_FINAL)/truss_pos.gds: $(TRUSS_POS_FINAL)/truss_pos_metal_fill.gds $(
 	python3 $(TRUSS_POS_DIR)/fill_front_end.py $< $@ > $(@D)/front_end_fill.log
 	cat $(@D)/front_end_fill.log
 
-truss_pos-gds: $(TRUSS_POS_FINAL)/truss_pos.gds
+# The layout is brought up to date first, so a changed netlist, constraint or script
+# reaches the chip GDS.
+truss_pos-gds: truss_pos-route
+	$(MAKE) $(TRUSS_POS_FINAL)/truss_pos.gds
