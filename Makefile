@@ -63,8 +63,11 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-ci: model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth check-utilization early
-	@echo "ci: passed, 0 failed"
+CI_STEPS := model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth check-utilization early
+
+# make stops at the first step that fails, so reaching the end means every step passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Full sign-off of both levels, tile first
 signoff-tile: score_tile-gds
