@@ -53,7 +53,7 @@ module scan_shift_tb;
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       pattern[chain] = new[longest + PATTERN_BITS];
-      for (int bit = 0; bit < longest + PATTERN_BITS; bit++) pattern[chain][bit] = $urandom_range(1, 0);
+      for (int index = 0; index < longest + PATTERN_BITS; index++) pattern[chain][index] = $urandom_range(1, 0);
     end
 
     // reset, then shift all chains together
@@ -87,7 +87,10 @@ module scan_shift_tb;
                  length[chain], polarity[chain] ? ", inverted" : "");
       end
     end
-    $display(failed == 0 ? "SCAN SHIFT PASS" : "SCAN SHIFT FAIL");
+    if (failed == 0)
+      $display("SCAN SHIFT PASS");
+    else
+      $display("SCAN SHIFT FAIL");
     $finish;
   end
 
