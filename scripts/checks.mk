@@ -115,7 +115,7 @@ check-power-ratio-fails:
 # DC electromigration of each level's grid, from sign-off's currents and layout
 EM_LEFS_score_tile := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(CHECK_SRAM).lef
 EM_LEFS_truss_pos := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
-	$(CHECK_TILE_VIEWS)/score_tile.lef
+	$(KIT_LEF)/bondpad_70x70.lef $(CHECK_TILE_VIEWS)/score_tile.lef
 EM_SHAPES = mkdir -p $(CHECKS_BUILD)/em_$(1) && \
 	nets=$$(cd $(2)/ir && ls *.current.csv | sed 's/\.current\.csv$$//') && \
 	env EM_LEFS="$(EM_LEFS_$(1))" EM_DEF=$(2)/layout/final.def EM_NETS="$$nets" \
