@@ -287,7 +287,8 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        floorplan and scan targets.
      - The tile's DEF with the lower SRAM unmirrored.
 
-Current results:
+Current results, from the frozen design's layouts of runs top-signoff-2 and
+tile-signoff-2:
 
 .. list-table::
    :header-rows: 1
@@ -296,34 +297,33 @@ Current results:
      - Run on
      - Result
    * - four-state
-     - RTL, and the synthesized netlists of both levels
-     - pass (693 samples, every output known); the damaged RTL fails
+     - RTL, and the final netlists of both levels
+     - pass (693 samples, every control output known); the damaged RTL fails
        (``stat_busy`` unknown while ``rst_n`` is low)
    * - scan shift
-     - the routed tile (one chain of 822 flops)
-     - pass; the damaged netlist fails (``scan_out`` unknown). The chip's
-       four chains are not run yet, because the top is not routed.
+     - the routed top and tile netlists
+     - pass: four chains of 1,371, 1,371, 1,371 and 1,370 flops each shift
+       256 bits cleanly; the damaged tile netlist fails (``scan_out``
+       unknown)
    * - idle power ratio
-     - nothing yet
-     - fails, because no idle power run exists at either level
+     - the power checks of the workload and idle runs at both levels
+     - pass, 4.8%: idle standard cells 1.889 mW (top 1.876 + 4 x 0.003)
+       against 39.733 mW (top 8.647 + 4 x 7.771)
    * - DC electromigration
-     - the routed tile, from a sign-off run of its layout
-     - pass, worst ratio 0.10 (Metal1, VDD); the doctored currents fail
-       (22.7 times the Metal1 limit on a 0.44 um rail). The top is not run yet.
+     - both levels' grids, from their sign-off runs
+     - tile pass, worst 0.10 of the limit; top fails at 4.5 on one Metal5
+       segment in the west pad ring that has no matched shape and is taken at
+       minimum width, listed in signoff/pending; all else at most 0.47
    * - utilization
      - both synthesized netlists and the top's floorplan
-     - 53.3% (pass); the enlarged core fails at 44.8%
+     - 53.9% (pass); the enlarged core fails at 44.8%
    * - skew and insertion delay
-     - the routed tile
-     - ``clk``: 822 flops and 2 SRAMs, 0.563 to 0.659 ns, mean 0.625 ns,
-       skew 0.096 ns (slow corner, late arrivals). The top fails with "no
-       clock tree yet"; the placed tile fails so too.
+     - the routed tile and top
+     - tile ``clk`` 0.563 to 0.659 ns; the top's four clocks are reported at
+       the slow corner (``spi_sck`` 1.99 to 2.32 ns, skew 0.33 ns)
    * - flat timing
-     - nothing yet
-     - fails, because the top has no final netlist or parasitics. The script
-       was tried on the routed tile alone, where it matches the tile's own
-       slack (setup 1.205 ns at slow, hold 0.096 ns at fast), and a clock cut
-       to 4 ns failed there with -4.318 ns.
+     - both levels' final netlists and parasitics, linked flat
+     - pass: setup +0.536 ns (func, slow), hold +0.091 ns (fast), both modes
 
 Sign-off
 --------

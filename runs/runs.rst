@@ -154,3 +154,30 @@ database. Area is the die.
      - 
      - 
      - 8.821
+   * - `top-signoff-1 <truss_pos/signoff-1.rst>`_
+     - truss_pos
+     - whole sign-off, FAIL
+     - +0.797
+     - 0
+     - +0.105
+     - 0
+     - 48
+     - 8.880
+   * - `tile-signoff-2 <score_tile/signoff-2.rst>`_
+     - score_tile
+     - whole sign-off, PASS (frozen)
+     - +1.115
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 0.827
+   * - `top-signoff-2 <truss_pos/signoff-2.rst>`_
+     - truss_pos
+     - whole sign-off, OPEN (frozen)
+     - +0.538
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 8.821
