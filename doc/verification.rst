@@ -1,7 +1,7 @@
 Truss-POS verification
 ======================
 
-Truss-POS is verified against its interface specification in three layers. A
+Truss-POS is checked against its interface specification in three layers. A
 bit-exact reference model in Python defines every result and writes the test
 cases. A self-checking testbench, written from the specification alone, runs
 the chip top against those cases on the RTL and on the
