@@ -181,3 +181,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `top-signoff-3 <truss_pos/signoff-3.rst>`_
+     - truss_pos
+     - clean rebuild, whole sign-off, OPEN but record
+     - +0.299
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 8.821
