@@ -105,3 +105,9 @@ output_pct = [0.0, 45.0]
 [[goal]]
 figure = "bench_event_interval_cycles"
 max = 64
+
+# Outline at RTL freeze: the synthesized standard cells of both levels and the eight SRAMs at
+# 54% utilization give a 2,188.8 um square core, and a 2,970 um square die around it.
+[[goal]]
+figure = "die_area_um2"
+max = 8820900
