@@ -10,6 +10,9 @@ SIGNOFF ?= signoff
 include flow/score_tile/score_tile.mk
 include flow/truss_pos/truss_pos.mk
 include scripts/checks.mk
+-include eco/eco.mk
+-include flow/eco/eco_layout.mk
+-include flow/handoff.mk
 
 SHELL := /bin/bash
 

@@ -19,7 +19,14 @@ module truss_reset_sync (
     end
   end
 
-  // scan controls every reset pin straight from rst_n
-  assign rst_n_out = test_mode ? rst_n : second_stage;
+  // Scan controls every reset pin straight from rst_n. The bypass is a kit
+  // cell so that synthesis cannot fold it into the reset's own gating, and
+  // the reset tree then starts at the second stage in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0(second_stage),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

@@ -138,20 +138,6 @@ modes = ["func"]
 reason = "the SPI side is reset by rst_n directly and by spi_cs_n, without a synchronizer, because spi_sck runs only inside a frame and spi_cs_n is high whenever rst_n changes, so no release meets a clock edge"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_tile*.rst_n"]
-modes = ["func"]
-reason = "the hardened tiles' datapath reset comes from the clk reset synchronizer, which rst_n clears asynchronously; inside each tile it reaches only reset pins, which its own sign-off checks"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_clock_reset.soft_reset_active", "u_clock_reset.soft_reset_count"]
-modes = ["func"]
-reason = "the soft reset's stretch flops are ordinary clk flops on the clk reset synchronizer; their output is the soft reset's own source, not a stage of a rst_n synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
