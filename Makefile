@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 include flow/score_tile/score_tile.mk
 include flow/truss_pos/truss_pos.mk
 include scripts/checks.mk
+include scripts/ci_top.mk
 -include eco/eco.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
@@ -66,7 +67,7 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-CI_STEPS := model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth check-utilization early
+CI_STEPS := model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth top-ci check-top-floorplan check-utilization early
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 ci: $(CI_STEPS)
