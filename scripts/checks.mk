@@ -34,14 +34,14 @@ CHECK_LIBS_fast_1p32V_m40C := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-four-state-netlist \
 	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-power-ratio \
-	check-power-ratio-fails check-em check-em-fails check-utilization check-utilization-fails \
-	check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails
+	check-power-ratio-fails check-em check-em-fails check-em-shape-fails check-utilization \
+	check-utilization-fails check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails
 
 own-checks: check-four-state check-four-state-netlist check-scan-shift check-power-ratio check-em \
 	check-utilization check-clocks check-flat-timing
 
 own-checks-fail: check-four-state-fails check-scan-shift-fails check-power-ratio-fails check-em-fails \
-	check-utilization-fails check-clocks-fails check-flat-timing-fails
+	check-em-shape-fails check-utilization-fails check-clocks-fails check-flat-timing-fails
 
 # A companion run: $(call must_fail,COMMAND,TEXT) passes only when COMMAND fails and prints TEXT.
 must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
@@ -116,27 +116,39 @@ check-power-ratio-fails:
 EM_LEFS_score_tile := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(CHECK_SRAM).lef
 EM_LEFS_truss_pos := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
 	$(KIT_LEF)/bondpad_70x70.lef $(CHECK_TILE_VIEWS)/score_tile.lef
-EM_SHAPES = mkdir -p $(CHECKS_BUILD)/em_$(1) && \
-	nets=$$(cd $(2)/ir && ls *.current.csv | sed 's/\.current\.csv$$//') && \
-	env EM_LEFS="$(EM_LEFS_$(1))" EM_DEF=$(2)/layout/final.def EM_NETS="$$nets" \
-	    EM_SHAPES=$(CHECKS_BUILD)/em_$(1)/shapes.tsv $(call pnr_script,scripts/em_shapes.tcl) \
-	    > $(CHECKS_BUILD)/em_$(1)/shapes.log 2>&1 || { tail -5 $(CHECKS_BUILD)/em_$(1)/shapes.log; exit 1; }
-EM_RUN = $(PYTHON) scripts/em_check.py --shapes $(CHECKS_BUILD)/em_$(1)/shapes.tsv \
+# $(call EM_SHAPES,LEVEL,DEF,IR FOLDER,WORK FOLDER)
+EM_SHAPES = mkdir -p $(4) && \
+	nets=$$(cd $(3) && ls *.current.csv | sed 's/\.current\.csv$$//') && \
+	env EM_LEFS="$(EM_LEFS_$(1))" EM_DEF=$(2) EM_NETS="$$nets" EM_SHAPES=$(4)/shapes.tsv \
+	    $(call pnr_script,scripts/em_shapes.tcl) > $(4)/shapes.log 2>&1 || { tail -5 $(4)/shapes.log; exit 1; }
+# $(call EM_RUN,WORK FOLDER,CURRENT FILES)
+EM_RUN = $(PYTHON) scripts/em_check.py --shapes $(1)/shapes.tsv \
 	--tech-lef $(KIT_LEF)/sg13g2_tech.lef $(addprefix --current ,$(2))
+EM_TILE := $(CHECKS_BUILD)/em_score_tile
+EM_TOP := $(CHECKS_BUILD)/em_truss_pos
+EM_BAD_SHAPE := $(CHECKS_BUILD)/em_bad_shape
 
 check-em:
-	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT))
-	$(call EM_RUN,score_tile,$(wildcard $(SIGNOFF_TILE_OUT)/ir/*.current.csv))
-	$(call EM_SHAPES,truss_pos,$(SIGNOFF_TOP_OUT))
-	$(call EM_RUN,truss_pos,$(wildcard $(SIGNOFF_TOP_OUT)/ir/*.current.csv))
+	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT)/layout/final.def,$(SIGNOFF_TILE_OUT)/ir,$(EM_TILE))
+	$(call EM_RUN,$(EM_TILE),$(wildcard $(SIGNOFF_TILE_OUT)/ir/*.current.csv))
+	$(call EM_SHAPES,truss_pos,$(SIGNOFF_TOP_OUT)/layout/final.def,$(SIGNOFF_TOP_OUT)/ir,$(EM_TOP))
+	$(call EM_RUN,$(EM_TOP),$(wildcard $(SIGNOFF_TOP_OUT)/ir/*.current.csv))
 
 # Damage: one segment of the tile's VDD carries 10 mA.
 check-em-fails:
-	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT))
+	$(call EM_SHAPES,score_tile,$(SIGNOFF_TILE_OUT)/layout/final.def,$(SIGNOFF_TILE_OUT)/ir,$(EM_TILE))
 	mkdir -p $(CHECKS_BUILD)/em_bad
 	awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0e-02" } { print }' $(SIGNOFF_TILE_OUT)/ir/VDD.current.csv \
 	    > $(CHECKS_BUILD)/em_bad/VDD.current.csv
-	@$(call must_fail,$(call EM_RUN,score_tile,$(CHECKS_BUILD)/em_bad/VDD.current.csv),FAIL worst current)
+	@$(call must_fail,$(call EM_RUN,$(EM_TILE),$(CHECKS_BUILD)/em_bad/VDD.current.csv),FAIL worst current)
+
+# Damage: the tile's layout loses its first Metal5 stripe of VDD, whose segments still carry current.
+check-em-shape-fails:
+	mkdir -p $(EM_BAD_SHAPE)
+	sed '0,/NEW Metal5 2000 + SHAPE STRIPE/{//d}' $(SIGNOFF_TILE_OUT)/layout/final.def > $(EM_BAD_SHAPE)/final.def
+	! cmp -s $(SIGNOFF_TILE_OUT)/layout/final.def $(EM_BAD_SHAPE)/final.def
+	$(call EM_SHAPES,score_tile,$(EM_BAD_SHAPE)/final.def,$(SIGNOFF_TILE_OUT)/ir,$(EM_BAD_SHAPE))
+	@$(call must_fail,$(call EM_RUN,$(EM_BAD_SHAPE),$(SIGNOFF_TILE_OUT)/ir/VDD.current.csv),no drawn shape)
 
 # Utilization by the plan's formula
 UTILIZATION_RUN = $(PYTHON) scripts/utilization.py --top-netlist $(CHECK_TOP_SYNTH) \
