@@ -108,14 +108,6 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The outputs are held low by the synchronized resets, and synthesis takes rst_n itself into
-# that gating. Its assertion then reaches those pads asynchronously, as the ports must go low
-# in reset, and its release cannot change them, because the synchronizers still hold them
-# low. The ports' budgets therefore do not apply to paths from rst_n. The exception runs
-# through the output pads' core pins, so that it also covers the bond pad on each port.
-set reset_gated_pads [get_pins {u_pad_ev_ready*/c2p u_pad_res_*/c2p u_pad_stat_*/c2p}]
-set_false_path -setup -from [get_ports rst_n] -through $reset_gated_pads
-
 # Crossings from ev_clk to clk
 # The event FIFO's Gray write pointer and the drop toggle go through two-flop synchronizers,
 # and the FIFO words are held until the synchronized pointer shows them. One clk period
