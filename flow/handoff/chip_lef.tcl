@@ -1,0 +1,4 @@
+# Abstract of a routed level from its final database
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
