@@ -42,6 +42,9 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 #   NAME_CLOCK_SKEW     bound on the clock tree's skew in ns (optional; the router
 #                       otherwise spends skew on data paths). It sets the hook before
 #                       the clock tree, clock_tree.tcl, in place of the level's own.
+#   NAME_TOP            top module (optional; default NAME), for a level that
+#                       synthesizes another revision of a module
+#   NAME_INCLUDE_DIR    include folder of the RTL (optional; default rtl/)
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-stage-STAGE (a stage of the flow: floorplan,
 # place, cts, route, finish, generate_abstract), and the files NAME_NETLIST and NAME_RESULTS.
@@ -49,10 +52,12 @@ FORCE:
 .PHONY: FORCE
 
 define tool_rules
-$(1)_NETLIST := $$($(1)_BUILD)/synth/$(1).v
-$(1)_RESULTS := $$($(1)_BUILD)/orfs/results/$(PLATFORM)/$(1)/base
-$(1)_REPORTS := $$($(1)_BUILD)/orfs/reports/$(PLATFORM)/$(1)/base
-$(1)_LOGS := $$($(1)_BUILD)/orfs/logs/$(PLATFORM)/$(1)/base
+$(1)_TOP ?= $(1)
+$(1)_INCLUDE_DIR ?= $(PROJECT_ROOT)/rtl
+$(1)_NETLIST := $$($(1)_BUILD)/synth/$$($(1)_TOP).v
+$(1)_RESULTS := $$($(1)_BUILD)/orfs/results/$(PLATFORM)/$$($(1)_TOP)/base
+$(1)_REPORTS := $$($(1)_BUILD)/orfs/reports/$(PLATFORM)/$$($(1)_TOP)/base
+$(1)_LOGS := $$($(1)_BUILD)/orfs/logs/$(PLATFORM)/$$($(1)_TOP)/base
 
 # Stages are redone when the content of their inputs changes, not their dates: each
 # stamp holds the inputs' checksums and is rewritten only when one of them differs.
@@ -76,8 +81,8 @@ $$($(1)_LAYOUT_STAMP): $$($(1)_NETLIST) FORCE
 
 $$($(1)_NETLIST): $$($(1)_SYNTH_STAMP)
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	env DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    VERILOG_FILES="$$(abspath $$($(1)_RTL))" RTL_INCLUDE_DIR=$(PROJECT_ROOT)/rtl \
+	env DESIGN_NAME=$$($(1)_TOP) SYNTH_OUT_DIR=$$(@D) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    VERILOG_FILES="$$(abspath $$($(1)_RTL))" RTL_INCLUDE_DIR=$$($(1)_INCLUDE_DIR) \
 	    SDC_FILE=$$(abspath $$($(1)_SDC)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    SLOW_LIB_FILES="$(TOOLS_SC_SLOW_LIB)" MACRO_SLOW_LIBS="$$($(1)_MACRO_LIBS)" \
 	    TECH_LEF=$(TOOLS_TECH_LEF) SC_LEF=$(TOOLS_SC_LEF) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -114,15 +119,16 @@ $$($(1)_RESULTS)/%.odb.def: $$($(1)_RESULTS)/%.odb
 
 # Equivalence of the synthesized netlist with the RTL. The checker refuses links and
 # inputs in its own folder, so it runs in the real build folder with inputs one below.
-$(1)_EQUIV := $$(realpath $$($(1)_BUILD))/equiv
+# The folder is found when the rule runs, since it may not exist when make starts.
+$(1)_EQUIV = $$(realpath $$($(1)_BUILD))/equiv
 
 .PHONY: $(1)-equiv
 $(1)-equiv: $$($(1)_NETLIST)
 	rm -rf $$($(1)_EQUIV) && mkdir -p $$($(1)_EQUIV)/in
-	$(SYNTH_EXE) ref --top $(1) --lib $(TOOLS_SC_SLOW_LIB) $$(addprefix --lib ,$$($(1)_MACRO_LIBS)) \
+	$(SYNTH_EXE) ref --top $$($(1)_TOP) --lib $(TOOLS_SC_SLOW_LIB) $$(addprefix --lib ,$$($(1)_MACRO_LIBS)) \
 	    $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUTS)) \
 	    --findings $$($(1)_EQUIV)/in/ref.found -o $$($(1)_EQUIV)/in/ref.v \
-	    -I $(PROJECT_ROOT)/rtl $$(abspath $$($(1)_RTL)) > $$($(1)_EQUIV)/ref.log 2>&1 \
+	    -I $$($(1)_INCLUDE_DIR) $$(abspath $$($(1)_RTL)) > $$($(1)_EQUIV)/ref.log 2>&1 \
 	    || (tail -20 $$($(1)_EQUIV)/ref.log; exit 1)
 	cp $$($(1)_NETLIST) $$($(1)_EQUIV)/in/net.v
 	$$(foreach port,$$($(1)_SCAN_OUTPUTS),sed -i -E -e '1,/;/ s/,\s*$$(port)\b//' \
@@ -132,8 +138,8 @@ $(1)-equiv: $$($(1)_NETLIST)
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(1)'" \
-	    "verilog_design2_top: '$(1)'" \
+	    "verilog_design1_top: '$$($(1)_TOP)'" \
+	    "verilog_design2_top: '$$($(1)_TOP)'" \
 	    "liberty_files: $$(call yaml_list,$(TOOLS_SC_SLOW_LIB) $$($(1)_MACRO_LIBS))" \
 	    "mode: replace" \
 	    "golden_x: free" \
