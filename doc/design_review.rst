@@ -6,8 +6,10 @@ concrete cases through it and recomputing its budgets. Each row below is a
 fault shown with a failing case, and each was fixed in the plan without easing
 a requirement. Rows R1 to R8 are the serious findings of the first review, L1
 to L6 its lesser ones, and S1 to S4 the cases of a second review of the fixed
-plan. Bench runs are named by their ``+test`` plusarg (see the verification
-plan).
+plan. E1 to E6 are the review of the ECO plan, which replaced the fix of R6: the
+spine, not the tile, selects each read's correction, and the ECO is a scripted
+change on the frozen routed databases. Bench runs are named by their ``+test``
+plusarg (see the verification plan).
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +76,7 @@ plan).
      - A ``bank_id`` strap gives each tile its depth mapping. The ECO
        re-implements the tile on its frozen outline with a correction input on
        free pin slots of its spine edge, and reroutes the frozen top.
-     - The ECO's own sign-off at both levels with its ``[frozen]`` table, and
-       the ECO bench against the model (not built yet)
+     - Replaced by E1 to E6
    * - R7
      - A serializer on ``res_clk`` shifted at half rate in scan shift. One on
        ``clk`` with ``res_clk`` from the same edge left -0.28 ns of setup
@@ -169,8 +170,73 @@ plan).
      - A toggle synchronizer with both ends on ``rst_n`` alone. ``DROPS``
        survives the soft reset.
      - ``+test=soft_reset`` (after an odd and an even number of drops)
+   * - E1
+     - The first level-3 read got a stale or late correction. With level-1
+       winner (10, 14), bank 0's first level-3 point is at depth 1 or 3
+       depending on the final compare of level 2. Registered a cycle early
+       beside the read command, the correction took the wrong depth in three of
+       four banks. Passed through the compare, it reached the tile pin at about
+       4.3 ns against 3.81 ns and loaded the critical select.
+     - serious
+     - The spine prepares the first read's correction for both survivors and
+       registers the selected one on the SRAMs' sampling edge, with the 2-to-1
+       select driven by a copy of the final compare. The tile captures it on its
+       read register's edge.
+     - ``+test=correction`` (four directed level-3 events whose survivors give
+       every bank another depth, a different correction per depth, each event
+       sent alone and back to back), sign-off timing of ``truss_pos_eco``
+   * - E2
+     - The new flops were left out of the scan chains. Cones copied from a
+       separately synthesized netlist bring plain flops or hang scan flops off
+       a chain without a way out, and the frozen chains still shift cleanly.
+     - serious
+     - Every new flop becomes a scan flop and is stitched into its level's
+       chain in placement order by breaking one scan-in net, with the chain
+       lengths updated.
+     - Scan shift simulation on both ECO netlists with each chain's new
+       length, sign-off hold at the fast corner on the new scan nets
+   * - E3
+     - A correction written in mid-event gave a result of neither set. In
+       levels 1 and 2 at depth 2, point A (-1,000, read at step 3) beats
+       B (-1,060, step 12) with the old and the new ``DEPTH_CORR2`` (+100),
+       but with the write landing at step 8, B gets -960 and wins. A bench
+       that accepts either outcome fails a correct design or checks nothing.
+     - serious
+     - Each slot copies the four registers when it issues its first level-1
+       read. The interface specification bounds that read by what is seen at
+       the ports, so that every event's set is known.
+     - ``+test=correction_writes`` (writes landing at every step of a lone
+       event's search, and writes in mid-traffic, each event checked exactly
+       against the model with the set of its start)
+   * - E4
+     - The top could not swap the tile's master in place, because the changed
+       tile has 16 more pins.
+     - lesser
+     - The four instances are recreated under the same names, origins and
+       orientations and reconnected by pin name, and listed with the reason.
+     - The ``[frozen]`` check of ``truss_pos_eco``
+   * - E5
+     - Resizing and refill contradicted a frozen placement. A resized start
+       cell grows and is moved by the legalizer, and a full refill removes
+       every start filler.
+     - lesser
+     - Start cells are locked at their size, repair uses new buffers on new
+       nets, and fillers are removed only where new cells go.
+     - The ``[frozen]`` check of ``score_tile_eco`` and ``truss_pos_eco``
+   * - E6
+     - The new flops had no clock tree. Cones copied from a netlist taken before
+       clock-tree synthesis tie the new flops to the root, about one insertion
+       delay early, which breaks the port-register skew rule and shifts the
+       frozen flops' hold.
+     - lesser
+     - The new flops are connected to nearby leaf buffers, with a leaf buffer
+       added where none has room.
+     - Sign-off clocks and slack checks of ``score_tile_eco`` and
+       ``truss_pos_eco``, the clock report script on both ECO layouts
 
 The same work found these sound: the bank hash at every clamped centre (16, 4
 and 9 points per bank), the two-slot schedule (58 to 59 cycles per event at
 C = 8 and 116 at C = 4), the frame and field widths, the pad counts per side,
-the core and die sizes, and the slack of the SRAM read path.
+the core and die sizes, and the slack of the SRAM read path. The ECO round found
+the pin window (16 pins in 13.4 of 27 um), the cycle budget of the subtract and
+the 18-bit preload range (-98,303 to +32,767) sound.

@@ -336,16 +336,34 @@ and writes to it are ignored.
      - RW
      - 0
      - bit 0 enables ``drop`` onto ``stat_irq``
-   * - 0x08 to 0x0B
-     - reserved
-     - 
+   * - 0x08
+     - ``DEPTH_CORR0``
+     - RW
      - 0
-     - four depth-correction registers of a later revision
+     - correction of depth layer 0, two's complement (ECO revision)
+   * - 0x09
+     - ``DEPTH_CORR1``
+     - RW
+     - 0
+     - correction of depth layer 1, two's complement (ECO revision)
+   * - 0x0A
+     - ``DEPTH_CORR2``
+     - RW
+     - 0
+     - correction of depth layer 2, two's complement (ECO revision)
+   * - 0x0B
+     - ``DEPTH_CORR3``
+     - RW
+     - 0
+     - correction of depth layer 3, two's complement (ECO revision)
    * - 0x7F
      - ``TABLE``
      - W
      - 
      - table write frame (see SPI)
+
+The frozen revision has no ``DEPTH_CORR`` registers. There, 0x08 to 0x0B are
+reserved, read as zero and ignore writes.
 
 When a dropped frame sets ``IRQ_STATUS.drop`` in the same cycle as a write of 1
 clears it, the bit stays set. ``stat_irq`` is
@@ -411,6 +429,63 @@ the previous level's best point.
 The best point of a level has the highest score. Of equal scores, the point in
 the lower-numbered bank wins, and within one bank the point earlier in the
 level's order. The result reports the best point of level 3 with its score.
+
+Depth correction (ECO revision)
+-------------------------------
+
+The ECO revision adds one correction per depth layer, ``DEPTH_CORR0`` to
+``DEPTH_CORR3``, each a 16-bit two's complement number. The correction of a
+point's layer is subtracted from its sum term, so the score of a point at depth
+``z`` is
+
+.. code-block:: text
+
+   score = sum(n_i * L_i) - (S - DEPTH_CORRz)
+
+A positive correction raises the scores of its layer. The lane starts its
+accumulator from ``DEPTH_CORRz - S``, an 18-bit signed number between -98,303
+and +32,767, so no table value or correction wraps and the score stays a signed
+24-bit number. For example, with ``DEPTH_CORR1`` = 0xFF38 (-200), a point at
+``z = 1`` with a sum term of 3,000 scores as if its sum term were 3,200. Levels 1
+and 2 read depth 2 only, where ``DEPTH_CORR2`` shifts every score alike, so the
+corrections decide between layers in level 3. With all four registers at zero,
+every result equals the frozen revision's.
+
+The registers are cleared by ``rst_n`` alone and keep their values through a
+soft reset. A write to one of them reaches the register file as any register
+write does (see SPI), and never before its edge 24.
+
+Each event is searched with one set of corrections, the four values in force
+when the event's first level-1 read is issued. A mixed set could lead the search
+to a point that neither set would choose. Suppose that point A (score -1,000) is
+read early in level 1 and point B (-1,060) late. With ``DEPTH_CORR2`` raised by
+100 between the two reads, B would score -960 and win, although A wins with the
+old set (-1,000 against -1,060) and with the new one (-900 against -960).
+
+The first level-1 read of an event cannot be seen at the ports, but it is issued
+within these bounds, counted in ``clk`` cycles from the ``ev_clk`` edge that
+captures the last byte of the event's frame. A result starts when ``res_valid``
+rises for its first byte, and events are numbered from 1 in the order in which
+their frames were accepted since the last reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First level-1 read of event k
+   * - always
+     - at least 8 cycles after the last byte of its frame
+   * - the result of event k - 1 started before that byte, or k = 1
+     - at most 18 cycles after that byte
+   * - otherwise
+     - at most 32 cycles after the later of that byte and the start of the
+       result of event k - 2 (that byte alone for k = 2)
+
+So a write whose edge 24 comes no later than the last byte of an event's frame
+is used by that event, and a write whose edge 24 comes after the latest first
+read in the table is not. An event whose first read may come on either side of
+a write's edge 24 uses either the whole old set or the whole new one, and which
+of the two is free.
 
 Resets
 ------
@@ -533,6 +608,11 @@ interface that chip integration connects.
      - 80
      - registered at the edge
      - eight 10-bit sums of the current half
+   * - ``rd_correction``
+     - in
+     - 16
+     - registered at the edge
+     - correction of the read point's depth (ECO revision)
    * - ``best_valid``
      - out
      - 1
@@ -568,9 +648,12 @@ The figures below are for eight channels per lane (``C = 8``). A point read
 takes two cycles of the lane. When the SRAMs sample a read at edge ``t``,
 ``cnt_data`` must carry the sums ``n0`` to ``n7`` of the read's event at edge
 ``t + 1`` and ``n8`` to ``n15`` at edge ``t + 2``, with channel ``i`` of the
-half at bits ``[10i+9:10i]``. Reads are at least two cycles apart. At ``C = 4``
-a point takes four cycles, the bus carries four sums, and reads are at least
-four cycles apart. The sequencer never interleaves the reads of two levels, but
+half at bits ``[10i+9:10i]``. In the ECO revision ``rd_correction`` must carry
+the correction of the read point's depth at edge ``t + 1``, where the read
+register takes the SRAMs' data, and the lane preloads ``rd_correction - S`` in
+place of ``-S``. The frozen tile has no ``rd_correction`` port. Reads are at
+least two cycles apart. At ``C = 4`` a point takes four cycles, the bus carries
+four sums, and reads are at least four cycles apart. The sequencer never interleaves the reads of two levels, but
 the lane keeps a running best for each slot, so it would give the right result
 if it did. ``rd_first`` marks the first read and ``rd_last`` the last read of a
 level (both on a level of one point). ``best_valid`` is high for one cycle at

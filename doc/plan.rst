@@ -733,16 +733,102 @@ tile's TopMetal1 pins from TopMetal2. DC electromigration is checked against
 the technology LEF's limits. Seal ring and metal fill are added to the top's
 GDS.
 
-ECO provision
--------------
+ECO: depth correction
+---------------------
 
-A later calibration adds four 16-bit depth-correction registers, and each
-bank subtracts the selected one from the sum term right after its read
-register. The sum term is not needed before the accumulate stage, so the
-subtract fits beside the products without a cycle more of turnaround, and the
-preload widens to 18 bits signed. A tile knows the depth of each read from its
-``bank_id`` strap and ``(x, y)``. The register map reserves the four addresses,
-each tile keeps pin slots free on its spine edge for the correction input, and
-spare cells are placed in each lane band and in the spine after global
-placement. The ECO re-implements the tile on its frozen outline and macro
-placement and reroutes the top on its frozen die, pads and tile placement.
+Calibration asks for a 16-bit correction per depth layer, ``DEPTH_CORR0`` to
+``DEPTH_CORR3`` in the interface specification, which each bank subtracts from
+the sum term right after its read register. We take it as an ECO on the frozen
+design. The frozen RTL, bench and flow scripts stay as they are, so make still
+rebuilds the frozen databases. The RTL and bench change is a patch in ``eco/``
+that make applies to a copy under ``build/eco/src``, the copy is synthesized at
+both levels, and ECO scripts add the new logic to each level's frozen routed
+database, tile first. Die, pads, tile placement and SRAM placement do not move.
+
+The lane already preloads its accumulator with minus the sum term on the first
+beat. In the ECO revision it preloads the correction minus the sum term. The sum
+term is not needed before the accumulate stage (edge 6 of the turnaround table),
+so the subtract sits beside the products and the turnaround stays at 10 edges.
+
+The preload's width follows from the table format. The sum term ``S`` is stored
+as a 16-bit unsigned number, 0 to 65,535, and the correction is 16-bit two's
+complement, -32,768 to +32,767. The preload ``correction - S`` therefore runs
+from -32,768 - 65,535 = -98,303 to +32,767 - 0 = +32,767. 17 bits signed reach
+only -65,536, so the preload is 18 bits wide. The products add at most
+16 x 1,023 x 127 = 2,078,736, so the score lies between -98,303 and 2,111,503
+and keeps its 24 bits.
+
+Selecting the correction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine knows the depth of every point that it sends. Levels 1 and 2 read
+depth 2 only, and in level 3 bank ``b`` reads depth ``b ^ {x[1]^x[2], y[1]^y[2]}``
+of each point. So the spine selects the correction and sends it with the read on
+a new 16-bit tile input, ``rd_correction``, and the tile needs no notion of
+depth.
+
+Each event uses one set of corrections. When a slot issues its first level-1
+read it copies the four registers into a set of its own, two sets of 64 flops on
+the sequencer's gated branch. A write that lands in mid-event then changes only
+the events that start after it. A set that changed under a running search would
+be wrong, not merely late, because two level-1 points read either side of the
+write can swap places (E3 in the design review). The interface specification
+bounds the first read of an event by what is seen at the ports, so the testbench
+can tell which set each event uses.
+
+For most reads the correction is known a cycle ahead, but not for the first read
+of level 3. Its address follows the final compare of level 2 in the cycle in
+which the SRAMs sample it, and bank ``b``'s first point ``(cx - 1, cy - 1)`` lies
+at a depth that depends on which survivor wins. For example, a level-1 winner at
+(10, 14) leaves bank 0's first level-3 point at depth 1 or 3. The spine
+therefore prepares the correction of that read for both survivors in the 4-to-2
+stage, as it does the addresses, and registers the selected one on the edge at
+which the SRAMs sample the address. A copy of the final compare drives this
+2-to-1 select, so the critical select net gains no load.
+
+Timing at the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rd_correction`` leaves a spine register and gets the budget of the other
+registered tile inputs, arrival at the tile pin by 40% of the period (3.81 ns).
+The tile captures it on the edge of its read register, one edge after the SRAMs
+sample the read, so the correction and the data it corrects belong to the same
+read. Passing the final compare through to the pin instead would arrive at about
+4.3 ns and load the critical select (E1).
+
+The tile's signal pins lie on its east edge along the lane band, and the
+eastern tiles are mirrored, so every tile's pins face the spine. The floorplan
+script left a window free there between the read group (519.175 to 537.255 um
+from the tile's south edge) and the result group (564.375 to 614.1 um), which is
+27.12 um long. At the pin pitch of two Metal3 tracks (2 x 0.42 = 0.84 um) the 16
+``rd_correction`` pins take 16 x 0.84 = 13.44 um, so they fit with half of the
+window to spare, next to the read group. At the top the 64 new nets run from the
+spine to the four windows.
+
+The ECO layout
+~~~~~~~~~~~~~~
+
+An ECO script on each level's frozen routed database does the following, the
+tile first:
+
+* adds the tile's new pins in the free window,
+* copies the fan-in cones of the changed registers from the new netlist and
+  removes the gates left without load,
+* makes every new flop a scan flop and stitches the new flops into their
+  level's chains in placement order, by breaking one scan-in net of each chain
+  (E2),
+* connects the new flops' clock pins to nearby leaf buffers of the built tree,
+  adding a leaf buffer where none has room, never to the root (E6),
+* places only the new cells, with every start cell locked at its size, repairs
+  timing and hold with new buffers on new nets, and removes fillers only where
+  new cells go (E5),
+* routes incrementally, repairs antennas, fills again and writes the GDS and
+  views.
+
+The changed tile has 16 more pins, so at the top the four tile instances are
+recreated with its master under the same names, origins and orientations and
+reconnected by pin name (E4). Each level has its own sign-off configuration,
+``score_tile_eco`` and ``truss_pos_eco``, which includes the same locked limits
+as the frozen level and adds a ``[frozen]`` table that starts from the frozen
+database. The scan shift simulation, the clock report and the idle power target
+are run again on the changed design.

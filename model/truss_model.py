@@ -20,6 +20,9 @@ TIMESTAMP_BITS = 16
 FRAME_BYTES = 22
 DROPS_BITS = 16
 TABLE_WORD_BITS = 64
+CORRECTION_BITS = 16
+PRELOAD_BITS = 18
+NO_CORRECTIONS = (0, 0, 0, 0)
 
 
 def mask(bits):
@@ -160,9 +163,56 @@ def check_counts(counts):
             raise ValueError("sum %r does not fit %d bits" % (value, COUNT_BITS))
 
 
-def score(counts, logs, sum_term):
-    total = sum(count * log for count, log in zip(counts, logs)) - sum_term
+def score(counts, logs, sum_term, correction=0):
+    total = sum(count * log for count, log in zip(counts, logs)) + preload(sum_term, correction)
     return to_signed(total, SCORE_BITS)
+
+
+# Depth corrections (ECO revision)
+#
+# The lane's accumulator starts from the correction of the point's depth minus
+# its sum term. corrections is one value per depth, and None means all zero,
+# which is the frozen revision.
+
+def check_corrections(corrections):
+    if corrections is None:
+        return NO_CORRECTIONS
+    corrections = tuple(corrections)
+    if len(corrections) != DEPTHS:
+        raise ValueError("a correction set holds %d values" % DEPTHS)
+    low = -(1 << (CORRECTION_BITS - 1))
+    high = (1 << (CORRECTION_BITS - 1)) - 1
+    for value in corrections:
+        if not low <= value <= high:
+            raise ValueError("correction %r does not fit %d bits signed" % (value, CORRECTION_BITS))
+    return corrections
+
+
+def preload(sum_term, correction=0):
+    value = correction - sum_term
+    if not -(1 << (PRELOAD_BITS - 1)) <= value < (1 << (PRELOAD_BITS - 1)):
+        raise ValueError("preload %d does not fit %d bits signed" % (value, PRELOAD_BITS))
+    return value
+
+
+def correction_of_register(value):
+    return to_signed(value, CORRECTION_BITS)
+
+
+def register_of_correction(correction):
+    return correction & mask(CORRECTION_BITS)
+
+
+def parse_corrections(text):
+    """Four comma-separated corrections, decimal or 0x register values."""
+    values = []
+    for item in text.split(","):
+        item = item.strip()
+        if item.lower().startswith("0x"):
+            values.append(correction_of_register(int(item, 16)))
+        else:
+            values.append(int(item))
+    return check_corrections(values)
 
 
 def energy(counts):
@@ -208,11 +258,12 @@ def tie_key(point, point_score):
     return (-point_score, bank_of(x, y, z), order)
 
 
-def best_point(points, counts, table, trace=None):
+def best_point(points, counts, table, trace=None, corrections=None):
+    corrections = check_corrections(corrections)
     scored = []
     for point in points:
         x, y, z, order = point
-        point_score = score(counts, *table.read_point(x, y, z))
+        point_score = score(counts, *table.read_point(x, y, z), corrections[z])
         scored.append((tie_key(point, point_score), point, point_score))
     scored.sort()
     if trace is not None:
@@ -221,15 +272,16 @@ def best_point(points, counts, table, trace=None):
     return point[0], point[1], point[2], point_score
 
 
-def search(counts, table, trace=None):
+def search(counts, table, trace=None, corrections=None):
     """Return (x, y, z, score) of the level-3 best point.
 
     When trace is a list, each level appends its points with scores, best first.
+    The whole search uses one set of corrections.
     """
     check_counts(counts)
-    x, y, _, _ = best_point(level1_points(), counts, table, trace)
-    x, y, _, _ = best_point(level2_points(x, y), counts, table, trace)
-    return best_point(level3_points(x, y), counts, table, trace)
+    x, y, _, _ = best_point(level1_points(), counts, table, trace, corrections)
+    x, y, _, _ = best_point(level2_points(x, y), counts, table, trace, corrections)
+    return best_point(level3_points(x, y), counts, table, trace, corrections)
 
 
 # Results
@@ -263,8 +315,8 @@ class Result(namedtuple("Result", "x y z energy score timestamp")):
         return self.pack().to_bytes(8, "big")
 
 
-def position_event(counts, timestamp, table):
-    x, y, z, best_score = search(counts, table)
+def position_event(counts, timestamp, table, corrections=None):
+    x, y, z, best_score = search(counts, table, corrections=corrections)
     return Result(x, y, z, energy(counts), best_score, timestamp & mask(TIMESTAMP_BITS))
 
 
@@ -425,7 +477,8 @@ def command_search(arguments):
     for path in arguments.writes or []:
         for write in read_table_writes(path):
             table.table_write(*write)
-    lines = [position_event(counts, timestamp, table).line()
+    corrections = parse_corrections(arguments.corrections) if arguments.corrections else None
+    lines = [position_event(counts, timestamp, table, corrections).line()
              for counts, timestamp in read_events(arguments.events)]
     if arguments.output:
         write_hex_file(arguments.output, lines, "results from model/truss_model.py")
@@ -465,6 +518,7 @@ def main(argv=None):
     search_parser.add_argument("--tables", required=True, help="folder of bank<b>_word<w>.hex")
     search_parser.add_argument("--events", required=True)
     search_parser.add_argument("--writes", action="append", help="table writes applied first")
+    search_parser.add_argument("--corrections", help="DEPTH_CORR0 to DEPTH_CORR3, comma-separated")
     search_parser.add_argument("--output")
     search_parser.set_defaults(run=command_search)
 

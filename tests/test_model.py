@@ -10,9 +10,11 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
 import make_cases
+import make_eco_cases
 import truss_model as model
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
+ECO_CASES = os.path.join(CASES, "eco")
 
 
 def banks_of(points):
@@ -111,6 +113,70 @@ def test_result_round_trip():
     assert (value >> 16) & 0xFFFFFF == (-123456) & 0xFFFFFF
     assert model.Result.unpack(value) == result
     assert result.bytes()[0] == value >> 56
+
+
+# Depth corrections
+
+def test_corrected_score_by_hand():
+    counts = [channel + 1 for channel in range(16)]
+    logs = [2 * channel for channel in range(16)]
+    assert model.score(counts, logs, 100, 40) == 2720 - 60
+    assert model.score(counts, logs, 100, -200) == 2720 - 300
+    assert model.score(counts, logs, 3000, model.correction_of_register(0xFF38)) == 2720 - 3200
+    assert model.preload(65535, -32768) == -98303
+    assert model.preload(0, 32767) == 32767
+    assert model.score([1023] * 16, [127] * 16, 0, 32767) == 16 * 1023 * 127 + 32767
+
+
+def test_correction_ranges():
+    for bad in ([0, 0, 0, 32768], [0, 0, -32769, 0], [0, 0, 0]):
+        try:
+            model.check_corrections(bad)
+        except ValueError:
+            continue
+        raise AssertionError("corrections %r accepted" % bad)
+    assert model.check_corrections(None) == (0, 0, 0, 0)
+
+
+def test_correction_registers():
+    assert model.correction_of_register(0x8000) == -32768
+    assert model.correction_of_register(0x7FFF) == 32767
+    assert model.register_of_correction(-1) == 0xFFFF
+    assert model.parse_corrections("0xFF38, 5, -7, 0x8000") == (-200, 5, -7, -32768)
+
+
+def test_correction_moves_level3_depth():
+    points = [((16, 16, z), 1000) for z in range(4)]
+    table = tie_table(points)
+    best = model.best_point(model.level3_points(16, 16), [0] * 16, table)
+    assert best[:2] == (16, 16) and model.bank_of(*best[:3]) == 0
+    best = model.best_point(model.level3_points(16, 16), [0] * 16, table, corrections=(0, 0, 0, 5))
+    assert best == (16, 16, 3, -995)
+    best = model.best_point(model.level3_points(16, 16), [0] * 16, table, corrections=(-1, -1, -1, -1))
+    assert best[3] == -1001
+
+
+def test_zero_corrections_equal_frozen():
+    table = model.ResponseTable.load(os.path.join(CASES, "tables", "crystal"))
+    for counts, timestamp in model.read_events(os.path.join(CASES, "workload", "events.hex"))[:20]:
+        assert model.position_event(counts, timestamp, table, (0, 0, 0, 0)) == \
+            model.position_event(counts, timestamp, table)
+
+
+def test_mixed_set_example():
+    """The interface specification's example: only a set changed between two reads lets B win."""
+    first = (2, 2, 2)
+    last = (30, 30, 2)
+    steps = make_eco_cases.read_steps(model.level1_points())
+    assert steps[first] == 0 and steps[last] == 15
+    table = tie_table([(first, 1000), (last, 1060)])
+    old = (0, 0, 0, 0)
+    new = (0, 0, 100, 0)
+    assert model.best_point(model.level1_points(), [0] * 16, table, corrections=old)[:3] == first
+    assert model.best_point(model.level1_points(), [0] * 16, table, corrections=new)[:3] == first
+    mixed = make_eco_cases.mixed_search([0] * 16, table, old, new, 8)
+    whole = model.search([0] * 16, table, corrections=old)
+    assert whole[1] < 8 and mixed[1] > 20
 
 
 # Tie rule
@@ -279,6 +345,73 @@ def test_cases_regenerate_identically():
             relative = os.path.relpath(folder, scratch)
             for name in files:
                 committed = os.path.join(CASES, relative, name)
+                assert os.path.exists(committed), committed
+                assert filecmp.cmp(os.path.join(folder, name), committed, shallow=False), committed
+
+
+def read_sets(folder):
+    sets = []
+    for line in model.read_hex_lines(os.path.join(folder, "sets.hex")):
+        value = int(line, 16)
+        sets.append(tuple(model.correction_of_register(value >> (16 * depth)) for depth in range(model.DEPTHS)))
+    return sets
+
+
+def test_committed_eco_results_match_model():
+    crystal = model.ResponseTable.load(os.path.join(CASES, "tables", "crystal"))
+    for name in ("depths", "level3", "resets", "extremes"):
+        folder = os.path.join(ECO_CASES, name)
+        table = crystal.copy()
+        path = os.path.join(folder, "points.hex")
+        if os.path.exists(path):
+            for write in model.read_table_writes(path):
+                table.table_write(*write)
+        events = model.read_events(os.path.join(folder, "events.hex"))
+        for index, corrections in enumerate(read_sets(folder)):
+            expected = model.read_hex_lines(os.path.join(folder, "expected_%d.hex" % index))
+            actual = [model.position_event(counts, timestamp, table, corrections).line()
+                      for counts, timestamp in events]
+            assert model.compare_results(expected, actual) == [], (name, index)
+
+
+def test_eco_phases_use_their_sets():
+    table = model.ResponseTable.load(os.path.join(CASES, "tables", "crystal"))
+    for write in model.read_table_writes(os.path.join(ECO_CASES, "sweep", "points.hex")):
+        table.table_write(*write)
+    folder = os.path.join(ECO_CASES, "traffic")
+    sets = read_sets(folder)
+    sizes = [int(line, 16) for line in model.read_hex_lines(os.path.join(folder, "phases.hex"))]
+    assert len(sizes) == len(sets)
+    phase_of = [phase for phase, size in enumerate(sizes) for _ in range(size)]
+    events = model.read_events(os.path.join(folder, "events.hex"))
+    expected = model.read_hex_lines(os.path.join(folder, "expected.hex"))
+    assert len(phase_of) == len(events) == len(expected)
+    for index, (counts, timestamp) in enumerate(events):
+        line = model.position_event(counts, timestamp, table, sets[phase_of[index]]).line()
+        assert line == expected[index], index
+    for first, second in zip(sets, sets[1:]):
+        assert sum(1 for a, b in zip(first, second) if a != b) == 1
+
+
+def test_search_command_with_corrections():
+    folder = os.path.join(ECO_CASES, "depths")
+    corrections = ",".join("%d" % value for value in read_sets(folder)[0])
+    with tempfile.TemporaryDirectory() as scratch:
+        output = os.path.join(scratch, "results.hex")
+        model.main(["search", "--tables", os.path.join(CASES, "tables", "crystal"),
+                    "--events", os.path.join(folder, "events.hex"),
+                    "--corrections", corrections, "--output", output])
+        expected = model.read_hex_lines(os.path.join(folder, "expected_0.hex"))
+        assert model.compare_results(expected, model.read_hex_lines(output)) == []
+
+
+def test_eco_cases_regenerate_identically():
+    with tempfile.TemporaryDirectory() as scratch:
+        make_eco_cases.main(["--output", scratch])
+        for folder, _, files in os.walk(scratch):
+            relative = os.path.relpath(folder, scratch)
+            for name in files:
+                committed = os.path.join(ECO_CASES, relative, name)
                 assert os.path.exists(committed), committed
                 assert filecmp.cmp(os.path.join(folder, name), committed, shallow=False), committed
 
