@@ -190,3 +190,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `top-signoff-4 <truss_pos/signoff-4.rst>`_
+     - truss_pos
+     - whole sign-off, PASS (frozen, reset bypass kept as a mux)
+     - +0.210
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 8.821

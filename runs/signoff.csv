@@ -19,17 +19,17 @@ truss_pos,bench_event_interval_cycles,57.8
 truss_pos,bench_idle_end_ns,28815
 truss_pos,bench_idle_start_ns,251
 truss_pos,bench_lone_event_latency_cycles,101.3
-truss_pos,cell_area_um2,239936
+truss_pos,cell_area_um2,239780
 truss_pos,core_area_um2,4.79045e+06
 truss_pos,die_area_um2,8.8209e+06
-truss_pos,excepted_endpoints,4315
-truss_pos,exceptions,21
-truss_pos,hold_slack_ns,0.093942
+truss_pos,excepted_endpoints,1978
+truss_pos,exceptions,20
+truss_pos,hold_slack_ns,0.090424
 truss_pos,max_delays_ns,9.523
 truss_pos,multicycles,3
 truss_pos,period_ns,9.523
-truss_pos,power_mw,71.2115
-truss_pos,setup_slack_ns,0.29917
-truss_pos,synth_cells,8119
-truss_pos,timed_endpoints,15383
-truss_pos,wire_length_um,1.20622e+06
+truss_pos,power_mw,71.3843
+truss_pos,setup_slack_ns,0.210093
+truss_pos,synth_cells,8098
+truss_pos,timed_endpoints,15378
+truss_pos,wire_length_um,1.20303e+06

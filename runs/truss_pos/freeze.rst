@@ -39,3 +39,14 @@ from the planned 0.50 mm2 of cells, 2,199.8 um in a 2,980 um die (53.4%). The
 flow's floorplan generator now takes the freeze figure, so every later layout
 of the frozen design has this outline. Sign-off's ``utilisation_pct`` counts
 each tile at its full area and is a different figure.
+
+Changes after freeze
+--------------------
+
+One RTL change was made after freeze, for the crossings report of
+top-signoff-3. Each reset synchronizer's test-mode bypass became one kept kit
+mux cell (rtl/truss_reset_sync.sv), so that synthesis can no longer fold it
+into the soft-reset gating and the reset trees start at the synchronizers'
+last stages. It changed the top's synthesized netlist by 6 cells (8,104 to
+8,098) and left the tile, the outline and the placement of the tiles and pads
+as they were (top-signoff-4).
