@@ -247,15 +247,19 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
      - A tile report without ``macro_power_mw``.
    * - ``check-em``
      - DC electromigration of each level's supply grid. It reads the power
-       check's per-segment currents (``ir/NET.current.csv``), takes each
-       segment's width and each via's cut count from the layout that the
-       sign-off command solved, and compares them with the
-       ``DCCURRENTDENSITY`` limits of the technology LEF (mA per um of width
-       for wires, per cut for vias). It prints the worst ratio per layer and
-       fails above 1. A segment with no matching shape is taken at the layer's
-       minimum width or as one cut, which can only overstate it.
+       check's per-segment currents (``ir/NET.current.csv``) and the drawn metal of
+       the layout that the sign-off command solved: every special wire with
+       its vias and cuts, and the pin metal of every cell, macro, pad, filler
+       and bond pad on the supply nets, each placed by its instance. A wire
+       segment takes the narrowest drawn width along its length, and a via
+       the current of one cut, which can only overstate it. It compares them
+       with the ``DCCURRENTDENSITY`` limits of the technology LEF (mA per um
+       of width for wires, per cut for vias), prints the worst ratio per
+       layer and fails above 1, and it fails by name on any segment with no
+       drawn metal under it.
      - A copy of the tile's ``VDD.current.csv`` in which one segment carries
-       10 mA.
+       10 mA, and a copy of the tile's DEF without its first Metal5 stripe
+       (``check-em-shape-fails``).
    * - ``check-utilization``
      - Utilization by the plan's formula: the standard-cell area of the top's
        and the tile's synthesized netlists (four tiles) plus the eight SRAMs,
@@ -286,6 +290,15 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
      - In CI, holds the placed design and the flow's settings to the plan's
        floorplan and scan targets.
      - The tile's DEF with the lower SRAM unmirrored.
+   * - ``check-top-floorplan``
+     - In CI, takes the top through its floorplan (pad ring, tile placement,
+       rows and grid) and holds it to the pad tables of the integration notes
+       (14 pads a side in their order, at least three supply pads a side),
+       the tiles' corners, orientations and pins facing the spine, the
+       keep-outs, and the routing layers (signals up to TopMetal1, TopMetal2
+       for supply only).
+     - Copies of the floorplan DEF with two pads swapped, a tile unmirrored,
+       and a port pin on TopMetal2.
 
 Current results, from the frozen design's layouts of runs top-signoff-2 and
 tile-signoff-2:
