@@ -17,7 +17,8 @@ include scripts/ci_top.mk
 
 SHELL := /bin/bash
 
-.PHONY: all ci model cases bench mutants early tile-ci check-floorplan signoff signoff-tile signoff-top summary
+.PHONY: all ci model cases bench bench-eco mutants early tile-ci check-floorplan signoff signoff-tile signoff-top summary \
+	signoff-frozen signoff-eco signoff-top-eco signoff-idle-eco eco-checks release
 
 all: truss_pos-gds
 
@@ -32,6 +33,11 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/truss_pos
+
+# Testbench on the patched copy at both ECO levels
+bench-eco: eco-src
+	$(SIGNOFF) run signoff/score_tile_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/score_tile_eco
+	$(SIGNOFF) run signoff/truss_pos_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/truss_pos_eco
 
 mutants:
 	$(SIGNOFF) run signoff/truss_pos.toml --only mutants,coverage --out $(BUILD_DIR)/signoff_mutants
@@ -67,7 +73,7 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-CI_STEPS := model bench mutants tile-ci check-floorplan tile-ci-views truss_pos-synth top-ci check-top-floorplan check-utilization early
+CI_STEPS := model bench bench-eco mutants tile-ci check-floorplan tile-ci-views truss_pos-synth top-ci check-top-floorplan check-utilization early
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 ci: $(CI_STEPS)
@@ -85,4 +91,38 @@ signoff-idle:
 	$(SIGNOFF) run signoff/score_tile.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile.idle
 	$(SIGNOFF) run signoff/truss_pos.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos.idle
 
-signoff: signoff-tile signoff-top signoff-idle own-checks own-checks-fail
+# The frozen design: both levels, the idle runs and the own checks
+signoff-frozen: signoff-tile signoff-top signoff-idle own-checks own-checks-fail
+
+# The depth-correction ECO, on the frozen databases: both levels, the idle runs and the
+# own checks on the changed layouts, whose inputs the variables below point to
+signoff-top-eco: signoff-tile-eco truss_pos_eco-gds truss_pos_eco-except
+	$(SIGNOFF) run signoff/truss_pos_eco.toml
+
+signoff-idle-eco: signoff-tile-eco-idle
+	$(SIGNOFF) run signoff/truss_pos_eco.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_eco.idle
+
+ECO_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_eco CHECK_TILE_RESULTS=$(TILE_ECO_RESULTS) \
+	CHECK_TOP_RESULTS=$(TOP_ECO_RESULTS) CHECK_TILE_SYNTH=$(score_tile_eco_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_eco_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_ECO_VIEW_DIR) \
+	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_eco SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_eco \
+	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_eco.idle \
+	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_eco.idle
+
+eco-checks: signoff-top-eco signoff-idle-eco
+	mkdir -p $(BUILD_DIR)/checks_eco/four_state
+	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_eco/four_state,--rtl-dir $(BUILD_DIR)/eco/src/rtl)
+	$(MAKE) check-four-state-netlist check-power-ratio check-em check-utilization check-flat-timing $(ECO_CHECK_VARS)
+	$(MAKE) score_tile_eco-scan score_tile_eco-scan-fails score_tile_eco-patch-check \
+	    truss_pos_eco-scan truss_pos_eco-scan-fails truss_pos_eco-clocks
+
+signoff-eco: signoff-tile-eco signoff-top-eco signoff-idle-eco eco-checks
+
+# Release bars on every level, once every level has passed
+release: signoff
+	$(SIGNOFF) run signoff/score_tile.toml --release --out $(BUILD_DIR)/release/score_tile
+	$(SIGNOFF) run signoff/truss_pos.toml --release --out $(BUILD_DIR)/release/truss_pos
+	$(SIGNOFF) run signoff/score_tile_eco.toml --release --out $(BUILD_DIR)/release/score_tile_eco
+	$(SIGNOFF) run signoff/truss_pos_eco.toml --release --out $(BUILD_DIR)/release/truss_pos_eco
+
+signoff: signoff-frozen signoff-eco

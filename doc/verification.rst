@@ -199,6 +199,26 @@ at the chip's ports, for the reason given, and stay listed here.
      - It inverts the tile's scan output, which the RTL ties low until the
        chains are stitched, and only in test mode.
 
+Other weaknesses found while testing, and not closed:
+
+* The bounds on when an event's slot issues its first level-1 read, which the
+  ECO bench uses to decide which set of corrections an event must use, were
+  measured on the frozen sequencer (9.5 to 13.3 cycles after the frame's last
+  byte for a lone event, at most 21.1 in traffic, over all runs and three
+  seeds), not derived from its RTL. The interface specification states them
+  with margin, and the bench fails itself on a write that falls where they
+  do not decide.
+* The frozen bench's ``spi`` run wrote ``0xFFFF`` to the reserved addresses
+  that the ECO turns into ``DEPTH_CORR0`` to ``DEPTH_CORR3``, so the ECO copy
+  of that run writes other reserved addresses instead. The other nine frozen
+  runs pass on the ECO RTL unchanged.
+* The top's bench now holds 12 runs, which is as many as the sign-off
+  command's bench takes, so a further run must replace or join one.
+* The project's own equivalence target at the top (``make truss_pos-equiv``)
+  ends without a proof, both for the frozen and the ECO netlist, on the
+  clear of the ``res_clk`` divider flop. It is not part of CI; sign-off's
+  equivalence check passes at both levels.
+
 Own scripts
 -----------
 
