@@ -15,6 +15,22 @@ score_tile,setup_slack_ns,1.11473
 score_tile,synth_cells,4720
 score_tile,timed_endpoints,5318
 score_tile,wire_length_um,309180
+score_tile_eco,bench_event_interval_cycles,57.8
+score_tile_eco,bench_idle_end_ns,28815
+score_tile_eco,bench_idle_start_ns,251
+score_tile_eco,bench_lone_event_latency_cycles,101.3
+score_tile_eco,cell_area_um2,110330
+score_tile_eco,core_area_um2,239230
+score_tile_eco,die_area_um2,826708
+score_tile_eco,excepted_endpoints,0
+score_tile_eco,exceptions,4
+score_tile_eco,hold_slack_ns,0.097287
+score_tile_eco,period_ns,9.523
+score_tile_eco,power_mw,12.4486
+score_tile_eco,setup_slack_ns,1.10336
+score_tile_eco,synth_cells,4726
+score_tile_eco,timed_endpoints,5432
+score_tile_eco,wire_length_um,321643
 truss_pos,bench_event_interval_cycles,57.8
 truss_pos,bench_idle_end_ns,28815
 truss_pos,bench_idle_start_ns,251

@@ -19,6 +19,7 @@ name = "score_tile"
 lef = "build/score_tile_eco/views/score_tile.lef"
 gds = "build/score_tile_eco/layout/orfs/results/ihp-sg13g2/score_tile/base/6_final.gds"
 lib = { slow = "build/score_tile_eco/views/score_tile_slow.lib", typical = "build/score_tile_eco/views/score_tile_typ.lib", fast = "build/score_tile_eco/views/score_tile_fast.lib" }
+report = "build/signoff/score_tile_eco/report.json"
 
 # The pad ring's cells and bond pads, for the layout's export
 [[macro]]
