@@ -49,3 +49,21 @@ truss_pos,setup_slack_ns,0.210093
 truss_pos,synth_cells,8098
 truss_pos,timed_endpoints,15378
 truss_pos,wire_length_um,1.20303e+06
+truss_pos_eco,bench_event_interval_cycles,57.8
+truss_pos_eco,bench_idle_end_ns,28815
+truss_pos_eco,bench_idle_start_ns,251
+truss_pos_eco,bench_lone_event_latency_cycles,101.3
+truss_pos_eco,cell_area_um2,270794
+truss_pos_eco,core_area_um2,4.79045e+06
+truss_pos_eco,die_area_um2,8.8209e+06
+truss_pos_eco,excepted_endpoints,2110
+truss_pos_eco,exceptions,20
+truss_pos_eco,hold_slack_ns,0.11237
+truss_pos_eco,max_delays_ns,9.523
+truss_pos_eco,multicycles,3
+truss_pos_eco,period_ns,9.523
+truss_pos_eco,power_mw,74.0966
+truss_pos_eco,setup_slack_ns,0.194689
+truss_pos_eco,synth_cells,9453
+truss_pos_eco,timed_endpoints,17300
+truss_pos_eco,wire_length_um,1.36768e+06
