@@ -18,7 +18,7 @@ include scripts/ci_top.mk
 SHELL := /bin/bash
 
 .PHONY: all ci model cases bench bench-eco mutants early tile-ci check-floorplan signoff signoff-tile signoff-top summary \
-	signoff-frozen signoff-eco signoff-top-eco signoff-idle-eco eco-checks release
+	signoff-frozen signoff-eco signoff-top-eco signoff-idle-eco eco-checks eco-own-checks release
 
 all: truss_pos-gds
 
@@ -110,8 +110,12 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_eco CHECK_TILE_RESULTS=$(TILE_
 	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_eco.idle
 
 eco-checks: signoff-top-eco signoff-idle-eco
+	$(MAKE) eco-own-checks
+
+# The four-state check takes the patched copy's file list, which holds the ECO's new module.
+eco-own-checks:
 	mkdir -p $(BUILD_DIR)/checks_eco/four_state
-	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_eco/four_state,--rtl-dir $(BUILD_DIR)/eco/src/rtl)
+	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_eco/four_state,--design designs/truss_pos_eco.json)
 	$(MAKE) check-four-state-netlist check-power-ratio check-em check-utilization check-flat-timing $(ECO_CHECK_VARS)
 	$(MAKE) score_tile_eco-scan score_tile_eco-scan-fails score_tile_eco-patch-check \
 	    truss_pos_eco-scan truss_pos_eco-scan-fails truss_pos_eco-clocks
