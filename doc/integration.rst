@@ -621,9 +621,9 @@ check-em`` and flat timing across both levels from ``make check-flat-timing``.
 
 The ECO's views are taken from the ECO layouts and their sign-off runs. The
 make variables below name them, and default to where the ECO's make rules put
-them. Its idle runs must be made as the frozen ones are (``signoff run
-signoff/truss_pos_eco.toml --only power -D power_run=idle --out
-build/signoff/truss_pos_eco.idle``, and the tile's alike).
+them. ``make signoff`` makes its idle runs too (target ``signoff-idle-eco``), and
+``make handoff`` after it builds both sets of views from a clean checkout
+(seen in run clean-signoff-1: 28 views each).
 
 .. list-table::
    :header-rows: 1

@@ -147,6 +147,32 @@ throughout:
        after ``rst_n`` follows.
      - R7
 
+The ECO's copy of the testbench (eco/bench.patch, applied under build/eco/src)
+keeps these ten runs, the ``spi`` run writing other reserved addresses than the
+four that become ``DEPTH_CORR0`` to ``DEPTH_CORR3``, and adds two. Every result
+of both is checked exactly against the model with the set of corrections that
+the interface specification assigns to its event. The cases are in
+tests/cases/eco, written by model/make_eco_cases.py.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - ``+test=correction``
+     - Nonzero corrections on each depth; the directed level-3 events whose
+       survivors give each bank another depth, with a different correction on
+       each; corrections kept through a soft reset and cleared by ``rst_n``,
+       with a correction write in the first SPI frame after each; and the
+       preload's extremes, -98,303 and +32,767.
+     - E1, E3
+   * - ``+test=correction_writes``
+     - Correction writes over SPI that land at every step of a lone event's
+       three levels (a sweep in steps of 7 cycles), and writes between the
+       phases of back-to-back events in traffic.
+     - E3
+
 The ten runs take about 1 s of simulation together in Verilator. The sustained
 figure must be at most 64 cycles, the goal ``bench_event_interval_cycles`` in
 the top's limits; the workload run measured 57.8. The 10-cycle turnaround of
@@ -320,43 +346,49 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
      - Copies of the floorplan DEF with two pads swapped, a tile unmirrored,
        and a port pin on TopMetal2.
 
-Current results, from the frozen design's layouts of runs top-signoff-2 and
-tile-signoff-2:
+Current results, from the clean ``make signoff`` of run clean-signoff-1
+(runs/clean-signoff-1.rst). Each companion run failed on its damaged input, as
+it should.
 
 .. list-table::
    :header-rows: 1
 
    * - Script
      - Run on
-     - Result
+     - Frozen design
+     - ECO
    * - four-state
      - RTL, and the final netlists of both levels
-     - pass (693 samples, every control output known); the damaged RTL fails
-       (``stat_busy`` unknown while ``rst_n`` is low)
+     - pass (33 control outputs of the RTL, 8 sources in the netlists)
+     - pass (34 control outputs of the ECO RTL, 8 sources in the netlists)
    * - scan shift
      - the routed top and tile netlists
      - pass: four chains of 1,371, 1,371, 1,371 and 1,370 flops each shift
-       256 bits cleanly; the damaged tile netlist fails (``scan_out``
-       unknown)
+       256 bits cleanly
+     - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, each length equal to the one that the ECO scan stages recorded
    * - idle power ratio
      - the power checks of the workload and idle runs at both levels
-     - pass, 4.8%: idle standard cells 1.889 mW (top 1.876 + 4 x 0.003)
-       against 39.733 mW (top 8.647 + 4 x 7.771)
+     - pass, 5.0%
+     - pass, 5.6%
    * - DC electromigration
      - both levels' grids, from their sign-off runs
-     - tile pass, worst 0.10 of the limit; top fails at 4.5 on one Metal5
-       segment in the west pad ring that has no matched shape and is taken at
-       minimum width, listed in signoff/pending; all else at most 0.47
+     - pass: worst 0.071 of the limit in the tile, 0.154 at the top
+       (TopVia2)
+     - pass: worst 0.069 in the tile, 0.161 at the top
    * - utilization
      - both synthesized netlists and the top's floorplan
-     - 53.9% (pass); the enlarged core fails at 44.8%
+     - 53.9% (pass)
+     - 54.5% (pass)
    * - skew and insertion delay
      - the routed tile and top
-     - tile ``clk`` 0.563 to 0.659 ns; the top's four clocks are reported at
-       the slow corner (``spi_sck`` 1.99 to 2.32 ns, skew 0.33 ns)
+     - reported (tile ``clk`` 0.68 to 0.81 ns; top ``clk`` registers from
+       2.16 ns, tile pins up to 2.70 ns)
+     - reported (new flops on new leaves of the built tree)
    * - flat timing
      - both levels' final netlists and parasitics, linked flat
-     - pass: setup +0.536 ns (func, slow), hold +0.091 ns (fast), both modes
+     - pass: setup +1.205 ns (func, slow), +0.210 ns (shift, slow), hold
+       +0.090 ns (fast)
+     - pass: setup +1.212 ns (func, slow), +0.195 ns (shift, slow), hold +0.112 ns (fast)
 
 Sign-off
 --------

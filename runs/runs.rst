@@ -199,3 +199,40 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `top-extra-drc-1 <truss_pos/extra-drc-1.rst>`_
+     - truss_pos
+     - the kit's whole DRC runset and the strict antenna deck on the GDS of top-signoff-3
+     - 
+     - 
+     - 
+     - 
+     - 8,204 off-grid pins in the kit's macros, 820 Pad.fR (recommended); antenna 0
+     - 8.821
+   * - `tile-eco-1 <score_tile/eco-1.rst>`_
+     - score_tile_eco
+     - ECO on the frozen routed tile, whole sign-off, PASS
+     - +1.103
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 0.827
+   * - `top-eco-1 <truss_pos/eco-1.rst>`_
+     - truss_pos_eco
+     - ECO on the frozen routed top, whole sign-off, PASS
+     - +0.195
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 8.821
+   * - `clean-signoff-1 <clean-signoff-1.rst>`_
+     - all four
+     - clean make signoff: four SIGNOFF PASS, own checks pass, release bars
+     - +0.195 (worst of four)
+     - 0
+     - +0.090 (worst of four)
+     - 0
+     - 0
+     - 8.821
+
