@@ -68,6 +68,68 @@ EM (worst 0.071 of the DC limit in the tile and 0.154 at the top, now read
 from the drawn metal), utilization 53.9%, clock report and flat timing, each
 passing, and each companion failing on its damaged input.
 
+DC electromigration
+-------------------
+
+The own EM check now reads the drawn metal, pads included. The 4.5 reading of
+top-signoff-3 came from a Metal5 segment at (309.0, 2475.0)-(309.0, 2520.0) um
+that runs inside ``u_supply_west_1``'s own 18 um wide VSS pin metal
+(``sg13g2_IOPadVss``) and the I/O filler below it. Read at its drawn width it
+carries 1.807 mA at 0.050 of the limit, so nothing was widened. Worst ratio to
+the DC limit per layer, VDD / VSS (``make check-em``; the top from the first
+sign-off run of the reset change, the tile from tile-signoff-2; the clean run
+clean-signoff-1 gave the same worst figures, 0.071 and 0.154):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - score_tile
+     - truss_pos
+   * - Metal1
+     - 0.055 / 0.071
+     - 0.059 / 0.085
+   * - Via1
+     - 0.050 / 0.052
+     - 0.032 / 0.027
+   * - Metal2
+     - no segment
+     - 0.012 / 0.005
+   * - Via2
+     - 0.050 / 0.052
+     - 0.036 / 0.032
+   * - Metal3
+     - no segment
+     - 0.050 / 0.050
+   * - Via3
+     - 0.050 / 0.052
+     - 0.036 / 0.032
+   * - Metal4
+     - 0.005 / 0.002
+     - 0.050 / 0.050
+   * - Via4
+     - 0.050 / 0.052
+     - 0.035 / 0.032
+   * - Metal5
+     - 0.005 / 0.002
+     - 0.050 / 0.050
+   * - TopVia1
+     - 0.014 / 0.015
+     - 0.012 / 0.010
+   * - TopMetal1
+     - 0.000 / 0.000
+     - 0.031 / 0.043
+   * - TopVia2
+     - no segment
+     - 0.099 / 0.154
+   * - TopMetal2
+     - no segment
+     - 0.031 / 0.032
+
+Vias are taken at one cut per connection, which can only overstate them. The
+path inside a pad cell, between its bond-side strip and its rails, is drawn in
+the kit's LEF as obstruction only and is not checked.
+
 Worst paths
 -----------
 
