@@ -69,3 +69,11 @@ four recreated tiles, the removed gates, and the new flops and clock buffers
 listed in signoff/truss_pos_eco.frozen.toml with their reasons. The ECO's
 own checks ran on this layout in the same clean run
 (runs/clean-signoff-1.rst).
+
+.. image:: truss_pos_eco_1.png
+   :width: 320
+
+The ECO top of the clean run, drawn from its final DEF with
+flow/truss_pos/picture.tcl: die, pads, tiles and SRAMs stand where the frozen
+top has them, and the new cells lie in the spine.
+
