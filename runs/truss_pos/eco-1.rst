@@ -77,3 +77,34 @@ The ECO top of the clean run, drawn from its final DEF with
 flow/truss_pos/picture.tcl: die, pads, tiles and SRAMs stand where the frozen
 top has them, and the new cells lie in the spine.
 
+The strict antenna deck of the kit's notes gave no marker in its 31 rules on
+the ECO chip GDS (36 minutes, a development build of this layout).
+
+Weaknesses of the ECO scripts
+-----------------------------
+
+The top's own scripts (flow/eco/top_*) stand in for what the shared engine
+(flow/eco/eco_lib.tcl, flow/eco/cone_patch.py) does not do at the top yet:
+
+- the patch finder stops on a block input pin that the frozen netlist lacks,
+  would remove the scan lockup latches as removed registers, and takes the
+  pads as gates, so the top gives it a start netlist with the tiles' new pins
+  tied and a copy of the pads' Liberty without functions;
+- the engine's scan enable must be a port, and its stitching assumes chains
+  that end at a port in one clock domain; the top stitches its runs itself,
+  only ahead of rising core-clock flops and never behind a synchronizer's
+  first stage;
+- the engine seeds new cells at a block's origin and hangs new leaf buffers
+  on start nets up to the fanout limit whatever their driver; at the top one
+  ``sg13g2_inv_2`` so loaded slowed its leaves by 0.82 ns and broke hold on
+  start scan paths by 0.34 ns, so the top places the new cells globally among
+  the locked start cells and copies new clock branches from start paths;
+- repair estimates unrouted new nets as wireless, so its slack reads
+  optimistic (+0.18 ns at repair against -0.07 ns at sign-off on a first
+  layout); the final layout's slack is the sign-off's;
+- the four recreated tiles cannot be named in the frozen check's except
+  list, because the check sees them unchanged; the reason stands in
+  ``[frozen].reason``;
+- flow/eco/top_start_netlist.py imports functions of cone_patch.py, so a
+  change of that interface breaks it.
+
