@@ -48,6 +48,8 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 #   NAME_TOP            top module (optional; default NAME), for a level that
 #                       synthesizes another revision of a module
 #   NAME_INCLUDE_DIR    include folder of the RTL (optional; default rtl/)
+#   NAME_LAYOUT_EXTRA   further layout scripts whose content the layout depends on
+#                       (optional), for a level that uses another level's hooks
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-equiv-fails, NAME-stage-STAGE (a stage of the
 # flow: floorplan, place, cts, route, finish, generate_abstract), and the files NAME_NETLIST
@@ -68,7 +70,7 @@ $(1)_LOGS := $$($(1)_BUILD)/orfs/logs/$(PLATFORM)/$$($(1)_TOP)/base
 $(1)_SYNTH_STAMP := $$($(1)_BUILD)/stamps/synth.sha256
 $(1)_LAYOUT_STAMP := $$($(1)_BUILD)/stamps/layout.sha256
 $(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$(dir $$($(1)_CONFIG))*.mk \
-	$$(dir $$($(1)_CONFIG))*.py $(PROJECT_ROOT)/flow/common/*.tcl $(TOOLS_DIR)/*.tcl)
+	$$(dir $$($(1)_CONFIG))*.py $(PROJECT_ROOT)/flow/common/*.tcl $(TOOLS_DIR)/*.tcl) $$($(1)_LAYOUT_EXTRA)
 
 $$($(1)_SYNTH_STAMP): FORCE
 	mkdir -p $$(@D)
