@@ -9,7 +9,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clock clk
+# A speed grade's constraints set ::grade_clk_period ahead of this file.
 set period 9.523
+if {[info exists ::grade_clk_period]} {
+    set period $::grade_clk_period
+}
 if {$mode eq "shift"} {
     set period 40.0
 }

@@ -11,7 +11,11 @@ if {![info exists ::env(TRUSS_POS_LAYOUT)]} {
 }
 
 # Clock clk
+# A speed grade's constraints set ::grade_clk_period ahead of this file.
 set clk_period 9.523
+if {[info exists ::grade_clk_period]} {
+    set clk_period $::grade_clk_period
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Clock res_clk

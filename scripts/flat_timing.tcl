@@ -15,7 +15,9 @@ foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
 
 # The constraints are read once the parasitics are in, so that port loads are timed right.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 report_parasitic_annotation
