@@ -36,7 +36,7 @@ CHECK_LIBS_fast_1p32V_m40C := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-power-ratio \
 	check-power-ratio-fails check-em check-em-fails check-em-shape-fails check-utilization \
 	check-utilization-fails check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails \
-	check-gate-rule check-gate-rule-eco check-gate-rule-fails check-gate-window-fails
+	check-gate-rule check-gate-rule-eco check-gate-rule-120 check-gate-rule-fails check-gate-window-fails
 
 own-checks: check-four-state check-four-state-netlist check-scan-shift check-power-ratio check-em \
 	check-utilization check-clocks check-flat-timing check-gate-rule
@@ -187,15 +187,18 @@ check-clocks-fails:
 	@$(call must_fail,$(call CLOCK_RUN,$(CHECK_TILE_RESULTS),3_place,$(CLOCK_TILE_LIBS),clk,bad,),no clock tree yet)
 
 # Flat timing of both levels in both modes at the slow and fast corners
+# $(call FLAT_RUN,OPTIONS,CORNERS[,SCRIPT]), the script sourcing flat_timing.tcl where given
 FLAT_RUN = $(PYTHON) scripts/flat_timing --top truss_pos --top-netlist $(SIGNOFF_TOP_OUT)/layout/final.v \
 	--top-spef '$(SIGNOFF_TOP_OUT)/parasitics/{corner}.spef' \
 	--block-netlist $(SIGNOFF_TILE_OUT)/layout/final.v --block-spef '$(SIGNOFF_TILE_OUT)/parasitics/{corner}.spef' \
 	$(foreach tile,0 1 2 3,--block-instance u_tile$(tile)) \
 	$(foreach corner,$(2),--corner '$(corner)=$(CHECK_LIBS_$(corner))') $(1) \
-	-- $(call pnr_script,scripts/flat_timing.tcl)
+	-- $(call pnr_script,$(or $(3),scripts/flat_timing.tcl))
+
+FLAT_FUNC_SDC ?= constraints/truss_pos.func.sdc
 
 check-flat-timing:
-	$(call FLAT_RUN,--mode func=constraints/truss_pos.func.sdc --mode shift=constraints/truss_pos.shift.sdc \
+	$(call FLAT_RUN,--mode "func=$(FLAT_FUNC_SDC)" --mode shift=constraints/truss_pos.shift.sdc \
 	    --work $(CHECKS_BUILD)/flat_timing,slow_1p08V_125C fast_1p32V_m40C)
 
 # Damage: the functional clock cut to 4 ns.
@@ -205,6 +208,33 @@ check-flat-timing-fails:
 	    > $(CHECKS_BUILD)/flat_timing_bad/func.sdc
 	@$(call must_fail,$(call FLAT_RUN,--mode func=$(CHECKS_BUILD)/flat_timing_bad/func.sdc \
 	    --work $(CHECKS_BUILD)/flat_timing_bad,slow_1p08V_125C),FAIL negative slack)
+
+# 120 MHz grade: the released ECO databases timed flat at the grade's clocks, every
+# endpoint listed by cause. The survey looks for negative slack, so that passes, but a
+# session that fails for any other reason fails the target.
+GRADE_SDC := constraints/grade_120.sdc
+GRADE_TIMING_ONLY = $(CHECKS_BUILD)/grade_timing_only
+GRADE_SESSIONS = env SURVEY_DIR=$(1) $(call FLAT_RUN,--mode "func=$(GRADE_SDC) constraints/truss_pos.func.sdc" \
+	    --mode "shift=$(GRADE_SDC) constraints/truss_pos.shift.sdc" --work $(1),\
+	    slow_1p08V_125C fast_1p32V_m40C,scripts/endpoint_survey.tcl) > $(1)/sessions.log 2>&1; \
+	status=$$?; cat $(1)/sessions.log; \
+	[ $$status -eq 0 ] || grep -q "^flat_timing: FAIL negative slack" $(1)/sessions.log
+
+.PHONY: grade-timing-only grade-timing-only-fails
+
+grade-timing-only grade-timing-only-fails: SIGNOFF_TOP_OUT = $(BUILD_DIR)/signoff/truss_pos_eco
+grade-timing-only: SIGNOFF_TILE_OUT = $(BUILD_DIR)/signoff/score_tile_eco
+grade-timing-only:
+	rm -rf $(GRADE_TIMING_ONLY) && mkdir -p $(GRADE_TIMING_ONLY)
+	$(call GRADE_SESSIONS,$(GRADE_TIMING_ONLY))
+	$(PYTHON) scripts/endpoint_survey.py --survey $(GRADE_TIMING_ONLY) --list $(GRADE_TIMING_ONLY)/endpoints.txt \
+	    > $(GRADE_TIMING_ONLY)/survey.txt; status=$$?; cat $(GRADE_TIMING_ONLY)/survey.txt; exit $$status
+
+# Damage: the tile's layout is missing, so no session can run.
+grade-timing-only-fails: override SIGNOFF_TILE_OUT = $(GRADE_TIMING_ONLY)_bad
+grade-timing-only-fails:
+	rm -rf $(GRADE_TIMING_ONLY)_bad && mkdir -p $(GRADE_TIMING_ONLY)_bad
+	@$(call must_fail,$(call GRADE_SESSIONS,$(GRADE_TIMING_ONLY)_bad),missing $(GRADE_TIMING_ONLY)_bad/layout/final.v)
 
 # Root clock gates against their rules, by white-box assertions bound into the RTL
 # Sign-off's bench takes no bind into the design, so the chip's testbench runs here once more
@@ -244,6 +274,10 @@ check-gate-rule:
 check-gate-rule-eco: eco-src
 	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_eco,$(BUILD_DIR)/eco/src/rtl,designs/truss_pos_eco.json)
 
+# The 120 MHz grade's bench runs, at its clock period
+check-gate-rule-120: eco-src
+	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_120,$(BUILD_DIR)/eco/src/rtl,designs/truss_pos_120.json)
+
 # Damage: the test enable of tile 3's gate is inverted, which holds the gate open in func mode.
 check-gate-rule-fails:
 	rm -rf $(GATE_RULE_BAD) && mkdir -p $(GATE_RULE_BAD)/rtl
@@ -260,3 +294,26 @@ check-gate-window-fails:
 	sed -i "s/^    lanes_active = 1'b0;$$/    lanes_active = 1'b1;/" $(GATE_WINDOW_BAD)/rtl/search_sequencer.sv
 	! cmp -s rtl/search_sequencer.sv $(GATE_WINDOW_BAD)/rtl/search_sequencer.sv
 	@$(call must_fail,$(call GATE_RULE_RUN,$(GATE_WINDOW_BAD)/work,$(GATE_WINDOW_BAD)/rtl,designs/truss_pos.json),open outside every read window)
+
+# Read registers clocked after their SRAM, on the 120 MHz grade's tile at slow with OCV
+READ_OFFSET_RESULTS ?= $(BUILD_DIR)/score_tile_120/orfs/results/$(PLATFORM)/score_tile/base
+READ_OFFSET_STAGE ?= 6_final
+READ_OFFSET_SPEF ?= $(BUILD_DIR)/signoff/score_tile_120/parasitics/slow_1p08V_125C.spef
+READ_OFFSET_LIBS ?= $(CLOCK_TILE_LIBS)
+READ_OFFSET_BAD_RESULTS ?= $(score_tile_RESULTS)
+READ_OFFSET_BAD_SPEF ?= $(READ_OFFSET_BAD_RESULTS)/6_final.spef
+# $(call READ_OFFSET_RUN,RESULTS FOLDER,SPEF,WORK FOLDER)
+READ_OFFSET_RUN = $(PYTHON) scripts/read_offset --db $(1)/$(READ_OFFSET_STAGE).odb --sdc $(1)/$(READ_OFFSET_STAGE).sdc \
+	--spef $(2) $(addprefix --lib ,$(READ_OFFSET_LIBS)) --sram $(CHECK_SRAM) --log $(3)/session.log \
+	-- $(call pnr_script,scripts/read_offset.tcl)
+
+.PHONY: check-read-offset check-read-offset-fails
+
+check-read-offset:
+	$(call READ_OFFSET_RUN,$(READ_OFFSET_RESULTS),$(READ_OFFSET_SPEF),$(CHECKS_BUILD)/read_offset)
+
+# Bad input: the released tile at 105 MHz with the flow's parasitics, whose tree levels SRAMs and
+# read registers within 0.15 ns
+check-read-offset-fails: score_tile-stage-finish
+	@$(call must_fail,$(call READ_OFFSET_RUN,$(READ_OFFSET_BAD_RESULTS),$(READ_OFFSET_BAD_SPEF),\
+	    $(CHECKS_BUILD)/read_offset_bad),clocked less than)
