@@ -14,6 +14,8 @@ include scripts/ci_top.mk
 -include eco/eco.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
+include flow/score_tile_120/score_tile_120.mk
+include flow/truss_pos_120/truss_pos_120.mk
 
 SHELL := /bin/bash
 
@@ -175,12 +177,62 @@ eco-own-checks:
 
 signoff-eco: signoff-tile-eco signoff-top-eco signoff-idle-eco eco-checks
 
+# The 120 MHz grade: both levels laid out anew, the idle runs and the own checks on the
+# grade's layouts, whose inputs the variables below point to
+GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(score_tile_120_RESULTS) \
+	CHECK_TOP_RESULTS=$(truss_pos_120_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_120_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_VIEW_DIR) \
+	CHECK_SRAM_LIBERTY=$(SCORE_TILE_120_LIBERTY) FLAT_FUNC_SDC="$(TRUSS_POS_120_SDC_FILES)" \
+	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_120 SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_120 \
+	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120.idle \
+	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_120.idle
+
+.PHONY: signoff-tile-120 signoff-top-120 signoff-idle-120 grade-own-checks grade-own-checks-fail signoff-120 \
+	release-120 release-released
+
+signoff-tile-120: score_tile_120-gds
+	$(SIGNOFF) run signoff/score_tile_120.toml
+
+signoff-top-120: signoff-tile-120 truss_pos_120-gds
+	$(SIGNOFF) run signoff/truss_pos_120.toml
+
+signoff-idle-120:
+	$(SIGNOFF) run signoff/score_tile_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120.idle
+	$(SIGNOFF) run signoff/truss_pos_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120.idle
+
+# The four-state check takes the grade's design file, whose sources are the ECO's patched copy.
+grade-own-checks: eco-src
+	mkdir -p $(BUILD_DIR)/checks_120/four_state
+	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120/four_state,--design designs/truss_pos_120.json)
+	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
+	    check-utilization check-clocks check-flat-timing check-read-offset $(GRADE_CHECK_VARS)
+	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv
+
+# Each companion on the grade's own inputs, where it takes them from the variables above
+grade-own-checks-fail:
+	$(MAKE) check-scan-shift-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails $(GRADE_CHECK_VARS)
+	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails
+
+signoff-120: signoff-top-120 signoff-idle-120
+	$(MAKE) grade-own-checks
+	$(MAKE) grade-own-checks-fail
+
 # Release bars on every level, once every level has passed
 # The four runs read finished results only, so they run side by side. Each
 # keeps its own log, and the target fails if any run fails.
-RELEASE_LEVELS := score_tile truss_pos score_tile_eco truss_pos_eco
+# The released design's four levels and the grade's two can also be released apart, each
+# from its own clone, side by side.
+RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120
 
-release: signoff
+release-released:
+	$(MAKE) release RELEASE_PREREQUISITES=signoff RELEASE_LEVELS="score_tile truss_pos score_tile_eco truss_pos_eco"
+
+release-120:
+	$(MAKE) release RELEASE_PREREQUISITES=signoff-120 RELEASE_LEVELS="score_tile_120 truss_pos_120"
+
+RELEASE_PREREQUISITES ?= signoff signoff-120
+release: $(RELEASE_PREREQUISITES)
 	mkdir -p $(BUILD_DIR)/release
 	pids=""; \
 	for level in $(RELEASE_LEVELS); do \

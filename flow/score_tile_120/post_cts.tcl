@@ -1,0 +1,127 @@
+# After the clock tree, 120 MHz grade
+
+# Read registers behind their SRAM
+# At 8.333 ns the SRAM's clock-to-DOUT leaves the read path no margin, so the registers on
+# A_DOUT are clocked later than their SRAM by construction. Each SRAM's clock net also drives
+# a trunk buffer at the read registers, and the trunk drives one leaf buffer per group of
+# eight read registers along the pin edge. The two buffers make the offset, and the common
+# clock path ends at the SRAM's own net. The lanes behind the read registers pay for it.
+set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set trunk_master sg13g2_buf_16
+set leaf_master sg13g2_buf_8
+set group_size 8
+set fanout_limit 8
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] != 2} {
+    error "expected two $sram_master, found [llength $srams]"
+}
+
+set old_leaves {}
+set index 0
+foreach sram $srams {
+    set sram_clock [[$sram findITerm A_CLK] getNet]
+
+    # Registers on the SRAM's data outputs, each alone on its bit
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
+            error "[$sram getName]/[[$iterm getMTerm] getName] does not drive a register's D pin alone"
+        }
+        lappend registers [$loads getInst]
+    }
+
+    # Trunk buffer at the registers' centre
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $registers]
+    set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] read_clock_trunk_$index]
+    set trunk_net [odb::dbNet_create $block read_clock_trunk_net_$index]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $sram_clock
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $trunk setPlacementStatus PLACED
+
+    # Leaf buffers, eight registers each in order along the edge
+    set ordered [lsort -integer -index 1 [lmap register $registers {list $register [lindex [$register getLocation] 0]}]]
+    set group 0
+    for {set first 0} {$first < $count} {incr first $group_size} {
+        set members [lmap entry [lrange $ordered $first [expr {$first + $group_size - 1}]] {lindex $entry 0}]
+        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] read_clock_leaf_${index}_$group]
+        set leaf_net [odb::dbNet_create $block read_clock_leaf_net_${index}_$group]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum_x 0
+        set sum_y 0
+        foreach register $members {
+            set clock_pin [$register findITerm CLK]
+            foreach driver [[$clock_pin getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend old_leaves [$driver getInst]
+                }
+            }
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            lassign [$register getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set members_count [llength $members]
+        $leaf setLocation [expr {$sum_x / $members_count}] [expr {$sum_y / $members_count}]
+        $leaf setPlacementStatus PLACED
+        incr group
+    }
+    if {$group > $fanout_limit} {
+        error "trunk $index drives $group leaves, over the fanout limit of $fanout_limit"
+    }
+    set sram_loads [llength [lsearch -all -inline -not [lmap iterm [$sram_clock getITerms] {$iterm isOutputSignal}] 1]]
+    if {$sram_loads > $fanout_limit} {
+        error "[$sram_clock getName] drives $sram_loads pins, over the fanout limit of $fanout_limit"
+    }
+    puts "read registers: [$sram getName] $count registers, trunk [$trunk getName] on [$sram_clock getName], $group leaves"
+    incr index
+}
+
+# Tree buffers left without loads
+foreach old [lsort -unique $old_leaves] {
+    set output NULL
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
+        puts "read registers: removed empty tree buffer [$old getName]"
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $output
+    }
+}
+
+# Port budgets after the clock tree
+# The constraints count port delays from the tree's mean arrival, which exists only now,
+# so they are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(SCORE_TILE_SDC)
+repair_timing_helper
+detailed_placement

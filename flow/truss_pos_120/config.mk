@@ -1,0 +1,12 @@
+# Truss-POS chip top settings of the 120 MHz grade: the top's own, with the grade's
+# constraints and tiles
+
+TRUSS_POS_120_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TRUSS_POS_TILE_VIEWS := $(WORK_HOME)/../../score_tile_120/views
+TRUSS_POS_TILE_GDS := $(WORK_HOME)/../../score_tile_120/orfs/results/ihp-sg13g2/score_tile/base/6_final.gds
+include $(TRUSS_POS_120_DIR)/../truss_pos/config.mk
+
+# Constraints: the grade's clock and the top's functional constraints, joined into one
+# file by the grade's make rules
+export SDC_FILE = $(WORK_HOME)/../constraints.sdc
+export TRUSS_POS_SDC = $(SDC_FILE)
