@@ -451,11 +451,10 @@ Other weaknesses found while testing, and not closed:
 * The top's own equivalence check runs with the checker's rule on clock and
   clear glitches turned off (Own scripts below), so it does not look for them,
   and sign-off's equivalence check does not judge them either.
-* The clock report (``check-clocks``) takes each register's clock at its
-  rising edge. Falling-edge flops and the lockup latches therefore come out
-  half a period late, and its skew column means nothing for ``clk`` and
-  ``ev_clk``. It only reports, so it passes. runs/truss_pos/signoff-4.rst gives
-  the spreads from the timer instead.
+* The clock report (``check-clocks``) only reports, so it passes on any
+  skew. Its spreads are of late arrivals, not sign-off's late-against-early
+  figure, and it reads each sink's source edge through the timer's internal
+  path calls, which a new timer version could change.
 
 Own scripts
 -----------
@@ -527,12 +526,19 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
      - A floorplan whose core is 200 um wider and taller.
    * - ``check-clocks``
      - Insertion delay (late arrival, derates included, slow corner) and skew
-       at the register clock pins of each clock (``clk``, ``ev_clk``,
-       ``spi_sck``, ``res_clk``), on the routed databases. The tile is
-       reported first, and at the top every tile clock pin counts as the
-       tile's registers at their own arrival plus the pin's. ``res_clk``
-       clocks nothing inside, so its arrival at its port is given. Before the
-       clock tree exists the script fails with "no clock tree yet".
+       at the clock pins of each clock (``clk``, ``ev_clk``, ``spi_sck``,
+       ``res_clk``), on the routed databases. Each sink is timed at the edge
+       it acts on, read from its Liberty function and arcs, and counted from
+       the source edge that causes it, so a flop behind a clock inverter or a
+       lockup latch counts from the falling edge. Rows give flops, latches
+       and macros by edge, the rising-edge registers alone, and all sinks,
+       with the earliest and latest sink named. The tile is reported first,
+       and at the top every tile clock pin counts as the tile's sinks at their
+       own insertion plus the pin's arrival. ``res_clk`` clocks nothing
+       inside, so its arrival at its port is given. The script fails on a
+       sink whose edge it cannot decide, a sink without an arrival and a
+       clock without sinks, and before the clock tree exists with "no clock
+       tree yet".
      - The tile's placed database, which has no clock tree.
    * - ``check-flat-timing``
      - Times the chip flat, because the top's sign-off sees each tile only
