@@ -127,7 +127,16 @@ early:
 	$(SIGNOFF) run signoff/score_tile.toml --early $(TILE_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
-CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early
+# The 120 MHz grade's cheap steps: its tile through global placement with the floorplan
+# check, both levels' synthesis and equivalence, and early sign-off at both levels
+early-120: tile-120-ci-views truss_pos_120-synth
+	$(SIGNOFF) run signoff/score_tile_120.toml --early $(TILE_120_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile_120
+	$(SIGNOFF) run signoff/truss_pos_120.toml --early $(truss_pos_120_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120
+
+CI_120_STEPS := tile-120-ci check-floorplan-120 tile-120-ci-views truss_pos_120-synth truss_pos_120-equiv \
+	check-top-floorplan-120 early-120
+
+CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS)
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 ci: $(CI_STEPS)
@@ -187,7 +196,7 @@ GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(sco
 	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120.idle \
 	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_120.idle
 
-.PHONY: signoff-tile-120 signoff-top-120 signoff-idle-120 grade-own-checks grade-own-checks-fail signoff-120 \
+.PHONY: early-120 signoff-tile-120 signoff-top-120 signoff-idle-120 grade-own-checks grade-own-checks-fail signoff-120 \
 	release-120 release-released
 
 signoff-tile-120: score_tile_120-gds

@@ -1,4 +1,4 @@
-# Hand-off views of the frozen design and of the ECO
+# Hand-off views of the frozen design, of the ECO and of the 120 MHz grade
 
 HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
 PROJECT_ROOT ?= $(abspath $(HANDOFF_SCRIPTS)/../..)
@@ -72,6 +72,27 @@ HANDOFF_eco_SIGNOFF_TOP_IDLE = $(ECO_SIGNOFF_TOP_IDLE)
 HANDOFF_eco_SIGNOFF_TILE = $(ECO_SIGNOFF_TILE)
 HANDOFF_eco_SIGNOFF_TILE_IDLE = $(ECO_SIGNOFF_TILE_IDLE)
 
+# 120 MHz grade: the grade's own flows and sign-off runs. Its top constraints are the joined
+# file that its flow read.
+HANDOFF_g120_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120/orfs/results/$(PLATFORM)/truss_pos/base
+HANDOFF_g120_TOP_GDS := $(BUILD_DIR)/truss_pos_120/final/truss_pos.gds
+HANDOFF_g120_TOP_DEF := $(HANDOFF_g120_TOP_RESULTS)/6_final.def
+HANDOFF_g120_TOP_ODB := $(HANDOFF_g120_TOP_RESULTS)/6_final.odb
+HANDOFF_g120_TOP_NETLIST := $(HANDOFF_g120_TOP_RESULTS)/6_final.v
+HANDOFF_g120_TOP_SDC_func := $(BUILD_DIR)/truss_pos_120/constraints.sdc
+HANDOFF_g120_TOP_SDC_shift := $(HANDOFF_frozen_TOP_SDC_shift)
+HANDOFF_g120_TILE_RESULTS := $(BUILD_DIR)/score_tile_120/orfs/results/$(PLATFORM)/score_tile/base
+HANDOFF_g120_TILE_GDS := $(HANDOFF_g120_TILE_RESULTS)/6_final.gds
+HANDOFF_g120_TILE_DEF := $(HANDOFF_g120_TILE_RESULTS)/6_final.def
+HANDOFF_g120_TILE_NETLIST := $(HANDOFF_g120_TILE_RESULTS)/6_final.v
+HANDOFF_g120_TILE_VIEWS := $(BUILD_DIR)/score_tile_120/views
+HANDOFF_g120_TILE_SDC := $(BUILD_DIR)/score_tile_120/constraints.sdc
+HANDOFF_g120_SRAM_SLOW := $(BUILD_DIR)/score_tile_120/orfs/liberty/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_g120_SIGNOFF_TOP := $(BUILD_DIR)/signoff/truss_pos_120
+HANDOFF_g120_SIGNOFF_TOP_IDLE := $(BUILD_DIR)/signoff/truss_pos_120.idle
+HANDOFF_g120_SIGNOFF_TILE := $(BUILD_DIR)/signoff/score_tile_120
+HANDOFF_g120_SIGNOFF_TILE_IDLE := $(BUILD_DIR)/signoff/score_tile_120.idle
+
 # The files that each level's sign-off run must have read, as they are now
 HANDOFF_TILE_VIEW_FILES := score_tile.lef score_tile_slow.lib score_tile_typ.lib score_tile_fast.lib
 HANDOFF_frozen_TOP_SIGNED ?= $(HANDOFF_frozen_TOP_DEF) $(HANDOFF_frozen_TOP_GDS) $(HANDOFF_frozen_TILE_GDS) \
@@ -80,9 +101,12 @@ HANDOFF_frozen_TILE_SIGNED ?= $(HANDOFF_frozen_TILE_DEF) $(HANDOFF_frozen_TILE_G
 HANDOFF_eco_TOP_SIGNED ?= $(HANDOFF_eco_TOP_DEF) $(HANDOFF_eco_TOP_GDS) $(HANDOFF_eco_TILE_GDS) \
 	$(addprefix $(HANDOFF_eco_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
 HANDOFF_eco_TILE_SIGNED ?= $(HANDOFF_eco_TILE_DEF) $(HANDOFF_eco_TILE_GDS)
+HANDOFF_g120_TOP_SIGNED ?= $(HANDOFF_g120_TOP_DEF) $(HANDOFF_g120_TOP_GDS) $(HANDOFF_g120_TILE_GDS) \
+	$(addprefix $(HANDOFF_g120_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
+HANDOFF_g120_TILE_SIGNED ?= $(HANDOFF_g120_TILE_DEF) $(HANDOFF_g120_TILE_GDS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fails
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-g120 handoff-fails
+handoff: handoff-frozen handoff-eco handoff-g120
 
 # A sign-off run has no make rule: make signoff runs them all.
 $(BUILD_DIR)/signoff/%/report.json:
@@ -200,6 +224,7 @@ endef
 
 $(eval $(call handoff_rules,frozen))
 $(eval $(call handoff_rules,eco))
+$(eval $(call handoff_rules,g120))
 
 # The checks of the hand-off must also be seen to fail: a sign-off report whose DEF is not
 # the handed-off one, and a pad ring whose first two event data pads trade places.

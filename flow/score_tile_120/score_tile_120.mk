@@ -78,8 +78,8 @@ score_tile_120-abstract:
 # CI: the tile through global placement, its equivalence and floorplan check, and first views
 # from the placed tile where no routed ones exist yet
 TILE_120_GP_DEF := $(score_tile_120_RESULTS)/3_3_place_gp.odb.def
-TILE_120_CHECK = $(PYTHON) $(SCORE_TILE_DIR)/../../scripts/check_floorplan.py --level score_tile \
-	--config $(score_tile_120_CONFIG) --floorplan $(SCORE_TILE_120_DIR)/floorplan.mk
+TILE_120_CHECK = $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level score_tile \
+	--config $(score_tile_CONFIG) --config $(score_tile_120_CONFIG) --floorplan $(SCORE_TILE_120_DIR)/floorplan.mk
 
 .PHONY: tile-120-ci check-floorplan-120 tile-120-ci-views
 tile-120-ci: $(SCORE_TILE_120_GENERATED) $(score_tile_120_RESULTS)/1_2_yosys.v

@@ -66,3 +66,10 @@ $(TRUSS_POS_120_FINAL)/truss_pos.gds: $(TRUSS_POS_120_FINAL)/truss_pos_metal_fil
 
 truss_pos_120-gds: truss_pos_120-route
 	$(MAKE) $(TRUSS_POS_120_FINAL)/truss_pos.gds
+
+# CI: the grade's floorplan against the same pad, tile and layer targets as the released top's
+.PHONY: check-top-floorplan-120
+check-top-floorplan-120: TRUSS_POS_TILE_VIEWS := $(SCORE_TILE_120_VIEW_DIR)
+check-top-floorplan-120: $(TRUSS_POS_GENERATED) truss_pos_120-stage-floorplan
+	$(truss_pos_120_FLOW) 2_floorplan.odb.def
+	$(call top_check,$(truss_pos_120_RESULTS)/2_floorplan.odb.def)
