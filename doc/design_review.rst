@@ -8,8 +8,9 @@ a requirement. Rows R1 to R8 are the serious findings of the first review, L1
 to L6 its lesser ones, and S1 to S4 the cases of a second review of the fixed
 plan. E1 to E6 are the review of the ECO plan, which replaced the fix of R6: the
 spine, not the tile, selects each read's correction, and the ECO is a scripted
-change on the frozen routed databases. Bench runs are named by their ``+test``
-plusarg (see the verification plan).
+change on the frozen routed databases. G1 to G4 are the review of the 120 MHz
+grade, a new layout of the ECO revision's function with the testbenches locked.
+Bench runs are named by their ``+test`` plusarg (see the verification plan).
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +234,73 @@ plusarg (see the verification plan).
        added where none has room.
      - Sign-off clocks and slack checks of ``score_tile_eco`` and
        ``truss_pos_eco``, the clock report script on both ECO layouts
+   * - G1
+     - The read path had no margin at 8.333 ns, and the skew meant to close it
+       could be neither made nor checked. At slow the SRAM takes 7.72 to
+       7.74 ns from clock to A_DOUT with derate, and with 0.34 ns setup of the
+       scan read register and 0.3 ns uncertainty the timing-only run left
+       +0.022 ns on all 512 read registers, less than placement moves it.
+       The tree builder takes no per-sink target, its 0.15 ns bound levels
+       SRAMs and registers, and the clock report only reports.
+     - serious
+     - Each SRAM's clock net drives a trunk buffer and one leaf per eight read
+       registers, so the registers are clocked a planned 0.15 to 0.3 ns after
+       their SRAM. Their paths into the lane pay for it (+1.123 ns in the
+       timing-only run). A_DOUT drives the D pin alone.
+     - ``make check-read-offset`` (every read register at least 0.1 ns after
+       its SRAM at slow with OCV), its companion ``check-read-offset-fails``
+       on the 105 MHz tile, sign-off's setup slack at slow of
+       ``score_tile_120``
+   * - G2
+     - The tile clock offset came from a withdrawn figure and ignored SRAM
+       hold. A tile clock built 0.8 ns later than the spine's would miss the
+       SRAMs' A_ADDR hold (0.85 to 1.38 ns at slow) by about 0.6 ns on every
+       address pin, and hold repair would land after the final select on the
+       turnaround path.
+     - serious
+     - No tile clock offset is assumed. Any offset is bounded by setup both
+       ways and by hold at slow and fast (0.29 ns later, 0.35 ns earlier in
+       the timing-only run), the tile's ``rd_`` minimum input delay rises by
+       it, and hold delay goes only on the select's data inputs.
+     - ``make check-flat-timing`` on the grade at slow and fast in both
+       modes, hold at the SRAM pins in the timing-only run, the clock report
+       (``make check-clocks``) with falling-edge registers timed at their own
+       edge
+   * - G3
+     - The result-link budget left out uncertainty, OCV and hold. The plan let
+       data and ``res_clk`` differ by 3.0 ns, which ignores the 0.3 ns
+       uncertainty and the OCV of two 8 to 9 ns paths, so a layout with data
+       2.5 ns behind ``res_clk`` fits it and fails sign-off by about 0.6 ns. The hold side
+       was not stated, and a larger ``res_clk`` driver moves it.
+     - serious
+     - Both bounds at the pins, in the plan's derivation. Late data may
+       trail the early ``res_clk`` rise by 2.70 ns plus CRPR (setup, slow),
+       early data may come 4.12 ns plus CRPR before the late rise (hold,
+       slow and fast). The ``res_clk`` driver is sized from both margins.
+     - Sign-off's port timing of ``res_data`` and ``res_valid`` against
+       ``res_clk`` at slow and fast on ``truss_pos_120``
+   * - G4
+     - The interface specification would describe the 105 MHz part. A board
+       budgeted on its 14.3 ns from a data change to the ``res_clk`` rise and
+       4.8 ns from the rise to the next change fails on the 120 MHz part,
+       which gives 12.5 and 4.17 ns.
+     - serious
+     - Cycle behaviour and testbenches stay locked. The interface
+       specification gets a section for the grade with each changed figure:
+       ``clk`` 120 MHz (8.333 ns), ``res_clk`` 60 MHz (16.666 ns), 12.5 ns
+       and 4.17 ns on the result link, ``stat_irq`` and ``stat_busy`` within
+       8.333 ns, about 115 ``clk`` cycles for the SPI frame that a soft reset
+       needs, and 1.875 M events/s.
+     - The interface specification's section 120 MHz grade, the bench run at
+       8.333 ns in sign-off's bench check of ``score_tile_120`` and
+       ``truss_pos_120``
 
 The same work found these sound: the bank hash at every clamped centre (16, 4
 and 9 points per bank), the two-slot schedule (58 to 59 cycles per event at
 C = 8 and 116 at C = 4), the frame and field widths, the pad counts per side,
 the core and die sizes, and the slack of the SRAM read path. The ECO round found
 the pin window (16 pins in 13.4 of 27 um), the cycle budget of the subtract and
-the 18-bit preload range (-98,303 to +32,767) sound.
+the 18-bit preload range (-98,303 to +32,767) sound. The grade's round found the
+throughput in cycles, the arithmetic of the periods, the full-cycle and
+half-cycle spine paths, the crossings, the event and SPI budgets, shift mode,
+read-register hold and power, IR and EM sound.

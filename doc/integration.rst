@@ -640,3 +640,28 @@ them. ``make signoff`` makes its idle runs too (target ``signoff-idle-eco``), an
    * - ``ECO_SIGNOFF_TOP``, ``ECO_SIGNOFF_TOP_IDLE``, ``ECO_SIGNOFF_TILE``,
        ``ECO_SIGNOFF_TILE_IDLE``
      - the sign-off runs of each level
+
+120 MHz grade
+-------------
+
+The 120 MHz grade is a second part with the function of the ECO revision. It
+uses the same package, die, pad ring and pad assignment, so the pad tables,
+bond pad centres, supplies and start-up above hold for it unchanged. Its
+``clk`` comes from a 120 MHz oscillator (25 MHz in scan shift), and ``res_clk``
+runs at 60 MHz. ``ev_clk``, ``spi_sck`` and every port budget in ns are as
+before. The result receiver must be budgeted on the grade's result link times,
+which the interface specification gives in its section 120 MHz grade. The
+output pad figures in the table above are those of the released layout, not
+the grade's.
+
+Inside the chip the four tiles are laid out anew at the same corners and
+orientations. The tile's pins are those of the ECO tile, with the 16
+``rd_correction`` pins in the window on the spine edge that the frozen tile
+left free, between the read group (519.175 to 537.255 um from the tile's south
+edge) and the result group (from 564.375 um). The grade's floorplan places
+them, not the ECO script, so their exact places may differ from the ECO
+tile's and are taken from the grade's tile LEF.
+
+The grade has its own views, under the same file names as the ECO revision's,
+built from its own folders build/score_tile_120/ and build/truss_pos_120/ and
+from its own sign-off runs.

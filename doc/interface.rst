@@ -9,7 +9,9 @@ the chip's ports and registers, fully enough to build a testbench from. The
 floorplan, clocking and the reasons behind the numbers are in the plan.
 
 All counts of cycles below are of ``clk`` (105 MHz, 9.523 ns) unless another
-clock is named. Bit 0 is the least significant bit of every field.
+clock is named. The 120 MHz grade runs ``clk`` faster, and the figures that
+change with it are given under 120 MHz grade. Bit 0 is the least significant
+bit of every field.
 
 Signal ports
 ------------
@@ -155,6 +157,72 @@ In scan shift the test equipment drives every input with an input delay of
 of 10 ns maximum into 10 pF, all against ``clk`` at its pin. The scan inputs are
 ``ev_data[3:0]`` and the scan outputs ``res_data[3:0]``.
 
+120 MHz grade
+-------------
+
+The 120 MHz grade is a second part with the function of the ECO revision, in
+the same package with the same pads and pinout. Its ``clk`` runs at 120 MHz in
+normal operation, and everything on this page holds for it as written, with the
+figures below in place of those that follow from the period of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Released part
+     - 120 MHz grade
+   * - ``clk``
+     - 105 MHz (9.523 ns), 25 MHz in scan shift
+     - 120 MHz (8.333 ns), 25 MHz in scan shift
+   * - ``res_clk``
+     - 52.5 MHz
+     - 60 MHz (16.666 ns)
+   * - ``ev_clk``
+     - 50 MHz
+     - 50 MHz
+   * - ``spi_sck``
+     - 25 MHz at most
+     - 25 MHz at most
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Section
+     - Released part
+     - 120 MHz grade
+   * - ``res_clk`` rise after a data change (1.5 ``clk`` periods)
+     - Result output
+     - 14.3 ns
+     - 12.5 ns
+   * - next data change after a ``res_clk`` rise (0.5 ``clk`` periods)
+     - Result output
+     - 4.8 ns
+     - 4.17 ns
+   * - ``stat_irq`` and ``stat_busy`` at the pin after their launch (one
+       ``clk`` period)
+     - Port timing
+     - 9.523 ns
+     - 8.333 ns
+   * - SPI frame of 24 ``spi_sck`` cycles that a soft reset needs, counted in
+       ``clk`` cycles
+     - Tile operation
+     - about 100
+     - about 115
+   * - sustained event rate at the limit of 64 cycles per event
+     - Result output
+     - 1.64 M events/s
+     - 1.875 M events/s
+
+The port budgets of Port timing are given in ns and stay as they are, since
+they belong to the board and the receiver. Every other window on this page
+(reset, release, soft reset, stall and the search bounds) is given in clock
+cycles or edges and stays the same count in the grade. A count of ``clk`` or
+``res_clk`` cycles therefore takes 12.5% less time than in the released part,
+and a count of ``ev_clk`` or ``spi_sck`` cycles takes the same time. The
+registers are those of the ECO revision, and ``ID`` reads 0x7105 as in the
+released part.
+
 Event input
 -----------
 
@@ -206,8 +274,9 @@ left reset (see Release windows under Resets), and then runs, including during a
 soft reset. ``res_data`` and ``res_valid`` change only on the
 rising edge of ``clk`` that lies half a ``clk`` period after a rising edge of
 ``res_clk``, so ``res_clk`` rises 1.5 ``clk`` periods (14.3 ns) after every data
-change and the next change comes 0.5 ``clk`` periods (4.8 ns) after that rise.
-The receiver samples ``res_data`` and ``res_valid`` at the rising edge of
+change and the next change comes 0.5 ``clk`` periods (4.8 ns) after that rise
+(see 120 MHz grade for that part's times). The receiver samples ``res_data``
+and ``res_valid`` at the rising edge of
 ``res_clk``.
 
 A result is 64 bits, sent as 8 bytes, most significant byte first, with

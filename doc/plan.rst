@@ -13,7 +13,9 @@ The chip is built in IHP SG13G2 at 105 MHz. It has 56 pads, eight
 RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and about 32,000 standard cells. What
 is seen at the ports and registers is specified in the interface
 specification, which this plan does not repeat. Here we explain how the design
-meets it, and derive the floorplan, the clocking and the budgets.
+meets it, and derive the floorplan, the clocking and the budgets. A second
+part, the 120 MHz grade of the ECO revision, is derived at the end of Timing
+budgets.
 
 Algorithm
 ---------
@@ -656,6 +658,332 @@ routed design is timed, and the measured slack is in runs/.
        pad. This is the tightest port budget, because the clock enters at the
        south side and these pads are on the north side, so both come from
        flops next to their pads.
+
+120 MHz grade
+~~~~~~~~~~~~~
+
+The 120 MHz grade is a second part with the function of the ECO revision, the
+frozen RTL with the depth correction folded in (see ECO: depth correction). Both
+levels are laid out anew, as ``score_tile_120`` and ``truss_pos_120``, in the
+same package, die (2,970 um square), pad ring and pad assignment, with the four
+tiles at the same corners and orientations. The released configurations keep
+their sources, scripts and databases. Only the core clock is faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+   * - ``res_clk``
+     - ``clk`` / 2, 16.666 ns (60 MHz)
+     - not a clock, held low
+   * - ``ev_clk``
+     - 20 ns (50 MHz), as before
+     - not a clock
+   * - ``spi_sck``
+     - 40 ns (25 MHz at most), as before
+     - not a clock
+
+Uncertainty, the 5% OCV and the corners are those above. The port budgets stay
+in ns as the interface specification gives them (event input 5 and 2 ns against
+``ev_clk``, result output 9.5 ns into 10 pF against ``res_clk``, SPI 45% of its
+period), because they belong to the board and the receiver. At most 64 cycles
+per event is at least 1.875 M events/s at 120 MHz, and the schedule's 58 cycles
+give about 2.07 M events/s. Every port keeps its cycle behaviour, so the
+testbenches, cases and model run unchanged at 8.333 ns, and no RTL change is
+planned. The grade has its own sign-off configurations and its own runs of the
+project's checks, which ``make signoff-120`` runs.
+
+Where the margin is
+^^^^^^^^^^^^^^^^^^^
+
+Before laying anything out, we timed the released ECO layouts flat at 8.333 ns
+(run timing-only-1). Every endpoint still meets timing. These are the tightest
+groups at slow in ``func`` mode, with the others that this section uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack (ns)
+   * - Tile, SRAM A_DOUT to read register (all 512 endpoints under +0.3 ns)
+     - +0.022
+   * - Spine, event FIFO read pointer to event buffer
+     - +0.609
+   * - Spine, compare tree to ``rd_correction`` select
+     - +0.611
+   * - Tile, lane internal
+     - +0.862
+   * - Final compare through ``rd_addr`` to SRAM A_ADDR (flat)
+     - +1.304
+   * - Lockup latch to tile ``scan_in`` (half cycle)
+     - +1.325
+   * - Tile ``best_score`` to spine
+     - +1.406
+   * - ``res_data``, ``res_valid`` against ``res_clk``
+     - +2.274
+
+In ``shift`` mode the worst path is still the ``res_clk`` port at 25 MHz
+(+0.195 ns), as in the release.
+
+These figures replace our estimates. The read path's +1.21 ns at 9.523 ns,
+less the 1.19 ns by which the period shrinks, agrees with the run, but its
+parts do not. The SRAM's clock to A_DOUT is 7.72 to 7.74 ns with derate, not
+the 7.66 ns that we had taken, and the read registers already see the edge
+about 0.07 ns after their SRAM once CRPR is counted. We had also put the
+spine-to-tile half-cycle paths next, from +1.9 ns, but a half-cycle path loses
+only half of the 1.19 ns. They keep +1.325 ns, and the tightest paths after
+the read path are full-cycle ones in the spine (+0.609 and +0.611 ns) and in
+the lane (+0.862 ns).
+
+Read path
+^^^^^^^^^
+
+Each SRAM drives 64 read registers straight from A_DOUT, with no cell between.
+The worst read path of each SRAM is the same in the four tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At slow, ``func`` (ns)
+     - Lower SRAM (word 0)
+     - Upper SRAM (word 1)
+   * - SRAM clock to A_DOUT, with the 5% derate
+     - 7.721
+     - 7.743
+   * - Wire to the read register's D pin
+     - 0.002
+     - 0.003
+   * - Setup of the scan read register (``sg13g2_sdfrbpq_1``)
+     - 0.334
+     - 0.340
+   * - Setup uncertainty
+     - 0.300
+     - 0.300
+   * - Sum
+     - 8.357
+     - 8.386
+   * - Read register clocked after the SRAM, early against late, with CRPR
+     - 0.053
+     - 0.075
+   * - Slack at 8.333 ns
+     - +0.029
+     - +0.022
+
+As built, the read path needs 8.31 ns, which is about 120.3 MHz, so the
+single-cycle table read ends near 120 MHz. A two-cycle read would give the SRAM
+a second cycle, but it changes the tile's read timing (count halves at
+``t + 1`` and ``t + 2``, result at ``t + 8``), which the tile's locked testbench
+checks. It belongs to another part.
+
+We therefore clock the read registers later than their SRAM by construction.
+The tree builder takes no per-sink target, and its 0.15 ns skew bound would
+level them. After the clock tree, each SRAM's own clock net also drives a
+trunk buffer (``sg13g2_buf_16``) at the centre of its 64 read registers, and
+the trunk drives one leaf buffer (``sg13g2_buf_8``) for every eight registers
+along the pin edge. The tree buffers that fed the read registers are removed
+once they have no load. The SRAM's clock pin stays where the tree put it, and
+the clock path that the SRAM and its registers share ends at the SRAM's net,
+so the offset is the delay of the two buffers and their wires. The script
+stops if an A_DOUT bit drives anything but the D pin of one register.
+
+The offset is planned at 0.15 to 0.3 ns, well under sign-off's 0.5 ns
+port-register rule. The project's check (``make check-read-offset``) fails
+unless every read register is clocked at least 0.1 ns after its SRAM at slow
+with OCV. It reads the registers early and the SRAM late and adds CRPR back, as
+the timer does for the read path. The released read paths above give 0.053 and
+0.075 ns by that reading, and the check's companion
+(``make check-read-offset-fails``) runs it on the 105 MHz tile, where it must
+fail.
+
+The later read registers are paid for by their own paths into the lane, which
+keep +1.123 ns (``word0`` into ``negated_sum_term``) and +1.338 ns (``word1``
+into ``product``), and by their hold, +2.489 ns at fast. An offset of 0.3 ns
+leaves those paths above +0.8 ns. The SRAM's own pins are not affected, apart
+from the trunk buffer's load on the SRAM's clock net.
+
+Tile clock against the spine
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No clock offset between the tiles and the spine is assumed. If the top's tree
+moves the tiles' clock against the spine, these slacks of the timing-only run
+bound the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile clock
+     - Hold at fast that pays
+     - Setup at slow that pays
+   * - later
+     - ``rd_correction`` into the tile, +0.293 ns, and ``rd_addr`` into
+       A_ADDR, +0.324 ns
+     - ``best_score`` into the spine, +1.406 ns
+   * - earlier
+     - ``best_score`` into the spine, +0.356 ns
+     - the spine through ``rd_addr`` into A_ADDR, +1.304 ns
+
+Hold binds first, so the tiles' clock may move up to 0.29 ns later or 0.35 ns
+earlier before hold delay is needed. A later tile clock raises the tile's
+``rd_`` minimum input delay by the offset. Hold delay for the read address
+goes on the data inputs of the final 2-to-1 select in the spine, never after
+it, to keep it off the turnaround path. Note that the released tile already has
+a hold delay cell on the read address, behind the mux that selects the read or
+write address (``hold1763``, a ``dlygate4sd2_1`` of 0.363 ns at slow), on the
+worst A_ADDR setup path.
+
+Tile budgets
+^^^^^^^^^^^^
+
+The tile's port budgets are re-derived at 8.333 ns from the same run, in % of
+the period against the mean clock arrival at the tile's registers (2.53 to
+2.69 ns at slow, 1.10 to 1.14 ns at fast), as for the frozen tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arrives, slow
+     - Met up to
+     - Earliest, slow / fast
+     - Frozen budget
+     - Grade's budget
+   * - ``rd_addr``
+     - 71.7%
+     - 81.1%
+     - 0.582 / 0.231 ns
+     - 70%, min 1.5 ns
+     - 75%, min 2%
+   * - ``rd_en``
+     - 41.0%
+     - 76.7%
+     - 1.789 / 0.654 ns
+     - 70%, min 1.5 ns
+     - 75%, min 2%
+   * - ``rd_first``, ``rd_last``, ``rd_slot``
+     - 32.4%, 21.8%, 17.6%
+     - 84.8%
+     - 0.734 / 0.267 ns
+     - 40%
+     - 45%, min 0
+   * - ``cnt_data``
+     - 40.9%
+     - 83.9%
+     - 0.241 / 0.138 ns
+     - 40%
+     - 45%, min 0
+   * - ``rd_correction``
+     - 16.8%
+     - 84.6%
+     - 0.277 / 0.142 ns
+     - 40%
+     - 45%, min 0
+
+``rd_addr`` now arrives at 71.7%, past the frozen 70%, so the read command gets
+75%, which the tile's own paths meet up to 76.7% (``rd_en``). ``cnt_data``
+arrives at 40.9%, so every registered input gets 45%, the other tile inputs
+and the scan inputs included. The earliest ``rd_addr`` comes 0.23 ns after the
+tile's mean clock at fast, far below the frozen 1.5 ns minimum. The minimum is
+now 2% of the period (0.17 ns) in sign-off's budget and 0.15 ns in the tile's
+constraints, a little earlier, so the tile's hold repair covers the budget.
+One minimum serves both corners, so at slow the tile is repaired for an
+arrival 0.43 ns earlier than the spine gives. The outputs keep 60% of the
+period outside the tile, as in the frozen tile, and the spine takes
+``best_score`` with +1.406 ns of setup at slow and +0.356 ns of hold at fast.
+
+Result link
+^^^^^^^^^^^
+
+``res_data`` and ``res_valid`` change 1.5 ``clk`` periods (12.5 ns) before each
+rise of ``res_clk`` and 0.5 periods (4.167 ns) after it. The receiver's budget
+at the pins is 9.5 ns before the ``res_clk`` rise and 0 ns after it. Counted at the pins from the ``clk``
+edge that launches them, the data and ``res_clk`` may therefore drift apart by
+no more than the following, where the timer's OCV shows as the spread between
+each path's early and late arrival and CRPR gives back the part that the two
+paths share.
+
+.. code-block:: text
+
+   setup, slow:          late data - early res_clk  <=  12.5 - 9.5 - 0.3 + CRPR  =  2.70 ns + CRPR
+   hold, fast and slow:  late res_clk - early data  <=  4.167 - 0.05 + CRPR     =  4.12 ns + CRPR
+
+The released layout at 8.333 ns sits well inside both bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - slow
+     - fast
+   * - ``res_clk`` rise at its pin, early / late
+     - 8.502 / 9.505
+     - 4.006 / 4.475
+   * - Data at the pins, late / early
+     - 9.077 / 6.977
+     - 3.809 / 2.734
+   * - CRPR, setup / hold
+     - 0.149 / 0.093
+     - 0.065 / 0.043
+   * - Late data after early ``res_clk``, against 2.70 + CRPR
+     - 0.575 of 2.849
+     - -0.197 of 2.765
+   * - Setup slack
+     - +2.274
+     - +2.962
+   * - Early data before late ``res_clk``, against 4.12 + CRPR
+     - 2.528 of 4.210
+     - 1.741 of 4.160
+   * - Hold slack
+     - +1.681
+     - +2.418
+
+Hold is checked at both corners, and here it is tighter at slow. ``res_clk``
+comes from the ``clk`` pad's falling edge through the divider and the 30 mA
+pad, a path of 8.5 to 9.5 ns at slow, so its early and late arrivals differ by
+1.0 ns there. The worst setup path starts at the ``clk`` reset synchronizer and
+runs through the outputs' reset gating, not at the serializer.
+
+The ``res_clk`` driver moves ``res_clk`` against the data and leaves the bounds
+as they are. A larger driver makes ``res_clk`` earlier at its pin, which takes
+from the setup margin and gives the same to hold. A smaller one does the
+opposite. For example, a driver that brought ``res_clk`` 0.5 ns earlier would
+leave about +1.77 ns of setup and +2.18 ns of hold at slow. The driver is
+therefore sized from both margins, not from its slew alone.
+
+The grade's layout figures
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures measured on the grade's own layout are kept here. Those of the
+grade's first layout stand until the grade's sign-off run replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound or plan
+     - Grade's layout
+   * - Read registers after their SRAM, at slow with OCV and CRPR
+     - at least 0.1 ns, planned 0.15 to 0.3 ns
+     - about 0.265 ns at the clock-tree stage (the grade's first layout)
+   * - Read path setup slack at slow
+     - above 0
+     - +0.300 ns at sign-off (the grade's first layout)
+   * - Read registers into the lane, setup slack at slow
+     - above 0
+     - not measured yet
+   * - Tiles' clock against the spine
+     - 0.29 ns later to 0.35 ns earlier
+     - not measured yet
+   * - ``res_data``, ``res_valid`` setup slack, slow / fast
+     - above 0
+     - not measured yet
+   * - ``res_data``, ``res_valid`` hold slack, slow / fast
+     - above 0
+     - not measured yet
 
 Power
 -----
