@@ -10,3 +10,6 @@ include $(TRUSS_POS_120_DIR)/../truss_pos/config.mk
 # file by the grade's make rules
 export SDC_FILE = $(WORK_HOME)/../constraints.sdc
 export TRUSS_POS_SDC = $(SDC_FILE)
+
+# Clock tree: the res_clk pad driver is sized for the grade's result link first
+export POST_CTS_TCL = $(TRUSS_POS_120_DIR)/post_cts.tcl
