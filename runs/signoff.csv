@@ -15,6 +15,22 @@ score_tile,setup_slack_ns,1.11473
 score_tile,synth_cells,4720
 score_tile,timed_endpoints,5318
 score_tile,wire_length_um,309180
+score_tile_120,bench_event_interval_cycles,57.8
+score_tile_120,bench_idle_end_ns,25231
+score_tile_120,bench_idle_start_ns,231
+score_tile_120,bench_lone_event_latency_cycles,100.6
+score_tile_120,cell_area_um2,1.0862e+05
+score_tile_120,core_area_um2,2.3923e+05
+score_tile_120,die_area_um2,8.2671e+05
+score_tile_120,excepted_endpoints,0
+score_tile_120,exceptions,4
+score_tile_120,hold_slack_ns,0.097934
+score_tile_120,period_ns,8.333
+score_tile_120,power_mw,13.757
+score_tile_120,setup_slack_ns,0.28155
+score_tile_120,synth_cells,4729
+score_tile_120,timed_endpoints,5432
+score_tile_120,wire_length_um,3.1144e+05
 score_tile_eco,bench_event_interval_cycles,57.8
 score_tile_eco,bench_idle_end_ns,28815
 score_tile_eco,bench_idle_start_ns,251
