@@ -243,7 +243,7 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
        The tree builder takes no per-sink target, its 0.15 ns bound levels
        SRAMs and registers, and the clock report only reports.
      - serious
-     - Each SRAM's clock net drives a trunk buffer and one leaf per eight read
+     - A twin of each SRAM's tree inverter drives one leaf per eight read
        registers, so the registers are clocked a planned 0.15 to 0.3 ns after
        their SRAM. Their paths into the lane pay for it (+1.123 ns in the
        timing-only run). A_DOUT drives the D pin alone.

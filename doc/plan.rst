@@ -782,14 +782,24 @@ checks. It belongs to another part.
 
 We therefore clock the read registers later than their SRAM by construction.
 The tree builder takes no per-sink target, and its 0.15 ns skew bound would
-level them. After the clock tree, each SRAM's own clock net also drives a
-trunk buffer (``sg13g2_buf_16``) at the centre of its 64 read registers, and
-the trunk drives one leaf buffer (``sg13g2_buf_8``) for every eight registers
-along the pin edge. The tree buffers that fed the read registers are removed
-once they have no load. The SRAM's clock pin stays where the tree put it, and
-the clock path that the SRAM and its registers share ends at the SRAM's net,
-so the offset is the delay of the two buffers and their wires. The script
-stops if an A_DOUT bit drives anything but the D pin of one register.
+level them. After the clock tree, the tree's inverter that drives each SRAM's
+clock pin gets a twin on the same input net: the trunk (``sg13g2_inv_8``), at
+the centre of the SRAM's 64 read registers. The trunk drives one leaf buffer
+(``sg13g2_buf_4``) for every eight registers along the pin edge. The tree
+buffers that fed the read registers are removed once they have no load. The
+SRAM's clock pin stays where the tree put it, and the clock path that the SRAM
+and its registers share ends at the net that feeds both inverters, so the
+offset is the leaf buffer plus the trunk's delay over the SRAM's inverter, and
+the two cells' sizes set it. The script stops if an A_DOUT bit drives anything
+but the D pin of one register, or if a net of the change drives more than
+eight pins.
+
+The first construction hung a trunk buffer on the SRAM's own net behind which a
+second buffer drove the registers; routed, it clocked them 0.29 to 0.32 ns late,
+above the planned range. One buffer stage on the SRAM's net gave about 0.17 ns,
+and needed 16 registers per buffer, over the fanout limit. The twin trunk with
+``buf_4`` leaves gave 0.23 to 0.26 ns with the flow's parasitics; the grade's
+run record gives the figures at sign-off.
 
 The offset is planned at 0.15 to 0.3 ns, well under sign-off's 0.5 ns
 port-register rule. The project's check (``make check-read-offset``) fails
@@ -803,8 +813,8 @@ fail.
 The later read registers are paid for by their own paths into the lane, which
 keep +1.123 ns (``word0`` into ``negated_sum_term``) and +1.338 ns (``word1``
 into ``product``), and by their hold, +2.489 ns at fast. An offset of 0.3 ns
-leaves those paths above +0.8 ns. The SRAM's own pins are not affected, apart
-from the trunk buffer's load on the SRAM's clock net.
+leaves those paths above +0.8 ns. The SRAM's own pins are not affected: the
+trunk loads the net above the SRAM's inverter, not the SRAM's clock net.
 
 Tile clock against the spine
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

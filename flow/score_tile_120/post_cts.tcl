@@ -2,13 +2,18 @@
 
 # Read registers behind their SRAM
 # At 8.333 ns the SRAM's clock-to-DOUT leaves the read path no margin, so the registers on
-# A_DOUT are clocked later than their SRAM by construction. Each SRAM's clock net also drives
-# a trunk buffer at the read registers, and the trunk drives one leaf buffer per group of
-# eight read registers along the pin edge. The two buffers make the offset, and the common
-# clock path ends at the SRAM's own net. The lanes behind the read registers pay for it.
+# A_DOUT are clocked later than their SRAM by construction. The tree's inverter that drives
+# each SRAM's clock pin gets a twin on the same input net, the trunk, placed at the read
+# registers, and the trunk drives one leaf buffer per group of eight read registers along the
+# pin edge. The common clock path ends at the net that feeds both inverters, so the offset is
+# the leaf buffer plus the trunk's delay over the SRAM's inverter. The two cells' sizes set it
+# inside the planned 0.15 to 0.3 ns: two buffers behind the SRAM's own net made 0.29 to
+# 0.32 ns routed, one buf_8 stage on that net about 0.17 ns, an inv_4 trunk with buf_4 leaves
+# 0.34 ns, and an inv_8 trunk with buf_4 leaves 0.23 to 0.26 ns with the flow's parasitics.
+# The lanes behind the read registers pay for the offset.
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
-set trunk_master sg13g2_buf_16
-set leaf_master sg13g2_buf_8
+set trunk_master sg13g2_inv_8
+set leaf_master sg13g2_buf_4
 set group_size 8
 set fanout_limit 8
 
@@ -45,7 +50,17 @@ foreach sram $srams {
         lappend registers [$loads getInst]
     }
 
-    # Trunk buffer at the registers' centre
+    # Trunk: a twin of the SRAM's tree inverter, on the same input net, at the registers' centre
+    set sram_driver NULL
+    foreach iterm [$sram_clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set sram_driver [$iterm getInst]
+        }
+    }
+    if {$sram_driver eq "NULL" || ![string match sg13g2_inv_* [[$sram_driver getMaster] getName]]} {
+        error "[$sram_clock getName] is not driven by a tree inverter"
+    }
+    set parent [[$sram_driver findITerm A] getNet]
     set sum_x 0
     set sum_y 0
     foreach register $registers {
@@ -57,8 +72,8 @@ foreach sram $srams {
     set trunk [odb::dbInst_create $block [$db findMaster $trunk_master] read_clock_trunk_$index]
     set trunk_net [odb::dbNet_create $block read_clock_trunk_net_$index]
     $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect $sram_clock
-    [$trunk findITerm X] connect $trunk_net
+    [$trunk findITerm A] connect $parent
+    [$trunk findITerm Y] connect $trunk_net
     $trunk setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $trunk setPlacementStatus PLACED
 
@@ -95,11 +110,13 @@ foreach sram $srams {
     if {$group > $fanout_limit} {
         error "trunk $index drives $group leaves, over the fanout limit of $fanout_limit"
     }
-    set sram_loads [llength [lsearch -all -inline -not [lmap iterm [$sram_clock getITerms] {$iterm isOutputSignal}] 1]]
-    if {$sram_loads > $fanout_limit} {
-        error "[$sram_clock getName] drives $sram_loads pins, over the fanout limit of $fanout_limit"
+    foreach net [list $sram_clock $parent] {
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+        if {$loads > $fanout_limit} {
+            error "[$net getName] drives $loads pins, over the fanout limit of $fanout_limit"
+        }
     }
-    puts "read registers: [$sram getName] $count registers, trunk [$trunk getName] on [$sram_clock getName], $group leaves"
+    puts "read registers: [$sram getName] $count registers, trunk [$trunk getName] beside [$sram_driver getName] on [$parent getName], $group leaves"
     incr index
 }
 
