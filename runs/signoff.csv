@@ -19,18 +19,18 @@ score_tile_120,bench_event_interval_cycles,57.8
 score_tile_120,bench_idle_end_ns,25231
 score_tile_120,bench_idle_start_ns,231
 score_tile_120,bench_lone_event_latency_cycles,100.6
-score_tile_120,cell_area_um2,1.0862e+05
+score_tile_120,cell_area_um2,1.0827e+05
 score_tile_120,core_area_um2,2.3923e+05
 score_tile_120,die_area_um2,8.2671e+05
 score_tile_120,excepted_endpoints,0
 score_tile_120,exceptions,4
-score_tile_120,hold_slack_ns,0.097934
+score_tile_120,hold_slack_ns,0.1141
 score_tile_120,period_ns,8.333
-score_tile_120,power_mw,13.757
-score_tile_120,setup_slack_ns,0.28155
+score_tile_120,power_mw,13.613
+score_tile_120,setup_slack_ns,0.21662
 score_tile_120,synth_cells,4729
 score_tile_120,timed_endpoints,5432
-score_tile_120,wire_length_um,3.1144e+05
+score_tile_120,wire_length_um,3.1033e+05
 score_tile_eco,bench_event_interval_cycles,57.8
 score_tile_eco,bench_idle_end_ns,28815
 score_tile_eco,bench_idle_start_ns,251
@@ -65,6 +65,25 @@ truss_pos,setup_slack_ns,0.210093
 truss_pos,synth_cells,8098
 truss_pos,timed_endpoints,15378
 truss_pos,wire_length_um,1.20303e+06
+truss_pos_120,bench_event_interval_cycles,57.8
+truss_pos_120,bench_idle_end_ns,25231
+truss_pos_120,bench_idle_start_ns,231
+truss_pos_120,bench_lone_event_latency_cycles,100.6
+truss_pos_120,cell_area_um2,2.6863e+05
+truss_pos_120,core_area_um2,4.7905e+06
+truss_pos_120,die_area_um2,8.8209e+06
+truss_pos_120,event_rate_meps,2.0761
+truss_pos_120,excepted_endpoints,2106
+truss_pos_120,exceptions,20
+truss_pos_120,hold_slack_ns,0.088592
+truss_pos_120,max_delays_ns,8.333
+truss_pos_120,multicycles,3
+truss_pos_120,period_ns,8.333
+truss_pos_120,power_mw,82.222
+truss_pos_120,setup_slack_ns,0.51471
+truss_pos_120,synth_cells,9486
+truss_pos_120,timed_endpoints,17294
+truss_pos_120,wire_length_um,1.3443e+06
 truss_pos_eco,bench_event_interval_cycles,57.8
 truss_pos_eco,bench_idle_end_ns,28815
 truss_pos_eco,bench_idle_start_ns,251
