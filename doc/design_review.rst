@@ -263,9 +263,9 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
        the timing-only run), the tile's ``rd_`` minimum input delay rises by
        it, and hold delay goes only on the select's data inputs.
      - ``make check-flat-timing`` on the grade at slow and fast in both
-       modes, hold at the SRAM pins in the timing-only run, the clock report
-       (``make check-clocks``) with falling-edge registers timed at their own
-       edge
+       modes, hold at the SRAM pins in the timing-only run and on the grade's
+       layout (top-120-1), the clock report (``make check-clocks``) with
+       falling-edge registers timed at their own edge
    * - G3
      - The result-link budget left out uncertainty, OCV and hold. The plan let
        data and ``res_clk`` differ by 3.0 ns, which ignores the 0.3 ns

@@ -962,13 +962,19 @@ as they are. A larger driver makes ``res_clk`` earlier at its pin, which takes
 from the setup margin and gives the same to hold. A smaller one does the
 opposite. For example, a driver that brought ``res_clk`` 0.5 ns earlier would
 leave about +1.77 ns of setup and +2.18 ns of hold at slow. The driver is
-therefore sized from both margins, not from its slew alone.
+therefore sized from both margins, not from its slew alone. The grade's top
+drives the pad with ``sg13g2_nor2_2`` (flow/truss_pos_120/post_cts.tcl): on an
+earlier layout of the grade's top the released ``nor2_1`` left 2.40 ns of
+setup and 1.53 ns of hold at slow and ``nor2_2`` about 2.0 ns of each, the
+most that the smaller margin could have among the nor2 sizes. The figures of
+the signed-off layout are in the table below.
 
 The grade's layout figures
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The figures measured on the grade's own layout are kept here. Those of the
-grade's first layout stand until the grade's sign-off run replaces them.
+The figures measured on the grade's own layout are kept here, from the runs
+tile-120-2 and top-120-1 (runs/score_tile_120/layout-2.rst and
+runs/truss_pos_120/layout-1.rst), with sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -978,22 +984,22 @@ grade's first layout stand until the grade's sign-off run replaces them.
      - Grade's layout
    * - Read registers after their SRAM, at slow with OCV and CRPR
      - at least 0.1 ns, planned 0.15 to 0.3 ns
-     - about 0.265 ns at the clock-tree stage (the grade's first layout)
+     - 0.237 to 0.275 ns
    * - Read path setup slack at slow
      - above 0
-     - +0.300 ns at sign-off (the grade's first layout)
+     - +0.269 ns (tile alone and flat)
    * - Read registers into the lane, setup slack at slow
      - above 0
-     - not measured yet
+     - +1.578 ns (flat)
    * - Tiles' clock against the spine
      - 0.29 ns later to 0.35 ns earlier
-     - not measured yet
+     - 0.09 to 0.20 ns earlier (mean arrivals at slow)
    * - ``res_data``, ``res_valid`` setup slack, slow / fast
      - above 0
-     - not measured yet
+     - +2.685 / +3.076 ns
    * - ``res_data``, ``res_valid`` hold slack, slow / fast
      - above 0
-     - not measured yet
+     - +1.927 / +2.505 ns
 
 Power
 -----
