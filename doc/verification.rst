@@ -490,8 +490,11 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        It then simulates both netlists in ``shift`` (``test_mode`` and
        ``scan_en`` high, ``clk`` at 25 MHz) and shifts 256 random bits through
        all four chains together. Each bit must leave at ``res_data[k]`` exactly
-       the traced length later, in one polarity. ``check-scan-shift-tile`` does
-       the same for the tile's own chain (``scan_in`` to ``scan_out``).
+       the traced length later, in one polarity. A chain's last link, from its
+       last flop to ``res_data[k]``, may pass a test-mode mux: up to four
+       cells of any kind, where buffers and inverters that repair put there
+       do not count. ``check-scan-shift-tile`` does the same for the tile's
+       own chain (``scan_in`` to ``scan_out``).
      - The tile's netlist with the first scan flop's scan enable tied low.
    * - ``check-power-ratio``
      - Idle standard-cell power over the sustained figure, at most 15%. Each
@@ -550,6 +553,15 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        negative setup or hold slack or on more than 50 drivers without
        parasitics (a level whose parasitics were not read).
      - The functional constraints with ``clk`` cut to 4 ns.
+   * - ``check-read-offset``
+     - The 120 MHz grade's tile only. For every register on an SRAM's A_DOUT
+       bit it times the read path with full clock paths at slow with 5% OCV
+       and sign-off's slow parasitics, and takes the register's early clock
+       arrival plus CRPR less the SRAM's late one. It fails unless every read
+       register is clocked at least 0.1 ns after its SRAM, and on an A_DOUT
+       bit that drives anything but one register's D pin.
+     - The 105 MHz tile with its flow's parasitics, whose tree levels SRAMs
+       and read registers (0.03 to 0.07 ns).
    * - ``check-floorplan``
      - In CI, holds the placed design and the flow's settings to the plan's
        floorplan and scan targets.
@@ -586,8 +598,10 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        companion passes only on a difference found, not on no answer.
 
 Current results, from the clean ``make signoff`` of run clean-signoff-1
-(runs/clean-signoff-1.rst). Each companion run failed on its damaged input, as
-it should.
+(runs/clean-signoff-1.rst) for the frozen design and the ECO, and from the
+grade's own checks on the layouts of tile-120-2 and top-120-1
+(runs/truss_pos_120/layout-1.rst). Each companion run failed on its damaged
+input, as it should.
 
 .. list-table::
    :header-rows: 1
@@ -596,38 +610,51 @@ it should.
      - Run on
      - Frozen design
      - ECO
+     - 120 MHz grade
    * - four-state
      - RTL, and the final netlists of both levels
      - pass (33 control outputs of the RTL, 8 sources in the netlists)
      - pass (34 control outputs of the ECO RTL, 8 sources in the netlists)
+     - pass (34 control outputs, 8 sources in the netlists)
    * - scan shift
      - the routed top and tile netlists
      - pass: four chains of 1,371, 1,371, 1,371 and 1,370 flops each shift
        256 bits cleanly
      - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, each length equal to the one that the ECO scan stages recorded
+     - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, and the tile's 841
    * - idle power ratio
      - the power checks of the workload and idle runs at both levels
      - pass, 5.0%
      - pass, 5.6%
+     - pass, 5.8%
    * - DC electromigration
      - both levels' grids, from their sign-off runs
      - pass: worst 0.071 of the limit in the tile, 0.154 at the top
        (TopVia2)
      - pass: worst 0.069 in the tile, 0.161 at the top
+     - pass: worst 0.106 in the tile, 0.178 at the top
    * - utilization
      - both synthesized netlists and the top's floorplan
      - 53.9% (pass)
+     - 54.5% (pass)
      - 54.5% (pass)
    * - skew and insertion delay
      - the routed tile and top
      - reported (tile ``clk`` 0.68 to 0.81 ns; top ``clk`` registers from
        2.16 ns, tile pins up to 2.70 ns)
      - reported (new flops on new leaves of the built tree)
+     - reported (top ``clk`` flops 2.364 to 2.571 ns, the tiles' SRAMs 2.284 to 2.397 ns, read registers up to 2.683 ns)
    * - flat timing
      - both levels' final netlists and parasitics, linked flat
      - pass: setup +1.205 ns (func, slow), +0.210 ns (shift, slow), hold
        +0.090 ns (fast)
      - pass: setup +1.212 ns (func, slow), +0.195 ns (shift, slow), hold +0.112 ns (fast)
+     - pass: setup +0.269 ns (func, slow, the tiles' read path), +0.803 ns (shift, slow), hold +0.089 ns (fast)
+   * - read offset
+     - the grade's routed tile, sign-off's slow parasitics
+     - 
+     - 
+     - pass: 0.237 to 0.275 ns (at least 0.1 ns)
 
 Sign-off
 --------

@@ -244,3 +244,39 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `timing-only-1 <truss_pos_120/timing-only-1.rst>`_
+     - truss_pos_eco at 8.333 ns
+     - flat timing of the released ECO layouts, no layout
+     - +0.022 (read path)
+     - 0
+     - +0.112
+     - 
+     - 
+     - 8.821
+   * - `tile-120-1 <score_tile_120/layout-1.rst>`_
+     - score_tile_120
+     - whole sign-off, all checks but record PASS; read registers 0.291 to 0.317 ns after their SRAM
+     - +0.282
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 0.827
+   * - `tile-120-2 <score_tile_120/layout-2.rst>`_
+     - score_tile_120
+     - whole sign-off, PASS; read registers 0.237 to 0.275 ns after their SRAM
+     - +0.217
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 0.827
+   * - `top-120-1 <truss_pos_120/layout-1.rst>`_
+     - truss_pos_120
+     - whole sign-off, all checks but record PASS; own checks pass
+     - +0.515
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 8.821
