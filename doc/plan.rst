@@ -794,6 +794,13 @@ the two cells' sizes set it. The script stops if an A_DOUT bit drives anything
 but the D pin of one register, or if a net of the change drives more than
 eight pins.
 
+The SRAM's clock slew is capped by the same construction: each SRAM's clock
+pin stays the only load of its tree inverter, since the trunk loads the net
+above it. On tile-120-2 the SRAMs' clock pins see 0.056 and 0.060 ns at slow
+with sign-off's parasitics, at the low end of the SRAM's slew table. No own
+check fails on a larger slew; sign-off's electrical check holds it only to the
+Liberty's limit.
+
 The first construction hung a trunk buffer on the SRAM's own net behind which a
 second buffer drove the registers; routed, it clocked them 0.29 to 0.32 ns late,
 above the planned range. One buffer stage on the SRAM's net gave about 0.17 ns,

@@ -43,7 +43,9 @@ check-read-offset`` on the flow's parasitics, which gave offsets 0.01 to
 In the kept form the clock path that the SRAM and its registers share ends at
 the net that feeds the SRAM's tree inverter; the offset is the leaf buffer plus
 the twin's delay over the SRAM's inverter, and every net of the change drives
-at most eight pins. An ``inv_4`` twin with the same leaves gave 0.335 to
+at most eight pins; each SRAM's clock pin stays the only load of its tree
+inverter, and sees a slew of 0.056 and 0.060 ns at slow with sign-off's
+parasitics (read with the router's timer on this layout). An ``inv_4`` twin with the same leaves gave 0.335 to
 0.362 ns, since its slow edge slowed the leaves too. The SRAM's own clock net
 and pin are untouched.
 
