@@ -455,6 +455,12 @@ Other weaknesses found while testing, and not closed:
   skew. Its spreads are of late arrivals, not sign-off's late-against-early
   figure, and it reads each sink's source edge through the timer's internal
   path calls, which a new timer version could change.
+* The 120 MHz grade's SRAM clock slew is held by construction only (each SRAM
+  clock pin alone on its tree inverter); no own check fails on a larger slew,
+  and sign-off holds it only to the Liberty's limit.
+* The read-offset check holds every read register at least 0.1 ns after its
+  SRAM, but not under the planned 0.3 ns; the upper side is read from its
+  report in the run record.
 
 Own scripts
 -----------
