@@ -197,6 +197,7 @@ GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(sco
 	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_120.idle
 
 .PHONY: early-120 signoff-tile-120 signoff-top-120 signoff-idle-120 grade-own-checks grade-own-checks-fail signoff-120 \
+	grade-four-state-fails \
 	release-120 release-released
 
 signoff-tile-120: score_tile_120-gds
@@ -217,8 +218,20 @@ grade-own-checks: eco-src
 	    check-utilization check-clocks check-flat-timing check-read-offset $(GRADE_CHECK_VARS)
 	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv
 
+# Four-state on the grade's design file, with stat_busy's reset taken out of the patched copy
+GRADE_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120/four_state_bad
+grade-four-state-fails: eco-src
+	rm -rf $(GRADE_FOUR_STATE_BAD) && mkdir -p $(GRADE_FOUR_STATE_BAD)
+	sed '/^ *stat_busy <= 1.b0;$$/d' $(ECO_RTL)/register_file.sv > $(GRADE_FOUR_STATE_BAD)/register_file.sv
+	! cmp -s $(ECO_RTL)/register_file.sv $(GRADE_FOUR_STATE_BAD)/register_file.sv
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	    design['files'] = [sys.argv[2] if name.endswith('/register_file.sv') else name for name in design['files']]; \
+	    json.dump(design, open(sys.argv[3], 'w'), indent=1)" \
+	    designs/truss_pos_120.json $(GRADE_FOUR_STATE_BAD)/register_file.sv $(GRADE_FOUR_STATE_BAD)/design.json
+	@$(call must_fail,$(call FOUR_STATE_RUN,$(GRADE_FOUR_STATE_BAD),--design $(GRADE_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
+
 # Each companion on the grade's own inputs, where it takes them from the variables above
-grade-own-checks-fail:
+grade-own-checks-fail: grade-four-state-fails
 	$(MAKE) check-scan-shift-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails $(GRADE_CHECK_VARS)
 	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails
