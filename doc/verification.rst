@@ -488,7 +488,9 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        ``res_valid``, ``res_data``, ``spi_miso``, ``stat_irq`` and
        ``stat_busy`` must be known at every edge of ``clk``. It runs on the RTL,
        and ``check-four-state-netlist`` runs it on both levels' final netlists.
-     - A copy of the RTL in which ``stat_busy`` has lost its reset.
+     - A copy of the RTL in which ``stat_busy`` has lost its reset; for the
+       120 MHz grade (``grade-four-state-fails``), the grade's design file
+       with the same damage in the ECO's patched copy.
    * - ``check-scan-shift``
      - Traces each of the four chains in the top's routed netlist, from
        ``ev_data[k]`` through the top's flops, lockup latches and ``u_tile<k>``
