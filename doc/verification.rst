@@ -426,6 +426,15 @@ At a release the sign-off command counts the main bench alone, so the tile's
 three interleaving survivors are survivors again there, and its bars are still
 met by the chip's bench (runs/runs.rst gives the figures).
 
+The 120 MHz grade has the ECO's RTL, and its runs in release-1.1 left the same
+survivors as the ECO: at the top the tile 3 gate's test enable, the SPI clock
+mux's test-mode input, the ``res_data`` mux constant, ``walk_x[2]``, a tile's
+``write_pending`` and ``winner_first_y`` (27 of 30, and 17 of 20 in control
+logic), at the tile the two resets above (28 of 30, 20 of 20). Sign-off's notes
+name two of them by another net on the same pin (an event FIFO entry gate's
+test enable for the tile gate's SCE pin, the write pointer synchronizer's clock
+for the SPI mux's A1 pin). The reasons above hold for them unchanged.
+
 Other weaknesses found while testing, and not closed:
 
 * The bounds on when an event's slot issues its first level-1 read, which the
