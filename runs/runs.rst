@@ -280,3 +280,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `release-1.1 <release-1.1.rst>`_
+     - all six
+     - make release-released and make release-120 of 91113bc side by side: six SIGNOFF PASS, own checks pass, release bars PASS
+     - +0.195 (worst of six; grade +0.217 tile, +0.515 top)
+     - 0
+     - +0.089 (worst of six)
+     - 0
+     - 0
+     - 8.821
