@@ -2,9 +2,9 @@ release-1.1: the released design and the 120 MHz grade from one commit
 ========================================================================
 
 One ``make release`` of all six configurations would run the two parts one
-after the other, about 4.6 hours by the wall times below, so the released
+after the other, about 4.4 hours by the wall times below, so the released
 design's and the grade's release targets ran side by side on 2026-12-21, each
-in a fresh clone of commit 91113bc placed beside the locked files, each with an
+in a fresh clone of commit 9f4b8c5 placed beside the locked files, each with an
 empty build folder under /var/cache, both at ``NUM_CORES=8``:
 
 .. list-table::
@@ -16,12 +16,19 @@ empty build folder under /var/cache, both at ``NUM_CORES=8``:
      - Exit
    * - ``make release-released NUM_CORES=8``
      - score_tile, truss_pos, score_tile_eco, truss_pos_eco
-     - 14:26 to 17:15 (169 minutes, 10,157 s)
+     - 17:40 to 20:25 (165 minutes, 9,895 s)
      - 0
    * - ``make release-120 NUM_CORES=8``
      - score_tile_120, truss_pos_120
-     - 14:26 to 16:13 (107 minutes, 6,433 s)
+     - 17:40 to 19:22 (102 minutes, 6,128 s)
      - 0
+
+Commit 9f4b8c5 holds the layout sources of commit 91113bc unchanged; it adds
+the grade's four-state companion (``grade-four-state-fails``), records and
+documents. A first pair of release runs of commit 91113bc (14:26 to 17:15 and
+14:26 to 16:13, the same day, both exit 0) gave the same verdicts and the same
+``figures:`` lines, but that commit had no four-state companion for the grade,
+so its release target did not run one. The run recorded here did.
 
 Each target builds its levels from RTL to GDS, runs their whole sign-off, the
 idle power runs, every own check and its companion, and last the release bars
@@ -48,9 +55,11 @@ and the release bars, each into its own folder under build/release::
     SIGNOFF PASS truss_pos_120: 31 passed; not applicable: frozen, rebuilt, faults
 
 The lock and record items passed at every level. The grade's figures equal
-those of its earlier runs at commit 70f71a8 (tile-120-2 and top-120-1) to every
-digit of their ``figures:`` lines, since the flows repeat exactly at a fixed
-thread count and no layout input changed between the two commits;
+those of its earlier runs at commit 70f71a8 (tile-120-2 and top-120-1) and of
+the first release run of 91113bc to every digit of their ``figures:`` lines
+(for example tile setup 0.21662 ns, top setup 0.51471 ns, top hold
+0.088592 ns, 2.0761 M events/s), since the flows repeat exactly at a fixed
+thread count and no layout input changed between these commits;
 runs/signoff.csv holds them. The released design's figures equal those of release-1.0.1 to the digits
 that runs/signoff.csv keeps (setup +1.115 / +0.210 / +1.103 / +0.195 ns, hold
 +0.098 / +0.090 / +0.097 / +0.112 ns, mutants 28 of 30 / 27 of 30 / 28 of 30
@@ -121,22 +130,19 @@ The grade's own checks (``make grade-own-checks``) all passed:
      - ``Verdict: EQUIVALENT (exit 0)`` at both levels
 
 ``make grade-own-checks-fail`` saw every companion fail on its damaged input:
-scan shift, power ratio, both EM companions, utilization, clock report, flat
-timing, read offset (the 105 MHz tile, worst 0.032 ns) and both equivalence
-companions (``Verdict: NOT-EQUIVALENT (exit 1)``). The four-state check of the
-grade had no companion in commit 91113bc; ``grade-four-state-fails`` was added
-in commit 06f6c49 and run afterwards on this run's build folder, where it
-failed on ``stat_busy`` as it should. The release target of 91113bc therefore
-did not run it.
+four-state (the register file without ``stat_busy``'s reset: ``unknown:
+stat_busy``), scan shift, power ratio, both EM companions, utilization, clock
+report, flat timing, read offset (the 105 MHz tile, worst 0.032 ns) and both
+equivalence companions (``Verdict: NOT-EQUIVALENT (exit 1)``).
 
 At the release bars, which count the main bench alone, the grade's tile caught
 27 of 30 mutants and 18 of 20 in control logic, with slot 1's best x, the
 running best's reset, ``write_data``'s reset, ``report_valid`` stuck at 1 and
 ``best_slot`` stuck at 0 surviving; the test plan gives the reasons.
 
-``make handoff-g120`` was run afterwards on this run's build folder (commit
-0f0e896, which changes no hand-off rule) and wrote the grade's views with the
-sign-off verdict PASS in their reports.
+``make handoff-g120`` was run afterwards on this run's build folder (same
+commit, 8 s) and wrote the grade's views with the sign-off verdict PASS in
+their reports.
 
 The released design
 -------------------

@@ -282,7 +282,7 @@ database. Area is the die.
      - 8.821
    * - `release-1.1 <release-1.1.rst>`_
      - all six
-     - make release-released and make release-120 of 91113bc side by side: six SIGNOFF PASS, own checks pass, release bars PASS
+     - make release-released and make release-120 of 9f4b8c5 side by side (a first pair, of 91113bc, lacked the grade's four-state companion): six SIGNOFF PASS, own checks pass, release bars PASS
      - +0.195 (worst of six; grade +0.217 tile, +0.515 top)
      - 0
      - +0.089 (worst of six)
