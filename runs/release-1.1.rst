@@ -157,18 +157,28 @@ input. The scan check's tracer changed in commit 91113bc (buffers and
 inverters on a chain's last link no longer count towards its exit depth); it
 gave the released chains the same lengths as before.
 
-Not run here
-------------
+CI and hand-off
+---------------
 
-``make ci`` is not part of a release. Through ``.ci/run`` with an empty home
-folder, in a fresh clone of commit 3372c56 (this release's sources with the
-later records and the grade's four-state companion), it passed all 25 steps in
+``make ci`` is not part of a release. CI on a clean clone of commit 9f4b8c5
+passed in 985 s. Through ``.ci/run`` with an empty home folder, in a fresh
+clone of commit 3372c56 (the same sources with earlier records), it passed all 25 steps in
 1,001 s (16.7 minutes) while the released design's release target shared the
 machine. On commit b8f27a8, while the grade's development runs shared it, it
 had passed in 951 s.
 
-``make handoff-frozen`` and ``make handoff-eco`` were not run on this commit;
-release 1.0's hand-off views were built from the same layouts. The kit's
-standalone DRC runner and the strict antenna deck were not run on the grade's
-GDS (runs/truss_pos/extra-drc-1.rst gives their earlier reading on the
-released top); sign-off's DRC of both grade levels passed.
+``make handoff-frozen`` and ``make handoff-eco`` were run afterwards on this
+run's build folder of the released design (same commit, 19 s together) and
+wrote both views with the sign-off verdict PASS in their reports.
+
+Beside sign-off
+---------------
+
+On the grade's chip GDS of this run, the kit's strict antenna deck gave no
+marker in 36.6 minutes, and the kit's DRC runner gave, outside its extra-rules
+table, only the markers that the released top gave: 8,204 off-grid pin shapes
+inside the kit's SRAM and I/O layouts and 820 recommended Pad.fR markers at
+the bond pads. Its extra-rules table (``sg13g2_maximal``) had given no result
+after 146 minutes and was stopped; sign-off's DRC, which runs the kit's main and
+extra rules, passed at both grade levels. Record: runs/truss_pos_120/extra-drc-1.rst
+(run top-120-extra-drc-1).

@@ -289,3 +289,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `top-120-extra-drc-1 <truss_pos_120/extra-drc-1.rst>`_
+     - truss_pos_120
+     - the kit's DRC runner and the strict antenna deck on the grade's chip GDS of release-1.1
+     - 
+     - 
+     - 
+     - 
+     - 8,204 off-grid pins in the kit's macros, 820 Pad.fR (recommended); extra-rules table stopped without result; antenna 0
+     - 8.821
