@@ -1187,3 +1187,117 @@ reconnected by pin name (E4). Each level has its own sign-off configuration,
 as the frozen level and adds a ``[frozen]`` table that starts from the frozen
 database. The scan shift simulation, the clock report and the idle power target
 are run again on the changed design.
+
+Spare cells and the metal revision
+----------------------------------
+
+A fix found after tape-out is cheapest in metal. The base layers (wells,
+diffusion, poly, contacts, every placed cell and the front-end fill) stay as
+taped out, and only a few metal and via masks change. The released parts have
+no spare cells, so they cannot take a logic fix in metal. From release 1.2 the
+120 MHz grade carries spare cells in the base of both levels, and a first fix,
+the metal revision, is made on them (see Metal revision in the interface
+specification). Release 1.1's grade, without spares, is built from its release
+commit. The released 105 MHz design is not touched.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds what a small fix needs without a new cell. Every cluster has
+the same 20 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv1``, ``inv2``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - inversions, a small buffer pair
+   * - ``buf2``, ``buf4``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - buffers, the ``buf_4`` for a long new net
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - gating and forcing a bit
+   * - ``nand4``, ``nor4``
+     - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - wide detects (all ones, an address)
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a gate and an override in one cell
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - a compare or an inverted bit
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a select or a hold
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - hold repair on a changed net
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a new state bit, with scan and asynchronous reset
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - a diode for a new long wire, which cannot get one later
+   * - ``tiehi``, ``tielo0`` to ``tielo3``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the inputs held inactive
+
+Every spare input is held by a tie cell of its own cluster: the gates' and the
+flop's data, scan input and scan enable low, the flop's reset high (inactive).
+The kit's fanout limit of 8 holds for tie cells too, so the 31 low inputs need
+four ``tielo`` cells. Outputs stay open. A cluster takes 245 um2. The gates are
+``dont_touch``, so no repair resizes or removes them. The flop is left free,
+because the tree builder refuses a ``dont_touch`` sink.
+
+The clusters sit on a grid over each level's standard-cell area, at a pitch of
+about 200 um, so that every logic cell has a cluster within 150 um, a few tens
+of ps of wire at slow. Each region gets the whole number of columns and rows
+nearest to its size over 200 um, at least one, and a cluster at the centre of
+each grid cell. The hook after global placement places them, legalizes them with
+the rest and then fixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region (um)
+     - Grid
+     - Farthest point from a centre
+   * - top
+     - spine between the tile columns, 562.6 x 2,188.6
+     - 3 x 11
+     - 137 um
+   * - top
+     - channel's west and east arms, 813.1 x 114.7 each
+     - 4 x 1 each
+     - 117 um
+   * - tile
+     - lane band between the SRAMs' pin-edge halos, 801.1 x 302.4
+     - 4 x 2
+     - 125 um
+
+That gives 41 clusters and 820 cells at the top (about 5% of its 16,000 cells
+without fill) and 8 clusters and 160 cells in each tile (about 2%). The
+project's floorplan check measures the largest distance from a logic cell to a
+cluster centre on each level's placed design and fails above 150 um.
+
+Spare flops are clocked by their domain's tree like any other sink, with data,
+scan input, scan enable and reset tied inactive, so the timer sees no unclocked
+register, and a fix that needs a flop needs no new clock wire. In a tile the
+only clock is the tile's ``clk``, which is gated at the top. At the top most are
+on the free-running ``clk``, which runs whatever the gates do. The frame checks
+on ``ev_clk`` and the command decode on ``spi_sck`` are where a field fix is
+likeliest, and a flop on ``clk`` there would need a new synchronizer, so the
+cluster nearest the event receiver's cells has its flop on ``ev_clk`` and the
+cluster nearest the SPI slave's cells has its flop on ``spi_sck``. The spare
+flops are in no scan chain. The scan check lists them as spares and fails on a
+used spare flop outside a chain, so a fix that uses one must stitch it into its
+chain in the same metal change.
+
+The spares are part of the base. The grade's whole sign-off, scan, four-state,
+power, IR, EM and equivalence runs are repeated on the base with spares, and its
+figures replace release 1.1's.

@@ -16,3 +16,6 @@ export POST_MACRO_PLACE_TCL = $(SCORE_TILE_120_DIR)/pin_placement.tcl
 
 # Clock tree: the read registers are clocked after their SRAM
 export POST_CTS_TCL = $(SCORE_TILE_120_DIR)/post_cts.tcl
+
+# Placement: spare cell clusters over the lane band after the scan chain
+export POST_GLOBAL_PLACE_TCL = $(SCORE_TILE_120_DIR)/global_place.tcl

@@ -13,3 +13,6 @@ export TRUSS_POS_SDC = $(SDC_FILE)
 
 # Clock tree: the res_clk pad driver is sized for the grade's result link first
 export POST_CTS_TCL = $(TRUSS_POS_120_DIR)/post_cts.tcl
+
+# Placement: spare cell clusters over the spine and the channel's arms after the scan chains
+export POST_GLOBAL_PLACE_TCL = $(TRUSS_POS_120_DIR)/global_place.tcl
