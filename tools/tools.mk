@@ -189,6 +189,22 @@ $(1)-equiv-fails: $$($(1)_NETLIST)
 	echo "$(1)-equiv fails on the damaged netlist"
 endef
 
+# Equivalence of a netlist that synthesis did not write (a hand-written delta applied to
+# another netlist) with level NAME's RTL, by NAME's own rule. The netlist's folder must
+# hold the stages that guide the check. $(call equiv_netlist,NAME,NETLIST,FOLDER) must end
+# equivalent; $(call equiv_netlist_differs,NAME,NETLIST,FOLDER) passes only where the
+# check ends with a difference, not with no answer. FOLDER is emptied first.
+equiv_netlist = rm -rf $(3) && mkdir -p $(3) && \
+	$(MAKE) --no-print-directory -o $(2) $(1)-equiv $(1)_NETLIST=$(2) $(1)_EQUIV=$$(realpath $(3))/check
+
+equiv_netlist_differs = rm -rf $(3) && mkdir -p $(3) && \
+	if $(MAKE) --no-print-directory -o $(2) $(1)-equiv $(1)_NETLIST=$(2) $(1)_EQUIV=$$(realpath $(3))/check \
+	    > $(3)/make.log 2>&1; then echo "$(1)-equiv passed on $(2)"; exit 1; fi; \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(3)/check/equiv.log \
+	    || { tail -5 $(3)/make.log; echo "$(1)-equiv failed without a difference"; exit 1; }; \
+	grep -E "suspect|Verdict" $(3)/check/equiv.log | head -2; \
+	echo "$(1)-equiv fails on $(2)"
+
 # Simulation: $(call simulate,FILE_LIST,TOP,EXTRA) compiles and runs a testbench in four
 # states, and fails on an error or a failed assertion.
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
