@@ -7,6 +7,7 @@ failure too.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -18,6 +19,13 @@ CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", SRAM + ".lef")
 IO_LEF = os.path.join(KIT, "sg13g2_io", "lef", "sg13g2_io.lef")
+
+# Spare cells of the 120 MHz grade, from the plan
+SPARE_KINDS = ("inv1", "inv2", "buf2", "buf4", "nand2", "nor2", "nand4", "nor4", "a21oi", "o21ai", "xor2",
+               "mux2", "delay", "flop", "diode", "tiehi", "tielo0", "tielo1", "tielo2", "tielo3")
+SPARE_NAME = re.compile(r"spare_(\w+?_r\d+c\d+)_(\w+)$")
+SPARE_REACH_UM = 150.0
+TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
 
 # Targets of each level, from the plan
 TARGETS = {
@@ -47,20 +55,38 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_classes(paths):
+    classes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and words and words[0] == "CLASS":
+                    classes[name] = " ".join(words[1:])
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return classes
+
+
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
     components = {}
+    statuses = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         raise ValueError("no COMPONENTS section")
     for entry in section.group(1).split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             components[name] = (master, int(x), int(y), orient)
+            statuses[name] = status
         elif entry.strip():
             match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
             if match:
@@ -94,7 +120,7 @@ def read_def(path):
             continue
         body = match.group(2).split("+ ROUTED")[0]
         nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    return units, die, components, pins, nets
+    return units, die, components, pins, nets, statuses
 
 
 def read_settings(paths):
@@ -153,18 +179,82 @@ def trace_chain(start, end, pins, nets, components, limit):
     return visited, False
 
 
+def check_spares(level, cells, misses):
+    """Spare clusters of a placed level. cells maps each instance to its master, centre in um,
+    whether it is fixed, whether it is a logic cell, and the net on its clock pin."""
+    clusters = defaultdict(dict)
+    kinds = defaultdict(int)
+    for name, cell in cells.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, kind = match.groups()
+        clusters[cluster][kind] = cell
+        kinds[kind] += 1
+        if kind not in SPARE_KINDS:
+            misses.append("spare %s is of no kind that a cluster holds" % name)
+        if not cell["fixed"]:
+            misses.append("spare %s is not fixed" % name)
+    if not clusters:
+        misses.append("no spare cells")
+        return
+
+    centres = {}
+    for cluster, members in sorted(clusters.items()):
+        missing = [kind for kind in SPARE_KINDS if kind not in members]
+        if missing:
+            misses.append("cluster %s has no %s" % (cluster, " ".join(missing)))
+        xs = [cell["x"] for cell in members.values()]
+        ys = [cell["y"] for cell in members.values()]
+        centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    print("%s spares: %d clusters, %d cells" % (level, len(clusters), sum(kinds.values())))
+    print("  by kind: " + ", ".join("%s %d" % (kind, kinds[kind]) for kind in sorted(kinds)))
+
+    # clock of every spare flop
+    clocks = defaultdict(int)
+    for cluster, members in sorted(clusters.items()):
+        flop = members.get("flop")
+        if flop is None:
+            continue
+        if flop["clock"] is None:
+            misses.append("spare flop of %s has no clock" % cluster)
+        clocks[flop["clock"] or "none"] += 1
+    print("  flops by clock net: " + ", ".join("%s %d" % item for item in sorted(clocks.items())))
+
+    # reach from every logic cell
+    worst = (0.0, None, None)
+    far = 0
+    for name, cell in cells.items():
+        if not cell["logic"] or SPARE_NAME.match(name):
+            continue
+        distance, cluster = min((math.hypot(cell["x"] - x, cell["y"] - y), cluster)
+                                for cluster, (x, y) in centres.items())
+        if distance > SPARE_REACH_UM:
+            far += 1
+        worst = max(worst, (distance, name, cluster))
+    if worst[1] is None:
+        misses.append("no logic cells")
+        return
+    print("  largest distance from a logic cell to its nearest cluster: %.1f um (%s, cluster %s), at most %.0f um"
+          % (worst + (SPARE_REACH_UM,)))
+    if far:
+        misses.append("%d logic cells farther than %.0f um from every cluster, worst %.1f um at %s"
+                      % (far, SPARE_REACH_UM, worst[0], worst[1]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", action="append", required=True)
     parser.add_argument("--floorplan", action="append", default=[])
+    parser.add_argument("--spares", action="store_true", help="the level has spare cell clusters")
     args = parser.parse_args()
     target = TARGETS[args.level]
     misses = []
 
     sizes = read_lef_sizes([CELL_LEF, SRAM_LEF, IO_LEF])
-    units, die, components, pins, nets = read_def(args.def_file)
+    units, die, components, pins, nets, statuses = read_def(args.def_file)
     settings = read_settings(args.config + args.floorplan)
 
     # macro placement and orientation
@@ -229,7 +319,8 @@ def main():
         if not complete:
             misses.append("chain %s -> %s is broken after %d flops" % (start, end, len(chain)))
         in_chains.update(chain)
-    outside = [name for name in flops if name not in in_chains]
+    spare_flops = {name for name in flops if args.spares and SPARE_NAME.match(name)}
+    outside = [name for name in flops if name not in in_chains and name not in spare_flops]
     if outside:
         misses.append("%d flip-flops in no chain, first %s" % (len(outside), outside[0]))
 
@@ -240,6 +331,28 @@ def main():
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
     print("%s: %d instances, %d flops, %d in chains, cells %.0f um2, SRAMs %.0f um2, die %.0f um2"
           % (args.level, len(components), len(flops), len(in_chains), cell_area, sram_area, die_area))
+
+    # spare clusters
+    if args.spares:
+        classes = read_lef_classes([CELL_LEF])
+        pin_net = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
+        ports = {net: pin for net, connections in nets.items() for instance, pin in connections if instance == "PIN"}
+        cells = {}
+        for name, (master, x, y, orient) in components.items():
+            if master not in sizes or x is None:
+                continue
+            width, height = sizes[master]
+            cells[name] = {
+                "master": master,
+                "x": x / units + width / 2,
+                "y": y / units + height / 2,
+                "fixed": statuses.get(name) == "FIXED",
+                "logic": classes.get(master) == "CORE" and not TIE_CELL.match(master),
+                "clock": pin_net.get((name, "CLK")),
+            }
+            if cells[name]["clock"] in ports:
+                cells[name]["clock"] += " (port %s)" % ports[cells[name]["clock"]]
+        check_spares(args.level, cells, misses)
 
     for miss in misses:
         print("MISS " + miss)

@@ -13,6 +13,8 @@ from pathlib import Path
 import odb
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import TIE_CELL, check_spares
 
 # Package and layer targets of the specification
 PADS_PER_SIDE = 14
@@ -393,20 +395,47 @@ def check_layers(block, tech, tiles, settings, misses):
             misses.append("the %s grid lacks %s" % (name, " or ".join(sorted(wanted - grid.get(name, set())))))
 
 
+def spare_cells(block):
+    """Every placed instance with its centre in um, for the spare check."""
+    units = block.getDbUnitsPerMicron()
+    cells = {}
+    for inst in block.getInsts():
+        if not inst.isPlaced():
+            continue
+        master = inst.getMaster()
+        box = inst.getBBox()
+        clock = inst.findITerm("CLK")
+        net = clock.getNet() if clock is not None else None
+        clock_name = None
+        if net is not None:
+            drivers = ["%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName())
+                       for iterm in net.getITerms() if iterm.isOutputSignal()]
+            drivers += ["port " + term.getName() for term in net.getBTerms()]
+            clock_name = "%s (%s)" % (net.getName(), " ".join(drivers) or "no driver")
+        cells[inst.getName()] = {
+            "master": master.getName(),
+            "x": (box.xMin() + box.xMax()) / 2 / units,
+            "y": (box.yMin() + box.yMax()) / 2 / units,
+            "fixed": inst.isFixed(),
+            "logic": master.getType() == "CORE" and not TIE_CELL.match(master.getName()),
+            "clock": clock_name,
+        }
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
-    parser.add_argument("--config", required=True, help="the top's config.mk")
-    parser.add_argument("--interface", required=True, help="interface specification, for the port sides")
-    parser.add_argument("--pads", required=True, help="integration notes, for the pad tables")
-    parser.add_argument("--plan", required=True, help="the plan, for the tile corners")
+    parser.add_argument("--config", help="the top's config.mk")
+    parser.add_argument("--interface", help="interface specification, for the port sides")
+    parser.add_argument("--pads", help="integration notes, for the pad tables")
+    parser.add_argument("--plan", help="the plan, for the tile corners")
+    parser.add_argument("--spares", action="store_true",
+                        help="check only the spare cell clusters of a placed top")
     args = parser.parse_args()
-
-    sides = port_sides(args.interface)
-    tables = pad_tables(args.pads)
-    corners = tile_corners(args.plan)
-    settings = flow_settings(args.config)
+    if not args.spares and not (args.config and args.interface and args.pads and args.plan):
+        parser.error("the floorplan check needs --config, --interface, --pads and --plan")
 
     database = odb.dbDatabase.create()
     for lef in args.lef:
@@ -418,6 +447,22 @@ def main():
     tech = database.getTech()
     units = block.getDbUnitsPerMicron()
     misses = []
+
+    # Spare clusters exist from global placement on, so they have a run of their own.
+    if args.spares:
+        check_spares(block.getName(), spare_cells(block), misses)
+        for miss in misses:
+            print("MISS " + miss)
+        if misses:
+            print("top spare check: FAIL (%d misses)" % len(misses))
+            return 1
+        print("top spare check: PASS")
+        return 0
+
+    sides = port_sides(args.interface)
+    tables = pad_tables(args.pads)
+    corners = tile_corners(args.plan)
+    settings = flow_settings(args.config)
 
     die = [value / units for value in frame_of(block.getDieArea())]
     wanted = [float(value) for value in settings["DIE_AREA"].split()]

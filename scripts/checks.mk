@@ -33,7 +33,7 @@ CHECK_LIBS_fast_1p32V_m40C := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 .PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-four-state-netlist \
-	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-power-ratio \
+	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-scan-spare-fails check-power-ratio \
 	check-power-ratio-fails check-em check-em-fails check-em-shape-fails check-utilization \
 	check-utilization-fails check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails \
 	check-gate-rule check-gate-rule-eco check-gate-rule-120 check-gate-rule-fails check-gate-window-fails
@@ -50,6 +50,10 @@ must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
 	if [ $$status -eq 0 ]; then echo "the check passed a damaged input"; exit 1; fi; \
 	echo "$$out" | grep -q -- "$(2)" || { echo "the check failed, but not on the damage"; exit 1; }; \
 	echo "seen to fail as it should"
+
+# A copy of a placed DEF without one spare cluster: $(call without_cluster,CLUSTER,DEF,COPY)
+without_cluster = sed -E -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_$(1)_/d}' \
+	-e '/^NETS/,/^END NETS/s/ \( spare_$(1)_\S+ \S+ \)//g' $(2) > $(3) && ! cmp -s $(2) $(3)
 
 # Four-state reset check
 FOUR_STATE_RUN = $(PYTHON) scripts/four_state_check --file-list $(1)/files.f --log $(1)/sim.log $(2) \
@@ -98,6 +102,17 @@ check-scan-shift-fails:
 	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_bad/score_tile.v
 	! cmp -s $(CHECK_TILE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_bad/score_tile.v
 	@$(call must_fail,$(call SCAN_TILE,$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_bad/score_tile.v),scan_out x)
+
+# Damage, on a tile with spare cells: the spare flop of cluster band_r00c0 drives that cluster's
+# spare inverter and stays out of the chain.
+SCAN_SPARE_BAD := $(CHECKS_BUILD)/scan_spare_bad
+check-scan-spare-fails:
+	mkdir -p $(SCAN_SPARE_BAD)
+	sed -E -e 's/^( sg13g2_sdfrbpq_1 spare_band_r00c0_flop \()/\1.Q(spare_band_r00c0_used), /' \
+	    -e 's/^( sg13g2_inv_1 spare_band_r00c0_inv1 \(\.A\()spare_band_r00c0_low0/\1spare_band_r00c0_used/' \
+	    $(CHECK_TILE_RESULTS)/6_final.v > $(SCAN_SPARE_BAD)/score_tile.v
+	test $$(grep -c "(spare_band_r00c0_used)" $(SCAN_SPARE_BAD)/score_tile.v) -eq 2
+	@$(call must_fail,$(call SCAN_TILE,$(SCAN_SPARE_BAD),$(SCAN_SPARE_BAD)/score_tile.v),but in no scan chain)
 
 # Idle power ratio, from the power check of the workload and idle runs at both levels
 POWER_RUN = $(PYTHON) scripts/power_ratio.py --workload $(SIGNOFF_TOP_OUT)/report.json \
@@ -307,7 +322,7 @@ READ_OFFSET_RUN = $(PYTHON) scripts/read_offset --db $(1)/$(READ_OFFSET_STAGE).o
 	--spef $(2) $(addprefix --lib ,$(READ_OFFSET_LIBS)) --sram $(CHECK_SRAM) --log $(3)/session.log \
 	-- $(call pnr_script,scripts/read_offset.tcl)
 
-.PHONY: check-read-offset check-read-offset-fails
+.PHONY: check-read-offset check-read-offset-fails check-read-offset-late-fails
 
 check-read-offset:
 	$(call READ_OFFSET_RUN,$(READ_OFFSET_RESULTS),$(READ_OFFSET_SPEF),$(CHECKS_BUILD)/read_offset)
@@ -317,3 +332,16 @@ check-read-offset:
 check-read-offset-fails: score_tile-stage-finish
 	@$(call must_fail,$(call READ_OFFSET_RUN,$(READ_OFFSET_BAD_RESULTS),$(READ_OFFSET_BAD_SPEF),\
 	    $(CHECKS_BUILD)/read_offset_bad),clocked less than)
+
+# Bad input above the plan: a copy of the grade's tile whose read registers' leaf buffers are
+# delay gates, with the same parasitics
+READ_OFFSET_LATE := $(CHECKS_BUILD)/read_offset_late
+check-read-offset-late-fails:
+	rm -rf $(READ_OFFSET_LATE) && mkdir -p $(READ_OFFSET_LATE)
+	env LATE_DB_IN=$(READ_OFFSET_RESULTS)/$(READ_OFFSET_STAGE).odb LATE_DB_OUT=$(READ_OFFSET_LATE)/$(READ_OFFSET_STAGE).odb \
+	    $(call pnr_script,scripts/read_offset_late.tcl) > $(READ_OFFSET_LATE)/damage.log 2>&1 \
+	    || { tail -5 $(READ_OFFSET_LATE)/damage.log; exit 1; }
+	grep "^read registers:" $(READ_OFFSET_LATE)/damage.log
+	cp $(READ_OFFSET_RESULTS)/$(READ_OFFSET_STAGE).sdc $(READ_OFFSET_LATE)/
+	@$(call must_fail,$(call READ_OFFSET_RUN,$(READ_OFFSET_LATE),$(READ_OFFSET_SPEF),\
+	    $(READ_OFFSET_LATE)/work),clocked more than)

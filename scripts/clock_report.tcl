@@ -192,6 +192,11 @@ if {[info exists ::env(CLOCK_BLOCKS)]} {
     }
 }
 
+# Spare flops by name, own sinks and a block's alike
+set spare_flop {^spare_\w+_flop$}
+set spare_counts {}
+set clocked_spares [dict create]
+
 set summary [open $::env(CLOCK_SUMMARY) w]
 puts $summary $summary_header
 puts [format "%-8s %-22s %-5s %6s %8s %8s %8s %8s" clock sinks edge count min max mean spread]
@@ -220,6 +225,8 @@ foreach clock_name $::env(CLOCK_NAMES) {
     set rows [dict create]
     set kinds [dict create]
     set totals [dict create]
+    set spares [dict create]
+    set spare_edges [dict create]
     foreach pin $pins {
         set name [get_full_name $pin]
         set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -235,6 +242,13 @@ foreach clock_name $::env(CLOCK_NAMES) {
                 lassign [sink_arrival $pin $inner_edge $clock] edge delay
                 set sinks [list $inner [expr {$delay + $inner_min}] [expr {$delay + $inner_max}] \
                                [expr {$inner * ($delay + $inner_mean)}] "$name ($master)" "$name ($master)"]
+
+                # The block's spare flops are among its flops already.
+                if {$kind eq "spares"} {
+                    add_sinks spares [list "$master spare flops" $edge] {*}$sinks
+                    add_sinks spare_edges $edge {*}$sinks
+                    continue
+                }
                 add_sinks rows [list "$master $kind" $edge] {*}$sinks
                 add_sinks kinds [list $kind $edge] {*}$sinks
                 add_sinks totals all {*}$sinks
@@ -253,6 +267,12 @@ foreach clock_name $::env(CLOCK_NAMES) {
         add_sinks totals all {*}$sinks
         if {$kind eq "flops" && $edge eq "rise"} {
             add_sinks totals rise {*}$sinks
+        }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {$kind eq "flops" && [regexp $spare_flop $cell_name]} {
+            add_sinks spares [list "spare flops" $edge] {*}$sinks
+            add_sinks spare_edges $edge {*}$sinks
+            dict set clocked_spares $cell_name 1
         }
     }
 
@@ -273,6 +293,17 @@ foreach clock_name $::env(CLOCK_NAMES) {
     foreach key $keys {
         print_row $clock_name {*}$key [dict get $rows $key]
     }
+    set counts {}
+    foreach key [lsort -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} \
+                     [dict keys $spares]] {
+        print_row $clock_name {*}$key [dict get $spares $key]
+        set label [lindex $key 0]
+        set where [expr {$label eq "spare flops" ? "own" : "in [lindex $label 0]"}]
+        lappend counts "[dict get $spares $key count] $where"
+    }
+    if {[llength $counts] > 0} {
+        lappend spare_counts "$clock_name [join $counts " and "]"
+    }
     if {[dict exists $totals rise]} {
         print_row $clock_name "rising-edge registers" rise [dict get $totals rise]
     }
@@ -291,8 +322,27 @@ foreach clock_name $::env(CLOCK_NAMES) {
                                $clock_name $count $min $max [expr {$total / $count}] $source $edge $kind]
         }
     }
+    dict for {edge group} $spare_edges {
+        dict with group {
+            puts $summary [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%s\t%s\t%s" \
+                               $clock_name $count $min $max [expr {$total / $count}] $source $edge spares]
+        }
+    }
 }
 close $summary
+
+# Spare flops per clock, and those that no reported clock reaches
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp $spare_flop $name] && ![dict exists $clocked_spares $name]} {
+        lappend unclocked $name
+    }
+}
+puts "spare flops by clock: [expr {[llength $spare_counts] ? [join $spare_counts ", "] : "none"}]"
+if {[llength $unclocked] > 0} {
+    puts "spare flops on no reported clock: [llength $unclocked], first [lindex $unclocked 0]"
+}
 
 # The timer's own view, with the blocks' trees as their Liberty gives them
 report_clock_latency -include_internal_latency -digits 3

@@ -20,7 +20,14 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# Outputs left open, such as the spare cells', have no net and so no parasitics.
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    if {[get_nets -quiet -of_objects $pin] eq ""} {
+        puts "open_output [get_full_name $pin]"
+    }
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

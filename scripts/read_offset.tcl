@@ -7,7 +7,16 @@ foreach lib $::env(READ_OFFSET_LIBS) {
 read_sdc $::env(READ_OFFSET_SDC)
 read_spef $::env(READ_OFFSET_SPEF)
 set_propagated_clock [all_clocks]
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# Outputs left open, such as the spare cells', have no net and so no parasitics.
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            puts "open_output [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
 
 # Register data pins
 set data_pins [dict create]

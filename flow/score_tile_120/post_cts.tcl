@@ -2,15 +2,14 @@
 
 # Read registers behind their SRAM
 # At 8.333 ns the SRAM's clock-to-DOUT leaves the read path no margin, so the registers on
-# A_DOUT are clocked later than their SRAM by construction. The tree's inverter that drives
-# each SRAM's clock pin gets a twin on the same input net, the trunk, placed at the read
-# registers, and the trunk drives one leaf buffer per group of eight read registers along the
-# pin edge. The common clock path ends at the net that feeds both inverters, so the offset is
-# the leaf buffer plus the trunk's delay over the SRAM's inverter. The two cells' sizes set it
-# inside the planned 0.15 to 0.3 ns: two buffers behind the SRAM's own net made 0.29 to
-# 0.32 ns routed, one buf_8 stage on that net about 0.17 ns, an inv_4 trunk with buf_4 leaves
-# 0.34 ns, and an inv_8 trunk with buf_4 leaves 0.23 to 0.26 ns with the flow's parasitics.
-# The lanes behind the read registers pay for the offset.
+# A_DOUT are clocked a planned 0.15 to 0.3 ns after their SRAM, paid for by the lane paths
+# behind them. The tree builder takes no per-sink target, so the offset is built here. The
+# tree's inverter that drives each SRAM's clock pin gets a twin (the trunk) on the same input
+# net, at the read registers, and the trunk drives one leaf buffer per eight registers along
+# the pin edge. The shared clock path then ends at the net that feeds both inverters, the
+# offset is the leaf buffer plus the trunk's delay over the SRAM's inverter, and the two
+# masters below set it. The SRAM's clock pin stays the only load of its inverter, which caps
+# its slew.
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set trunk_master sg13g2_inv_8
 set leaf_master sg13g2_buf_4

@@ -78,7 +78,7 @@ score_tile_120-abstract:
 # CI: the tile through global placement, its equivalence and floorplan check, and first views
 # from the placed tile where no routed ones exist yet
 TILE_120_GP_DEF := $(score_tile_120_RESULTS)/3_3_place_gp.odb.def
-TILE_120_CHECK = $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level score_tile \
+TILE_120_CHECK = $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level score_tile --spares \
 	--config $(score_tile_CONFIG) --config $(score_tile_120_CONFIG) --floorplan $(SCORE_TILE_120_DIR)/floorplan.mk
 
 .PHONY: tile-120-ci check-floorplan-120 tile-120-ci-views
@@ -87,8 +87,11 @@ tile-120-ci: $(SCORE_TILE_120_GENERATED) $(score_tile_120_RESULTS)/1_2_yosys.v
 	$(MAKE) $(TILE_120_GP_DEF)
 	$(MAKE) score_tile_120-equiv
 
+# The check must also be seen to fail on the spares: a copy without one cluster of the band.
 check-floorplan-120: tile-120-ci
 	$(TILE_120_CHECK) --def $(TILE_120_GP_DEF)
+	$(call without_cluster,band_r00c1,$(TILE_120_GP_DEF),$(score_tile_120_BUILD)/no_cluster.def)
+	@$(call must_fail,$(TILE_120_CHECK) --def $(score_tile_120_BUILD)/no_cluster.def,logic cells farther than)
 
 tile-120-ci-views: tile-120-ci
 	test -f $(SCORE_TILE_120_VIEW_DIR)/score_tile_slow.lib || $(MAKE) score_tile_120-abstract \

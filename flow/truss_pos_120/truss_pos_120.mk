@@ -73,3 +73,18 @@ check-top-floorplan-120: TRUSS_POS_TILE_VIEWS := $(SCORE_TILE_120_VIEW_DIR)
 check-top-floorplan-120: $(TRUSS_POS_GENERATED) truss_pos_120-stage-floorplan
 	$(truss_pos_120_FLOW) 2_floorplan.odb.def
 	$(call top_check,$(truss_pos_120_RESULTS)/2_floorplan.odb.def)
+
+# CI: the spare cells, which exist from global placement on, and the same check on a copy
+# without one cluster of the spine
+TOP_120_GP_DEF := $(truss_pos_120_RESULTS)/3_3_place_gp.odb.def
+top_spare_check = set -o pipefail; openroad -python -exit -no_splash scripts/check_top_floorplan.py --spares --def $(1) \
+	$(foreach lef,sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70,--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+	--lef $(SCORE_TILE_120_VIEW_DIR)/score_tile.lef 2>&1 | grep -v "^\[INFO\|ORD-0039"
+
+.PHONY: check-top-spares-120
+check-top-spares-120: $(TRUSS_POS_GENERATED) $(truss_pos_120_RESULTS)/1_2_yosys.v
+	$(truss_pos_120_FLOW) $(truss_pos_120_RESULTS)/3_3_place_gp.odb
+	$(truss_pos_120_FLOW) 3_3_place_gp.odb.def
+	$(call top_spare_check,$(TOP_120_GP_DEF))
+	$(call without_cluster,spine_r05c1,$(TOP_120_GP_DEF),$(truss_pos_120_BUILD)/no_cluster.def)
+	@$(call must_fail,$(call top_spare_check,$(truss_pos_120_BUILD)/no_cluster.def),logic cells farther than)

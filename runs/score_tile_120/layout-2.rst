@@ -35,8 +35,11 @@ check-read-offset`` on the flow's parasitics, which gave offsets 0.01 to
        ``inv_8``
      - 0.262 to 0.276
      - the earlier SRAM clock cost ``rd_en`` into A_WEN 0.16 ns (+0.12 ns)
-   * - a twin of the SRAM's tree inverter (``inv_8``) on the net that feeds
+   * - an ``inv_4`` twin of the SRAM's tree inverter on the net that feeds
        it, driving one ``buf_4`` per eight registers
+     - 0.335 to 0.362
+     - the twin's slow edge slowed the leaves too
+   * - the same with an ``inv_8`` twin
      - 0.229 to 0.262
      - kept
 
@@ -45,9 +48,13 @@ the net that feeds the SRAM's tree inverter; the offset is the leaf buffer plus
 the twin's delay over the SRAM's inverter, and every net of the change drives
 at most eight pins; each SRAM's clock pin stays the only load of its tree
 inverter, and sees a slew of 0.056 and 0.060 ns at slow with sign-off's
-parasitics (read with the router's timer on this layout). An ``inv_4`` twin with the same leaves gave 0.335 to
-0.362 ns, since its slow edge slowed the leaves too. The SRAM's own clock net
-and pin are untouched.
+parasitics (read with the router's timer on this layout). The SRAM's own
+clock net and pin are untouched.
+
+Together with tile-120-1's two buffers on the SRAM's own net (0.291 to
+0.317 ns with sign-off's parasitics), these are all the forms that the hook
+went through. Its comment gives only the kept form and the reason for it, and
+the figures stay here.
 
 Sign-off
 --------
