@@ -1,0 +1,48 @@
+# DROPS saturation of the metal revision, in the simulator on RTL
+
+METAL_SRC ?= $(BUILD_DIR)/metal/src
+METAL_SATURATION_BUILD = $(BUILD_DIR)/metal_saturation
+METAL_SATURATION_DESIGN ?= designs/truss_pos_120.json
+METAL_SATURATION_TIMEOUT ?= 120
+METAL_SATURATION_FULL_TIMEOUT ?= 600
+METAL_SATURATION_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+METAL_SATURATION_MODELS := $(METAL_SATURATION_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(METAL_SATURATION_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(METAL_SATURATION_KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+# $(call METAL_SATURATION_PREPARE,WORK FOLDER,RTL FOLDER) writes files.f and period.txt. The RTL
+# files of the grade's design file are taken from RTL FOLDER, and its bench files, less the
+# main bench, with the saturation bench from the metal copy.
+METAL_SATURATION_PREPARE = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[3])); \
+	rtl = [sys.argv[2] + '/' + name.split('/')[-1] for name in design['files']]; \
+	bench = [sys.argv[4] + '/' + name.split('/tb/', 1)[1] for name in design['bench']['files'] \
+	    if not name.endswith('/truss_pos_tb.sv')] + [sys.argv[4] + '/truss_pos_saturation_tb.sv']; \
+	open(sys.argv[1] + '/files.f', 'w').write(''.join(name + '\n' for name in rtl + bench + sys.argv[5:])); \
+	open(sys.argv[1] + '/period.txt', 'w').write('%s\n' % design['clocks'][0]['period_ns'])" \
+	$(1) $(2) $(METAL_SATURATION_DESIGN) $(METAL_SRC)/tb $(METAL_SATURATION_MODELS)
+
+# $(call METAL_SATURATION_RUN,WORK FOLDER,RTL FOLDER,RUN,TIME LIMIT IN S) passes only when the
+# simulation ends normally and its last line is BENCH PASS.
+METAL_SATURATION_RUN = { rm -rf $(1) && mkdir -p $(1) && $(call METAL_SATURATION_PREPARE,$(1),$(2)); } || exit 1; \
+	SECONDS=0; \
+	timeout $(4) $(call simulate_cells,$(1)/files.f,truss_pos_saturation_tb,+test=$(3) +period_ns=$$(cat $(1)/period.txt)) \
+	    < /dev/null > $(1)/sim.log 2>&1; status=$$?; \
+	grep -E "^ERROR|^\[" $(1)/sim.log | head -20; tail -1 $(1)/sim.log; \
+	echo "run $(3) on $(2): $$SECONDS s, log $(1)/sim.log"; \
+	if [ $$status -ne 0 ]; then echo "the simulation ended with status $$status"; exit 1; fi; \
+	[ "$$(tail -1 $(1)/sim.log)" = "BENCH PASS" ]
+
+.PHONY: check-metal-saturation check-metal-saturation-fails check-metal-saturation-full
+
+check-metal-saturation: metal-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/saturation,$(METAL_SRC)/rtl,saturation,$(METAL_SATURATION_TIMEOUT))
+
+# Damage: the grade's RTL, without the metal change, where DROPS wraps to 0x0004 after the
+# burst of 20 drops from 0xFFF0.
+check-metal-saturation-fails: metal-src eco-src
+	diff -rq $(ECO_RTL) $(METAL_SRC)/rtl > /dev/null; test $$? -eq 1
+	@$(call must_fail,$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/grade,$(ECO_RTL),saturation,$(METAL_SATURATION_TIMEOUT)),DROPS reads 0004 after the burst)
+
+# 65,541 drops from rst_n at one per ev_clk period, 1.33 ms of simulated time. Outside CI.
+check-metal-saturation-full: metal-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/full,$(METAL_SRC)/rtl,full,$(METAL_SATURATION_FULL_TIMEOUT))
