@@ -12,10 +12,14 @@ include flow/truss_pos/truss_pos.mk
 include scripts/checks.mk
 include scripts/ci_top.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
 include flow/score_tile_120/score_tile_120.mk
 include flow/truss_pos_120/truss_pos_120.mk
+-include flow/truss_pos_120_metal/truss_pos_120_metal.mk
+include scripts/digests.mk
+-include eco/metal_bench.mk
 
 SHELL := /bin/bash
 
@@ -47,9 +51,9 @@ BENCH_RUNS = mkdir -p $(BUILD_DIR)/signoff_bench && pids="" && \
 bench:
 	@$(call BENCH_RUNS,score_tile truss_pos)
 
-# Testbench on the patched copy at both ECO levels
-bench-eco: eco-src
-	@$(call BENCH_RUNS,score_tile_eco truss_pos_eco)
+# Testbench on the patched copies: both ECO levels and the grade's metal revision
+bench-eco: eco-src metal-src
+	@$(call BENCH_RUNS,score_tile_eco truss_pos_eco truss_pos_120_metal)
 
 # The tile's own testbench at both revisions, every run of the [[extra_bench]] in each
 # configuration, in the simulator on RTL. Sign-off's bench check runs the main bench alone,
@@ -134,9 +138,15 @@ early-120: tile-120-ci-views truss_pos_120-synth
 	$(SIGNOFF) run signoff/truss_pos_120.toml --early $(truss_pos_120_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120
 
 CI_120_STEPS := tile-120-ci check-floorplan-120 tile-120-ci-views truss_pos_120-synth truss_pos_120-equiv \
-	check-top-floorplan-120 early-120
+	check-top-floorplan-120 check-top-spares-120 early-120
 
-CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS)
+# The metal revision's cheap steps: its RTL copy's synthesis and equivalence, and the
+# saturation run with its companion. The delta's equivalence needs the routed tile's views,
+# whose netlist names it is written on, so it runs with the layout, not here.
+CI_METAL_STEPS := truss_pos_120_metal-synth truss_pos_120_metal-equiv truss_pos_120_metal-equiv-fails \
+	check-metal-saturation check-metal-saturation-fails
+
+CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS) $(CI_METAL_STEPS)
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 ci: $(CI_STEPS)
@@ -232,28 +242,80 @@ grade-four-state-fails: eco-src
 
 # Each companion on the grade's own inputs, where it takes them from the variables above
 grade-own-checks-fail: grade-four-state-fails
-	$(MAKE) check-scan-shift-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
-	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails $(GRADE_CHECK_VARS)
+	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails \
+	    check-read-offset-late-fails $(GRADE_CHECK_VARS)
 	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails
 
 signoff-120: signoff-top-120 signoff-idle-120
 	$(MAKE) grade-own-checks
 	$(MAKE) grade-own-checks-fail
 
+# The metal revision of the grade's top, on the grade's routed top with spares: its layout,
+# sign-off with the base's digests, the idle run and the own checks, whose inputs the
+# variables below point to. The tiles are the grade's.
+METAL_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_metal CHECK_TILE_RESULTS=$(score_tile_120_RESULTS) \
+	CHECK_TOP_RESULTS=$(METAL_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_120_metal_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_VIEW_DIR) \
+	CHECK_SRAM_LIBERTY=$(SCORE_TILE_120_LIBERTY) FLAT_FUNC_SDC="$(TRUSS_POS_120_SDC_FILES)" \
+	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_120 SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_120_metal \
+	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120.idle \
+	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_120_metal.idle
+
+.PHONY: signoff-top-120-metal signoff-idle-120-metal metal-own-checks metal-own-checks-fail metal-four-state-fails \
+	signoff-120-metal release-120-metal
+
+signoff-top-120-metal: truss_pos_120_metal-gds truss_pos_120_metal-synth metal-src
+	$(MAKE) digests-120 mask-list-120
+	$(SIGNOFF) run signoff/truss_pos_120_metal.toml
+
+signoff-idle-120-metal:
+	$(SIGNOFF) run signoff/truss_pos_120_metal.toml --only power -D power_run=idle \
+	    --out $(BUILD_DIR)/signoff/truss_pos_120_metal.idle
+
+metal-own-checks: metal-src
+	mkdir -p $(BUILD_DIR)/checks_120_metal/four_state
+	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120_metal/four_state,--design designs/truss_pos_120_metal.json)
+	$(MAKE) check-four-state-netlist check-scan-shift check-power-ratio check-em check-utilization check-clocks \
+	    check-flat-timing $(METAL_CHECK_VARS)
+	$(MAKE) truss_pos_120_metal-equiv truss_pos_120_metal-delta-equiv check-metal-saturation check-metal-saturation-full
+
+# Four-state on the metal revision's design file, with stat_busy's reset taken out
+METAL_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120_metal/four_state_bad
+metal-four-state-fails: metal-src
+	rm -rf $(METAL_FOUR_STATE_BAD) && mkdir -p $(METAL_FOUR_STATE_BAD)
+	sed '/^ *stat_busy <= 1.b0;$$/d' $(METAL_RTL)/register_file.sv > $(METAL_FOUR_STATE_BAD)/register_file.sv
+	! cmp -s $(METAL_RTL)/register_file.sv $(METAL_FOUR_STATE_BAD)/register_file.sv
+	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	    design['files'] = [sys.argv[2] if name.endswith('/register_file.sv') else name for name in design['files']]; \
+	    json.dump(design, open(sys.argv[3], 'w'), indent=1)" \
+	    designs/truss_pos_120_metal.json $(METAL_FOUR_STATE_BAD)/register_file.sv $(METAL_FOUR_STATE_BAD)/design.json
+	@$(call must_fail,$(call FOUR_STATE_RUN,$(METAL_FOUR_STATE_BAD),--design $(METAL_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
+
+metal-own-checks-fail: metal-four-state-fails
+	$(MAKE) check-scan-shift-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails $(METAL_CHECK_VARS)
+	$(MAKE) truss_pos_120_metal-equiv-fails truss_pos_120_metal-delta-equiv-fails check-metal-saturation-fails
+
+signoff-120-metal: signoff-top-120-metal signoff-idle-120-metal
+	$(MAKE) metal-own-checks
+	$(MAKE) metal-own-checks-fail
+
 # Release bars on every level, once every level has passed
 # The four runs read finished results only, so they run side by side. Each
 # keeps its own log, and the target fails if any run fails.
 # The released design's four levels and the grade's two can also be released apart, each
 # from its own clone, side by side.
-RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120
+RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120 truss_pos_120_metal
 
 release-released:
 	$(MAKE) release RELEASE_PREREQUISITES=signoff RELEASE_LEVELS="score_tile truss_pos score_tile_eco truss_pos_eco"
 
 release-120:
-	$(MAKE) release RELEASE_PREREQUISITES=signoff-120 RELEASE_LEVELS="score_tile_120 truss_pos_120"
+	$(MAKE) release RELEASE_PREREQUISITES="signoff-120 signoff-120-metal" \
+	    RELEASE_LEVELS="score_tile_120 truss_pos_120 truss_pos_120_metal"
 
-RELEASE_PREREQUISITES ?= signoff signoff-120
+RELEASE_PREREQUISITES ?= signoff signoff-120 signoff-120-metal
 release: $(RELEASE_PREREQUISITES)
 	mkdir -p $(BUILD_DIR)/release
 	pids=""; \

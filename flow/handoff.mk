@@ -1,4 +1,4 @@
-# Hand-off views of the frozen design, of the ECO and of the 120 MHz grade
+# Hand-off views of the frozen design, of the ECO, of the 120 MHz grade and of its metal revision
 
 HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
 PROJECT_ROOT ?= $(abspath $(HANDOFF_SCRIPTS)/../..)
@@ -93,6 +93,27 @@ HANDOFF_g120_SIGNOFF_TOP_IDLE := $(BUILD_DIR)/signoff/truss_pos_120.idle
 HANDOFF_g120_SIGNOFF_TILE := $(BUILD_DIR)/signoff/score_tile_120
 HANDOFF_g120_SIGNOFF_TILE_IDLE := $(BUILD_DIR)/signoff/score_tile_120.idle
 
+# Metal revision of the grade: its own top on the grade's tiles. The top's constraints
+# are the grade's.
+HANDOFF_metal_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120_metal/orfs/results/$(PLATFORM)/truss_pos/base
+HANDOFF_metal_TOP_GDS := $(BUILD_DIR)/truss_pos_120_metal/final/truss_pos.gds
+HANDOFF_metal_TOP_DEF := $(HANDOFF_metal_TOP_RESULTS)/6_final.def
+HANDOFF_metal_TOP_ODB := $(HANDOFF_metal_TOP_RESULTS)/6_final.odb
+HANDOFF_metal_TOP_NETLIST := $(HANDOFF_metal_TOP_RESULTS)/6_final.v
+HANDOFF_metal_TOP_SDC_func := $(HANDOFF_g120_TOP_SDC_func)
+HANDOFF_metal_TOP_SDC_shift := $(HANDOFF_g120_TOP_SDC_shift)
+HANDOFF_metal_TILE_RESULTS := $(HANDOFF_g120_TILE_RESULTS)
+HANDOFF_metal_TILE_GDS := $(HANDOFF_g120_TILE_GDS)
+HANDOFF_metal_TILE_DEF := $(HANDOFF_g120_TILE_DEF)
+HANDOFF_metal_TILE_NETLIST := $(HANDOFF_g120_TILE_NETLIST)
+HANDOFF_metal_TILE_VIEWS := $(HANDOFF_g120_TILE_VIEWS)
+HANDOFF_metal_TILE_SDC := $(HANDOFF_g120_TILE_SDC)
+HANDOFF_metal_SRAM_SLOW := $(HANDOFF_g120_SRAM_SLOW)
+HANDOFF_metal_SIGNOFF_TOP := $(BUILD_DIR)/signoff/truss_pos_120_metal
+HANDOFF_metal_SIGNOFF_TOP_IDLE := $(BUILD_DIR)/signoff/truss_pos_120_metal.idle
+HANDOFF_metal_SIGNOFF_TILE := $(HANDOFF_g120_SIGNOFF_TILE)
+HANDOFF_metal_SIGNOFF_TILE_IDLE := $(HANDOFF_g120_SIGNOFF_TILE_IDLE)
+
 # The files that each level's sign-off run must have read, as they are now
 HANDOFF_TILE_VIEW_FILES := score_tile.lef score_tile_slow.lib score_tile_typ.lib score_tile_fast.lib
 HANDOFF_frozen_TOP_SIGNED ?= $(HANDOFF_frozen_TOP_DEF) $(HANDOFF_frozen_TOP_GDS) $(HANDOFF_frozen_TILE_GDS) \
@@ -104,9 +125,12 @@ HANDOFF_eco_TILE_SIGNED ?= $(HANDOFF_eco_TILE_DEF) $(HANDOFF_eco_TILE_GDS)
 HANDOFF_g120_TOP_SIGNED ?= $(HANDOFF_g120_TOP_DEF) $(HANDOFF_g120_TOP_GDS) $(HANDOFF_g120_TILE_GDS) \
 	$(addprefix $(HANDOFF_g120_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
 HANDOFF_g120_TILE_SIGNED ?= $(HANDOFF_g120_TILE_DEF) $(HANDOFF_g120_TILE_GDS)
+HANDOFF_metal_TOP_SIGNED ?= $(HANDOFF_metal_TOP_DEF) $(HANDOFF_metal_TOP_GDS) $(HANDOFF_metal_TILE_GDS) \
+	$(addprefix $(HANDOFF_metal_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
+HANDOFF_metal_TILE_SIGNED ?= $(HANDOFF_g120_TILE_SIGNED)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-g120 handoff-fails
-handoff: handoff-frozen handoff-eco handoff-g120
+.PHONY: handoff handoff-frozen handoff-eco handoff-g120 handoff-metal handoff-fails
+handoff: handoff-frozen handoff-eco handoff-g120 handoff-metal
 
 # A sign-off run has no make rule: make signoff runs them all.
 $(BUILD_DIR)/signoff/%/report.json:
@@ -225,6 +249,7 @@ endef
 $(eval $(call handoff_rules,frozen))
 $(eval $(call handoff_rules,eco))
 $(eval $(call handoff_rules,g120))
+$(eval $(call handoff_rules,metal))
 
 # The checks of the hand-off must also be seen to fail: a sign-off report whose DEF is not
 # the handed-off one, and a pad ring whose first two event data pads trade places.

@@ -1,0 +1,202 @@
+# Metal-only change of the grade's routed top: the hand-written delta on spare cells
+# Each gate of the delta takes a free spare of its kind, the nearest to the pins that it
+# joins, from the clusters within reach of the register file. No cell is added, removed,
+# moved or resized. The spare's inputs leave their tie nets, and every net whose pins
+# change is marked, so that the routing stage rewires those nets alone.
+source [file join [file dirname [info script]] .. eco eco_lib.tcl]
+# The router's Tcl has no library path of its own.
+lappend auto_path {*}$::env(TCLLIBPATH)
+package require json
+
+eco_read_design $::env(ECO_IN)
+set block [eco_block]
+set delta [::json::json2dict [read [open $::env(METAL_DELTA)]]]
+set reach [ord::microns_to_dbu $::env(METAL_REACH_UM)]
+set masters [dict create inv1 sg13g2_inv_1 inv2 sg13g2_inv_2 buf2 sg13g2_buf_2 buf4 sg13g2_buf_4 \
+    nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nand4 sg13g2_nand4_1 nor4 sg13g2_nor4_1 \
+    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 \
+    delay sg13g2_dlygate4sd3_1]
+
+# Nets that lose a pin (the old nets of moved loads, the used spares' tie nets) are marked
+# metal_cut and are routed anew. Nets that only gain a pin keep their wire, and the router
+# adds the branch.
+
+# Spares that are still free: every input on a tie net of their cluster
+proc spare_is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_low* [$net getName]]} {
+            return 0
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The register file's place, which the reach is measured from
+set points {}
+foreach inst [$block getInsts] {
+    if {[string match u_spi_registers.u_register_file.* [$inst getName]]} {
+        lappend points [eco_centre $inst]
+    }
+}
+if {![llength $points]} {
+    error "no cells of the register file"
+}
+set anchor [eco_mean $points]
+
+# An instance's pin from INSTANCE/PIN, with the instance named as in the netlist (a
+# Verilog escaped name loses its backslash here)
+proc delta_pin {path} {
+    set split [string last / $path]
+    set name [string trim [string range $path 0 [expr {$split - 1}]]]
+    set inst [eco_find_inst [string trimleft $name \\]]
+    set iterm [$inst findITerm [string range $path [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "delta: no pin $path"
+    }
+    return $iterm
+}
+
+# A driver pin or a new net of the delta
+proc delta_net {reference new_nets} {
+    if {[string match pin:* $reference]} {
+        set path [string range $reference 4 end]
+        set iterm [delta_pin $path]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            error "delta: $path is not a connected output pin"
+        }
+        return [$iterm getNet]
+    }
+    if {[string match net:* $reference]} {
+        set name [string range $reference 4 end]
+        if {![dict exists $new_nets $name]} {
+            error "delta: net $name is used before a gate drives it"
+        }
+        return [dict get $new_nets $name]
+    }
+    error "delta: $reference is neither pin: nor net:"
+}
+
+proc pin_place {iterm} {
+    eco_centre [$iterm getInst]
+}
+
+# Gates onto spares
+set new_nets {}
+set used {}
+set report {}
+set gates [dict get $delta gates]
+foreach gate $gates {
+    set output_net [dict get $gate output net]
+    dict set new_nets $output_net [eco_create_net $output_net]
+}
+foreach gate $gates {
+    set name [dict get $gate name]
+    set kind [dict get $gate kind]
+    if {![dict exists $masters $kind]} {
+        error "delta: gate $name has no spare kind $kind"
+    }
+
+    # Where the gate's pins are: its input drivers and its loads
+    set places {}
+    dict for {pin reference} [dict get $gate inputs] {
+        set net [delta_net $reference $new_nets]
+        set driver [eco_driver $net]
+        if {$driver ne "NULL" && $driver ne ""} {
+            lappend places [pin_place $driver]
+        }
+    }
+    foreach load [dict get $delta loads] {
+        if {[dict get $load net] eq [dict get $gate output net]} {
+            lappend places [eco_centre [[delta_pin [dict get $load pin]] getInst]]
+        }
+    }
+    set target [expr {[llength $places] ? [eco_mean $places] : $anchor}]
+
+    set best ""
+    set best_distance inf
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_$kind [$inst getName]] || [dict exists $used [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne [dict get $masters $kind] || ![spare_is_free $inst]} continue
+        set place [eco_centre $inst]
+        if {[eco_distance $place $anchor] > $reach} continue
+        set distance [eco_distance $place $target]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of the register file for $name"
+    }
+    dict set used [$best getName] $name
+
+    # Off the ties and onto the delta's nets
+    $best setDoNotTouch 0
+    dict for {pin reference} [dict get $gate inputs] {
+        eco_flag [[$best findITerm $pin] getNet] metal_cut
+        eco_connect $best $pin [delta_net $reference $new_nets]
+    }
+    eco_connect $best [dict get $gate output pin] [dict get $new_nets [dict get $gate output net]]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low* [[$iterm getNet] getName]]} {
+            error "delta: input [[$iterm getMTerm] getName] of $name ([$best getName]) is left on its tie"
+        }
+    }
+    $best setDoNotTouch 1
+    lappend report [format "%-22s %-6s %-28s %6.1f um from its pins" $name $kind [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Loads onto the new nets
+foreach load [dict get $delta loads] {
+    set path [dict get $load pin]
+    set iterm [delta_pin $path]
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal]} {
+        error "delta: $path is not an input pin"
+    }
+    set was [delta_net [dict get $load was] {}]
+    if {[$iterm getNet] ne $was} {
+        error "delta: $path is not on the net of [dict get $load was]"
+    }
+    set net [dict get $load net]
+    if {![dict exists $new_nets $net]} {
+        error "delta: load $path goes to $net, which no gate drives"
+    }
+    eco_flag $was metal_cut
+    eco_connect $inst $pin [dict get $new_nets $net]
+}
+
+# Every new net drives something
+dict for {name net} $new_nets {
+    if {[eco_load_count $net] == 0} {
+        error "delta: net $name has no load"
+    }
+}
+
+# The touched nets, and the layers that their present wires use
+set file [open $::env(METAL_REPORT) w]
+puts $file "Spares used ([llength $report])"
+foreach line $report {
+    puts $file "  $line"
+}
+puts $file "Nets changed"
+foreach net [eco_touched_nets] {
+    set change [expr {[eco_flagged $net metal_cut] ? "rerouted" : "branch added"}]
+    if {[eco_driver $net] ne "NULL" && [string match metal_* [$net getName]]} {
+        set change new
+    }
+    puts $file "  [$net getName] ([eco_load_count $net] loads, $change)"
+}
+close $file
+
+write_db $::env(ECO_OUT)
+puts "ECO: [llength $report] delta gates on spares, [llength [eco_touched_nets]] nets touched"
