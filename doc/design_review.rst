@@ -10,6 +10,11 @@ plan. E1 to E6 are the review of the ECO plan, which replaced the fix of R6: the
 spine, not the tile, selects each read's correction, and the ECO is a scripted
 change on the frozen routed databases. G1 to G4 are the review of the 120 MHz
 grade, a new layout of the ECO revision's function with the testbenches locked.
+M1 to M5 are the review of the spare cells in the grade's base and of the
+metal-only revision of its top. The lesser points of that round were taken into
+the plan as they stood: the metal copy is built on the grade's exact RTL, the
+metal bench patch changes only the expected ID and adds the saturation run, and
+the clusters hold a nand4 and a nor4 for wide detects.
 Bench runs are named by their ``+test`` plusarg (see the verification plan).
 
 .. list-table::
@@ -294,6 +299,70 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
      - The interface specification's section 120 MHz grade, the bench run at
        8.333 ns in sign-off's bench check of ``score_tile_120`` and
        ``truss_pos_120``
+   * - M1
+     - The metal change would be checked against a rebuilt base, not the
+       signed-off one. No database or GDS is committed, so the frozen
+       comparison takes make's rebuild of the base on both sides. A tool
+       update or a shared script that moves one cell of the base passes every
+       check, and seven masks are drawn for a base that was never signed off.
+       The tiles are not compared at all.
+     - serious
+     - Per-layer digests of the base's tile and chip GDS are committed with
+       their generator when the base is signed off, and the metal
+       configuration's rebuilt item compares the rebuilt base with them.
+     - Sign-off's rebuilt item of ``truss_pos_120_metal``, and its fault
+       ``base_cell_moved`` (one cell of the chip GDS moved by one site), which
+       must fail it; ``make digests-120-moved``
+   * - M2
+     - 300 spares could not put a cluster within 150 um of every cell. The
+       top's cell area is the spine and two channel arms, about 1.43 mm2. A
+       150 um radius covers a 212 um square, so about 36 clusters are needed,
+       and 25 clusters leave spine cells 176 to 194 um and channel cells up to
+       400 um from a spare.
+     - serious
+     - The grid is sized from each region's area at a pitch of about 200 um:
+       41 clusters at the top, 8 in a tile.
+     - ``make check-top-spares-120`` and ``make check-floorplan-120``, which
+       measure the largest distance from a logic cell to a cluster on each
+       level's placed design and fail above 150 um, with their companions
+       (one cluster deleted)
+   * - M3
+     - A netlist comparison gives a patch far larger than the spares. After
+       resynthesis only register names match, so comparing netlists flags the
+       whole incrementer behind ``DROPS`` and the read-data register behind
+       the whole read mux, about 100 mux2 against about 40 on the die.
+     - serious
+     - The delta is written by hand on the base netlist's own nets, and the
+       equivalence check proves the base netlist with the delta equal to the
+       patched RTL before any layout. The layout script applies that delta.
+     - ``make truss_pos_120_metal-delta-equiv`` and its companion, and
+       sign-off's equivalence of ``truss_pos_120_metal`` against the patched
+       copy's synthesis
+   * - M4
+     - Spare flops existed only on the spine's ``clk``. A fix in the frame
+       checks (``ev_clk``) or the command decode (``spi_sck``) that needs a
+       flop would either cross into ``clk`` without a synchronizer or add a
+       tree sink, which the frozen clock tree forbids. A tile's only clock is
+       its gated ``clk``.
+     - serious
+     - The cluster nearest the event receiver has its flop on ``ev_clk``, the
+       one nearest the SPI slave on ``spi_sck``, the tile's on the tile's
+       ``clk``. A fix that uses a spare flop stitches it into its chain in the
+       same change.
+     - The clock report (``make check-clocks``), which lists the spare sinks
+       per clock, and the scan check, which lists the spares and fails on a
+       used spare flop outside a chain (companion ``check-scan-spare-fails``)
+   * - M5
+     - A full-length saturation run breaks the bench's time. 65,535 dropped
+       frames at one per ``ev_clk`` period take 1.31 ms, about 160,000
+       ``clk`` cycles, in every RTL, netlist and mutant run.
+     - serious
+     - The saturation run deposits ``DROPS`` near 0xFFFF through the
+       simulator and drives about 20 drops across the limit. One full-length
+       run from reset is among make's own checks of the metal revision,
+       outside CI.
+     - ``make check-metal-saturation`` with its companion on the grade's RTL,
+       and ``make check-metal-saturation-full``
 
 The same work found these sound: the bank hash at every clamped centre (16, 4
 and 9 points per bank), the two-slot schedule (58 to 59 cycles per event at
@@ -303,4 +372,5 @@ the pin window (16 pins in 13.4 of 27 um), the cycle budget of the subtract and
 the 18-bit preload range (-98,303 to +32,767) sound. The grade's round found the
 throughput in cycles, the arithmetic of the periods, the full-cycle and
 half-cycle spine paths, the crossings, the event and SPI budgets, shift mode,
-read-register hold and power, IR and EM sound.
+read-register hold and power, IR and EM sound. The metal-only round found the
+tile's spare spacing, the frozen keeps and the count of seven masks sound.

@@ -530,9 +530,11 @@ the four scan chains shift in at ``ev_data[3:0]`` and out at
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the frozen design in build/handoff/frozen/
-and those of the ECO in build/handoff/eco/. ``make handoff-frozen`` and ``make
-handoff-eco`` build one of the two. Most views are copies of what the flows and
+``make handoff`` builds the views of the frozen design in build/handoff/frozen/,
+those of the ECO in build/handoff/eco/, the 120 MHz grade's in
+build/handoff/g120/ and its metal revision's in build/handoff/metal/. ``make
+handoff-frozen``, ``handoff-eco``, ``handoff-g120`` and ``handoff-metal`` build
+one set. Most views are copies of what the flows and
 sign-off wrote. Only the chip's LEF, the tile's constraints per mode, the pad
 list and the pad timing are written for the hand-off. None of them is
 committed, and checksums.sha256 in each folder lists every view.
@@ -665,3 +667,25 @@ tile's and are taken from the grade's tile LEF.
 The grade has its own views, under the same file names as the ECO revision's,
 built from its own folders build/score_tile_120/ and build/truss_pos_120/ and
 from its own sign-off runs.
+
+From release 1.2 the grade's base carries spare cells at both levels (41
+clusters at the top, 8 in each tile). They are placed, powered and tied, and
+take no part in the function. Release 1.1's grade, without them, is built from
+its release commit.
+
+Metal revision
+--------------
+
+The metal revision is the grade after a change in Metal1 to Metal4 and Via1 to
+Via3 alone. Its package, pads, pad assignment, die, base layers, tiles and
+every layer from Via4 up are the grade's, so the pad tables, bond pads,
+supplies, start-up and port budgets of the grade hold for it unchanged. Two
+registers differ, as the interface specification gives them in its section
+Metal revision. ``DROPS`` saturates at 0xFFFF instead of wrapping, and ``ID``
+reads 0x7107 instead of 0x7105, which lets software tell the two apart.
+
+``make handoff-metal`` writes its views, under the same file names as the
+grade's, to build/handoff/metal/. The top's GDS, LEF, netlist, parasitics and
+reports are the metal revision's own (build/truss_pos_120_metal/), and the
+tile's views are the grade's (build/score_tile_120/), since the tiles did not
+change. The constraints are the grade's.

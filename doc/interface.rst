@@ -223,6 +223,30 @@ and a count of ``ev_clk`` or ``spi_sck`` cycles takes the same time. The
 registers are those of the ECO revision, and ``ID`` reads 0x7105 as in the
 released part.
 
+Metal revision
+--------------
+
+The metal revision is the 120 MHz grade after a change made in metal only. Its
+ports, cycle behaviour, clocks, registers and table layout are those of the
+grade, with two differences in the registers.
+
+``DROPS`` saturates. It counts dropped frames from 0 after ``rst_n`` up to
+0xFFFF and then holds 0xFFFF until the next ``rst_n``. A soft reset clears it
+in neither revision. Every dropped frame still sets ``IRQ_STATUS.drop``,
+whether or not the count has reached 0xFFFF.
+
+``ID`` reads 0x7107. Bits 15:8 of ``ID`` name the part (0x71) and bits 7:0
+its revision, and the metal revision differs from the grade's 0x7105 in bit 1
+alone.
+
+Every dropped frame is counted, at every spacing that the event input allows.
+A frame ends at the earliest one byte after it starts and the next frame starts
+at the earliest one byte after that, so at most one frame is dropped in each
+``ev_clk`` period (20 ns at 50 MHz), and the count on ``clk`` (8.333 ns) sees
+each of them. A read of ``DROPS`` that meets a dropped frame returns the count
+before that frame or the count after it, and once the count is 0xFFFF it
+returns 0xFFFF either way.
+
 Event input
 -----------
 
@@ -380,7 +404,7 @@ and writes to it are ignored.
      - ``ID``
      - R
      - 0x7105
-     - design identifier
+     - design identifier (0x7107 in the metal revision)
    * - 0x01
      - ``CTRL``
      - W
@@ -395,7 +419,7 @@ and writes to it are ignored.
      - ``DROPS``
      - R
      - 0
-     - number of dropped frames, wrapping at 16 bits
+     - number of dropped frames, wrapping at 16 bits (saturating at 0xFFFF in the metal revision)
    * - 0x04
      - ``IRQ_STATUS``
      - R, W1C

@@ -810,12 +810,14 @@ run record gives the figures at sign-off.
 
 The offset is planned at 0.15 to 0.3 ns, well under sign-off's 0.5 ns
 port-register rule. The project's check (``make check-read-offset``) fails
-unless every read register is clocked at least 0.1 ns after its SRAM at slow
-with OCV. It reads the registers early and the SRAM late and adds CRPR back, as
-the timer does for the read path. The released read paths above give 0.053 and
-0.075 ns by that reading, and the check's companion
+unless every read register is clocked at least 0.1 ns and at most 0.3 ns after
+its SRAM at slow with OCV. It reads the registers early and the SRAM late and
+adds CRPR back, as the timer does for the read path. The released read paths
+above give 0.053 and 0.075 ns by that reading, and one companion
 (``make check-read-offset-fails``) runs it on the 105 MHz tile, where it must
-fail.
+fail. The other (``make check-read-offset-late-fails``) runs it on a copy of
+the grade's tile whose read registers' leaf buffers are delay gates, which
+puts them 0.8 ns late, where it must fail too.
 
 The later read registers are paid for by their own paths into the lane, which
 keep +1.123 ns (``word0`` into ``negated_sum_term``) and +1.338 ns (``word1``
@@ -1301,3 +1303,135 @@ chain in the same metal change.
 The spares are part of the base. The grade's whole sign-off, scan, four-state,
 power, IR, EM and equivalence runs are repeated on the base with spares, and its
 figures replace release 1.1's.
+
+The base as signed off
+~~~~~~~~~~~~~~~~~~~~~~
+
+No database or GDS is committed, so the metal revision is built on make's
+rebuild of the base. To tie that rebuild to the base that passed sign-off, a
+digest of every layer of the tile's GDS and of the chip GDS is committed once
+the base is signed off (``signoff/base/score_tile_120.layers`` and
+``signoff/base/truss_pos_120.layers``, written by ``make
+record-base-digests-120`` at that point only). Each line gives a layer's GDS
+number and datatype, its name in the kit's layer table, its number of shapes
+and a 128-bit digest of those shapes as they lie in the top cell. The hierarchy
+is flattened, so an instance that moves or flips changes every layer that it
+carries, while file dates, cell names and the order of shapes do not count.
+
+``make digests-120`` writes the same files from the base that make has just
+built, and the metal configuration's rebuilt item requires them to equal the
+committed ones. A tool or script change that moves one shape of either level
+therefore stops the metal revision before a mask is drawn from it. ``make
+mask-list-120`` compares the metal revision's chip GDS with the committed base
+and lists the layers that differ, which names the masks that the change
+touched (a layer's drawing and fill datatypes are one mask).
+
+The metal revision
+~~~~~~~~~~~~~~~~~~
+
+The metal revision changes two registers of the grade's top, as the interface
+specification gives them (Metal revision): ``DROPS`` saturates at 0xFFFF and
+``ID`` reads 0x7107. As with the depth correction, the grade's RTL and scripts
+stay as they are. ``eco/metal_rtl.patch`` is applied by make on top of the
+grade's patched copy (``build/metal/src``). It adds ``drops != 16'hFFFF`` to
+the count's enable and sets ``DESIGN_ID`` in the copy of the package, so the
+released parts keep theirs. The copy is synthesized at 8.333 ns with the grade
+top's constraints, tile views and settings as ``truss_pos_120_metal``, and that
+netlist is the reference of the revision's equivalence check.
+
+Resynthesis renames most gates of the register file, and a comparison of two
+netlists flags the whole incrementer and read mux, far more than the spares
+hold. So the change is written by hand as a delta on the grade's own
+synthesized netlist (``eco/metal_delta.json``), nine gates. Its names are those
+of the netlist that make synthesizes against the grade tile's routed views, and
+the same names stand in the grade's routed top. Before any layout,
+``make truss_pos_120_metal-delta-equiv`` proves the grade's netlist with the
+delta equal to the metal RTL.
+
+The drop event enters the counter as ``_06932_``, the xnor2 ``_13914_`` of the
+synchronized drop toggle and ``drop_seen``, low for one cycle per dropped
+frame. It drives the xnor2 ``_13915_`` that toggles ``drops[0]``, the nor2b
+``_13916_`` that starts the carry chain, and the nand2 ``_14121_`` in front of
+``irq_drop``. The event enters the carry chain at its first stage, so the
+netlist has no carry out of the count alone, and a detect taken from the chain
+would loop back through the gated event. We therefore detect all ones on the
+16 flops directly and gate the event for the counter's two loads only, while
+``irq_drop`` keeps the ungated event. For ``ID``, bit 1 of the value to be read
+is the nand3 ``_13827_`` of three terms, and ``_13814_`` is the decode of
+address 0x00 that already sets bits 0 and 2. A nand4 of the three terms and
+the inverted decode forces the bit ahead of the read register's hold mux
+(``_13828_``). Forcing it at the register's D pin would have bypassed the hold
+delay gate that the grade's layout put there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Kind
+     - Inputs
+     - Output
+   * - ``metal_drops_ones0`` to ``metal_drops_ones3``
+     - nand4
+     - Q of ``drops[4k]`` to ``drops[4k+3]``
+     - low when those four bits are ones
+   * - ``metal_drops_full``
+     - nor4
+     - the four nand4 outputs
+     - high at 0xFFFF
+   * - ``metal_drop_event``
+     - nor2
+     - ``_13914_/Y``, ``metal_drops_full``
+     - a dropped frame below 0xFFFF
+   * - ``metal_drop_event_n``
+     - inv1
+     - ``metal_drop_event``
+     - the gated event, to ``_13915_/B`` and ``_13916_/A``
+   * - ``metal_id_select_n``
+     - inv1
+     - ``_13814_/Y``
+     - low at the ID address
+   * - ``metal_read_value1``
+     - nand4
+     - ``_13824_/Y``, ``_13825_/Y``, ``_13826_/Y``, ``metal_id_select_n``
+     - bit 1 of the value, to ``_13828_/A1``
+
+Each moved pin names the driver that it leaves, and both the netlist tool and
+the layout script stop if the pin is not on that driver's net.
+
+The metal layout
+~~~~~~~~~~~~~~~~
+
+A scripted stage on the grade's routed top (``flow/truss_pos_120_metal``)
+applies the delta:
+
+* each gate takes the free spare of its kind nearest to the pins that it joins,
+  among the clusters within 450 um (Manhattan) of the register file's centre,
+  and the script stops if none is left,
+* the spare's inputs leave their tie nets for the delta's nets, and the moved
+  pins join the new nets; no cell is added, removed, moved or resized, fillers
+  and ties included,
+* nets that lose a pin (the old nets of the moved pins and the used spares' tie
+  nets) and the new nets are routed anew on Metal2 to Metal4 alone, and the
+  script stops if such a net had wire above Metal4,
+* nets that only gain a pin keep their wire, and the router adds the branch
+  below Metal5; a net with wire above Metal4 must keep every shape there,
+* every other net's wire is compared shape by shape before and after routing,
+  and the stage stops on any change, on a changed cell or on an antenna
+  violation (antennas are cured with metal alone),
+* the grade's own last steps, seal ring and fill scripts then write the
+  database, netlist, parasitics and chip GDS. Each fill step is a function of
+  the drawn layers around it, so the fill changes only where wires changed.
+
+The change can touch Metal1 to Metal4 and Via1 to Via3, seven masks, and
+nothing from Via4 up. Timing may be repaired only with spares (a spare buffer
+or delay gate on a changed net). A repair that needs a new or resized cell is
+not a metal fix, and the revision's sign-off would then stay open.
+
+The metal configuration ``truss_pos_120_metal`` includes the grade top's locked
+limits. Its ``[frozen]`` table starts from the grade's routed top and keeps the
+base layers, ports, pins, outline and clock tree, with Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 held, and its goals allow no cell added,
+removed, moved or resized. Its rebuilt item compares the rebuilt base's digests
+with the committed ones, and its fault ``base_cell_moved`` shows that item
+failing on a base with one cell moved. The tiles are the grade's, so the
+revision has no tile configuration.

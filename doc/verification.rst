@@ -359,6 +359,98 @@ The bench knows only the eight-edge result timing. Where the count halves go
 and when a write becomes visible live in the generator, so a misreading of the
 specification there would pass both.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision's copy of the sources (``make metal-src``, under
+build/metal/src) is the grade's copy with ``eco/metal_rtl.patch`` and
+``eco/metal_bench.patch`` applied. In the chip's bench the bench patch changes
+only the five reads of ``ID`` in the ``spi`` and ``reset_pin`` runs, which
+expect 0x7107. The twelve runs are otherwise the grade's, and all twelve passed
+on the metal copy in the simulator.
+
+Sign-off's bench already holds twelve runs and may not reach into the chip, and
+counting from reset to the limit takes 65,535 dropped frames (1.3 ms, about
+159,000 ``clk`` cycles), far too long for a bench that gates and mutants
+repeat. So the patch adds a second bench top, ``truss_pos_saturation_tb``
+(``tb/truss_pos_saturation_tb.sv``), which reuses the chip bench's package,
+event sender, SPI host and result receiver, runs at 8.333 ns and ends with
+BENCH PASS or BENCH FAIL like the chip's bench. It sets ``DROPS`` near the
+limit through the simulator, as the SRAM model preloads the tables: at an idle
+moment it forces the register file's ``drops`` register for one ``clk`` cycle
+and releases it, and it reads the value back over SPI before relying on it.
+Drops are one-byte frames, each followed by one low byte, which is the shortest
+spacing that the specification allows, one drop in every ``ev_clk`` period.
+The bench counts the drops at the pins and checks that a burst's drops come
+exactly 20 ns apart.
+
+A read of ``DROPS`` that meets drops must return at least the count when
+``spi_cs_n`` falls and at most the count at edge 17, where the host samples
+``data[15]``, both held at 0xFFFF. A read at an idle moment, 10 ``clk`` cycles
+after the last drop, must return the count exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target
+     - What it checks
+   * - ``+test=saturation``
+     - ``check-metal-saturation``
+     - ``ID`` reads 0x7107, and ``DROPS`` and ``IRQ_STATUS`` read zero after
+       ``rst_n``. ``DROPS`` is set to 0xFFF0 and read back, and a burst of 20
+       drops takes it to the limit during a read. ``DROPS`` then reads 0xFFFF
+       and ``IRQ_STATUS.drop`` and ``stat_irq`` are set. The bit is cleared
+       by a write of one while the count is held, and five more drops, met by
+       a read, set it again and leave 0xFFFF. A sweep of 133 steps follows,
+       each with ``DROPS`` set to 0xFFF0 and a burst of 20 whose 15th drop,
+       the one to the limit, comes between 20 ns before ``spi_cs_n`` falls
+       and 20 ns before edge 17 of a read, 5 ns later at each step, then a
+       burst of 5 in a second read, which must give 0xFFFF. The first reads
+       of the sweep must include 0xFFFF and 0xFFFE, the count just before
+       the drop to the limit. Last, ``rst_n`` clears the count, which then
+       counts three drops from zero.
+   * - ``+test=full``
+     - ``check-metal-saturation-full``
+     - From ``rst_n`` with nothing set: 65,534 drops in one burst, after which
+       ``DROPS`` reads 0xFFFE and ``IRQ_STATUS.drop`` is set, then the
+       65,535th (0xFFFF) and six more (0xFFFF).
+
+Both runs go through the simulator with the kit's cell models, as the chip's
+bench does for the gate assertions, and a run passes only when the simulator
+ends within its time limit and the last line of its log is BENCH PASS. The
+companion ``check-metal-saturation-fails`` runs ``+test=saturation`` on the
+grade's RTL copy (build/eco/src), where ``DROPS`` wraps, and passes only when
+the run fails with ``DROPS reads 0004 after the burst`` (0xFFF0 plus 20). The
+short run and its companion take about a second each and the full run two
+seconds. The full run stays out of CI and runs among the metal revision's own
+checks.
+
+On the metal copy, the short run passed with seeds 1 to 4 (3,353 drops in
+422 us; at seed 1, 56 first reads of the sweep gave 0xFFFF and 77 less, four
+of them 0xFFFE), its companion failed as it should, and the full run passed
+(65,541 drops in 1.33 ms). The short run was also seen to fail on scratch
+copies of the RTL whose count stopped at 0xFFFE or whose drops at the limit no
+longer set ``IRQ_STATUS.drop``, and the full run on the grade's RTL (``DROPS
+reads 0005 after 65541 drops``). Those copies are not kept.
+
+Not checked by these runs:
+
+* They run only in our own check, on RTL. Sign-off's bench, gate-level
+  simulation, coverage and mutant checks do not see them, so a mutant of the
+  saturation is caught only if the chip's bench sees it, which counts at most
+  a few drops. The netlist with the metal delta rests on the equivalence
+  proofs.
+* The deposit names the RTL register (``u_spi_registers.u_register_file.drops``),
+  so the short run cannot run on a netlist, and a renamed register stops its
+  compile.
+* Which ``clk`` cycle of the read takes the count is not checked, only the
+  range above.
+* A soft reset while the count is held is not tested. The chip's
+  ``soft_reset`` run checks that ``DROPS`` survives soft resets at counts of
+  one to three.
+* The saturation bench has not been run in Verilator.
+
 Known weaknesses
 ----------------
 
@@ -467,9 +559,50 @@ Other weaknesses found while testing, and not closed:
 * The 120 MHz grade's SRAM clock slew is held by construction only (each SRAM
   clock pin alone on its tree inverter); no own check fails on a larger slew,
   and sign-off holds it only to the Liberty's limit.
-* The read-offset check holds every read register at least 0.1 ns after its
-  SRAM, but not under the planned 0.3 ns; the upper side is read from its
-  report in the run record.
+* The read-offset check's upper companion makes the leaf buffers delay gates
+  in a copy of the database but keeps the parasitics of the real layout, so
+  the gates' own pin loads are not extracted. The offsets it gives (0.75 to
+  0.79 ns) only need to be far above 0.3 ns.
+* The spare cells are found by name (``spare_<cluster>_<kind>``) in the
+  floorplan, scan and clock checks. A spare that a tool or a fix renames drops
+  out of all three, and the scan check looks at no other flop outside the
+  chains.
+* The floorplan checks measure from a logic cell to the centre of a cluster's
+  cells, not to the nearest spare of the kind that a fix needs. A cluster's 20
+  cells take about 65 um of one row, so a spare at its end can be about 33 um
+  farther than the figure.
+* In CI the spares are checked at global placement only. Buffers that repair
+  and the clock tree add later are logic cells too and are not measured, and
+  no target checks the spares on the routed layouts, although the same script
+  can read them (124.0 um in the tile and 137.0 um at the top on the grade's
+  first routed layouts with spares).
+* The clock report lists the spare flops per clock and names any that no
+  reported clock reaches, but fails on neither. That the clusters nearest the
+  event receiver and the SPI slave have their flops on ``ev_clk`` and
+  ``spi_sck`` is read from its listing, not checked.
+* The scan check calls a spare flop used when its Q drives anything or its D
+  is not on a tie cell's output. A fix that rewires only its scan input, scan
+  enable or reset is not seen.
+* ``check-flat-timing`` counts the spare cells' open outputs among the drivers
+  without parasitics, 14 for each cluster. On the grade's first routed layouts
+  with spares, with the flow's parasitics, it stopped at 1,024 such drivers
+  against its limit of 50, before any timing. The read-offset check leaves
+  open outputs out of that count; the flat timing check does not yet.
+
+* The equivalence checker proves the grade's netlist with the metal delta equal
+  to the metal RTL, but it cannot show a difference that needs the count near
+  its end. A delta whose all-ones detect read ``drops[14]`` in place of
+  ``drops[15]`` (the count would stop at 0x7FFF), and one without the
+  saturating gates at all, both ended with no answer after about 7 minutes,
+  not with a difference. So the delta check's companion uses a damage that
+  shows at once, and the saturation itself rests on the simulator runs of the
+  metal bench on RTL.
+* The layer digests say which layers changed, not where. They are sums of
+  per-shape hashes, which guard against accidental change, not against a
+  change made on purpose to cancel in the sum.
+* The metal layout stage holds every other net's wire shape by shape, but
+  that comparison is a stop inside the stage and has not been seen to fail on
+  a damaged input.
 
 Own scripts
 -----------
@@ -511,8 +644,15 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        last flop to ``res_data[k]``, may pass a test-mode mux: up to four
        cells of any kind, where buffers and inverters that repair put there
        do not count. ``check-scan-shift-tile`` does the same for the tile's
-       own chain (``scan_in`` to ``scan_out``).
-     - The tile's netlist with the first scan flop's scan enable tied low.
+       own chain (``scan_in`` to ``scan_out``). Spare flops
+       (``spare_<cluster>_flop``) are listed with a count for each level. One
+       whose Q drives anything, or whose D is not on a tie cell's output, is
+       used, and the check fails on a used spare flop that is in no chain,
+       before it simulates.
+     - The tile's netlist with the first scan flop's scan enable tied low. On
+       a tile with spares (``check-scan-spare-fails``), a copy of its netlist
+       in which the spare flop of cluster ``band_r00c0`` drives that cluster's
+       spare inverter and stays out of the chain.
    * - ``check-power-ratio``
      - Idle standard-cell power over the sustained figure, at most 15%. Each
        figure is the power check's ``power_mw`` less ``macro_power_mw`` and
@@ -555,8 +695,11 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        with the earliest and latest sink named. The tile is reported first,
        and at the top every tile clock pin counts as the tile's sinks at their
        own insertion plus the pin's arrival. ``res_clk`` clocks nothing
-       inside, so its arrival at its port is given. The script fails on a
-       sink whose edge it cannot decide, a sink without an arrival and a
+       inside, so its arrival at its port is given. The spare flops count
+       among the flops and get rows of their own per clock, the level's own
+       and each block's, and a last line gives their number per clock and
+       names any spare flop that no reported clock reaches. The script fails
+       on a sink whose edge it cannot decide, a sink without an arrival and a
        clock without sinks, and before the clock tree exists with "no clock
        tree yet".
      - The tile's placed database, which has no clock tree.
@@ -568,21 +711,34 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        the slow and fast corners in a session of its own. It prints WNS, TNS
        and hold per mode and corner and the five worst endpoints, and fails on
        negative setup or hold slack or on more than 50 drivers without
-       parasitics (a level whose parasitics were not read).
+       parasitics (a level whose parasitics were not read). Outputs left open,
+       the spare cells', have no net to annotate and are listed apart.
      - The functional constraints with ``clk`` cut to 4 ns.
    * - ``check-read-offset``
      - The 120 MHz grade's tile only. For every register on an SRAM's A_DOUT
        bit it times the read path with full clock paths at slow with 5% OCV
        and sign-off's slow parasitics, and takes the register's early clock
        arrival plus CRPR less the SRAM's late one. It fails unless every read
-       register is clocked at least 0.1 ns after its SRAM, and on an A_DOUT
-       bit that drives anything but one register's D pin.
+       register is clocked 0.1 to 0.3 ns after its SRAM, on an A_DOUT bit that
+       drives anything but one register's D pin, and on more than 50 drivers
+       without parasitics, where open outputs (the spare cells') are not
+       counted.
      - The 105 MHz tile with its flow's parasitics, whose tree levels SRAMs
-       and read registers (0.03 to 0.07 ns).
+       and read registers (0.03 to 0.07 ns). Above the range
+       (``check-read-offset-late-fails``), a copy of the grade's routed tile
+       whose read registers' leaf buffers are made delay gates
+       (``sg13g2_dlygate4sd3_1``), with the same parasitics.
    * - ``check-floorplan``
      - In CI, holds the placed design and the flow's settings to the plan's
-       floorplan and scan targets.
-     - The tile's DEF with the lower SRAM unmirrored.
+       floorplan and scan targets. For the 120 MHz grade's tile
+       (``check-floorplan-120``) it also holds the spare clusters to the plan:
+       every cluster has all 20 kinds, every spare is fixed, and no logic cell
+       (a standard cell other than a spare, filler, decap, tie cell or antenna
+       diode) lies more than 150 um from the centre of its nearest cluster. It
+       reports the clusters, the spares by kind and the spare flops' clock
+       nets, and leaves the spare flops out of its chain rule.
+     - The tile's DEF with the lower SRAM unmirrored; for the grade, the
+       tile's DEF without cluster ``band_r00c1``.
    * - ``check-top-floorplan``
      - In CI, takes the top through its floorplan (pad ring, tile placement,
        rows and grid) and holds it to the pad tables of the integration notes
@@ -592,6 +748,11 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        for supply only).
      - Copies of the floorplan DEF with two pads swapped, a tile unmirrored,
        and a port pin on TopMetal2.
+   * - ``check-top-spares-120``
+     - In CI, takes the grade's top on to global placement, where the spares
+       are placed (a few seconds in the router), and holds its spare clusters
+       to the rules of ``check-floorplan-120``.
+     - The placed DEF without cluster ``spine_r05c1``.
    * - ``check-gate-rule``
      - The chip's bench on the RTL with the white-box gate assertions bound in
        (Root clock gates above), every run; ``check-gate-rule-eco`` on the
@@ -613,6 +774,29 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        ``make signoff``.
      - A copy of the netlist whose first ``nand2`` is a ``nor2``; the
        companion passes only on a difference found, not on no answer.
+   * - ``truss_pos_120_metal-delta-equiv``
+     - The equivalence checker proves the grade top's synthesized netlist with
+       the metal revision's hand-written delta (``eco/apply_delta.py``, which
+       refuses a reference it cannot resolve, a moved pin that is not on the
+       net it names, or a loop) equal to the metal revision's RTL.
+       ``truss_pos_120_metal-equiv`` proves the metal copy's own synthesis
+       equal to that RTL.
+     - The delta with the counter's event gate fed from the ID select instead
+       of the drop event, which must end with a difference; for
+       ``truss_pos_120_metal-equiv``, a nand2 made a nor2.
+   * - ``digests-120``, ``mask-list-120``
+     - ``scripts/layer_digests.py`` writes the base's per-layer digests, which
+       the metal configuration's rebuilt item compares with the committed
+       ones, and lists the layers on which the metal revision's chip GDS
+       differs from the committed base. It fails on a layer found in one file
+       only, a line it cannot read, a missing layer table, a cell or instance
+       it cannot flatten and a shape of an unknown kind. ``mask-list-120`` also
+       fails when no layer differs.
+     - ``digests-120-moved``: a copy of the chip GDS with the lowest nand2 of
+       the top cell moved east by one site (0.48 um); the comparison must fail
+       on exactly the layers that the cell carries. The same damage is the
+       metal configuration's fault ``base_cell_moved``, which must fail its
+       rebuilt item.
 
 Current results, from the clean ``make signoff`` of run clean-signoff-1
 (runs/clean-signoff-1.rst) for the frozen design and the ECO, and from the
@@ -672,6 +856,44 @@ input, as it should.
      - 
      - 
      - pass: 0.237 to 0.275 ns (at least 0.1 ns)
+
+The checks changed for the spare cells were also run on the grade's first
+layouts with spares, which are not signed off yet, and each companion failed
+as it should. The spare figures came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run on
+     - Result
+   * - floorplan, tile
+     - the tile through global placement
+     - pass: 8 clusters of 20 cells, flops on ``clk``, farthest logic cell
+       123.8 um from a cluster; 207.4 um without ``band_r00c1``
+   * - floorplan, top
+     - the top through global placement
+     - pass: 41 clusters, 39 flops on ``clk``, one each on ``ev_clk`` and
+       ``spi_sck``, farthest logic cell 135.3 um; 187.1 um without
+       ``spine_r05c1``
+   * - scan shift
+     - the routed top and tile netlists
+     - pass: 41 spare flops at the top and 8 in the tile, none used, chains of
+       1,454, 1,454, 1,454 and 1,453 flops and the tile's 841
+   * - skew and insertion delay
+     - the routed tile and top, with the flow's parasitics
+     - reported: spare flops on ``clk`` 0.545 to 0.667 ns in the tile, 2.610 to
+       2.895 ns at the top (the latest of the top's own ``clk`` flops is a
+       spare) and 2.371 to 2.672 ns in the tiles
+   * - read offset
+     - the routed tile, with the flow's parasitics
+     - pass: 0.246 to 0.276 ns
+
+Sign-off's parasitics of this base do not exist yet, so the read offset was
+not read with them. The upper companion was run on release 1.1's grade tile
+with sign-off's parasitics, where the check itself passes at 0.237 to
+0.275 ns, and the delay gates gave 0.749 to 0.793 ns. Flat timing was not run
+on this base, except to see it fail on the open outputs (Known weaknesses).
 
 Sign-off
 --------
