@@ -196,6 +196,9 @@ eco-own-checks:
 
 signoff-eco: signoff-tile-eco signoff-top-eco signoff-idle-eco eco-checks
 
+# A release of the grade renews its recorded figures with SIGNOFF_RECORD=--record.
+SIGNOFF_RECORD ?=
+
 # The 120 MHz grade: both levels laid out anew, the idle runs and the own checks on the
 # grade's layouts, whose inputs the variables below point to
 GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(score_tile_120_RESULTS) \
@@ -211,10 +214,10 @@ GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(sco
 	release-120 release-released
 
 signoff-tile-120: score_tile_120-gds
-	$(SIGNOFF) run signoff/score_tile_120.toml
+	$(SIGNOFF) run signoff/score_tile_120.toml $(SIGNOFF_RECORD)
 
 signoff-top-120: signoff-tile-120 truss_pos_120-gds
-	$(SIGNOFF) run signoff/truss_pos_120.toml
+	$(SIGNOFF) run signoff/truss_pos_120.toml $(SIGNOFF_RECORD)
 
 signoff-idle-120:
 	$(SIGNOFF) run signoff/score_tile_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120.idle
@@ -267,7 +270,7 @@ METAL_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_metal CHECK_TILE_RESULTS
 
 signoff-top-120-metal: truss_pos_120_metal-gds truss_pos_120_metal-synth metal-src
 	$(MAKE) digests-120 mask-list-120
-	$(SIGNOFF) run signoff/truss_pos_120_metal.toml
+	$(SIGNOFF) run signoff/truss_pos_120_metal.toml $(SIGNOFF_RECORD)
 
 signoff-idle-120-metal:
 	$(SIGNOFF) run signoff/truss_pos_120_metal.toml --only power -D power_run=idle \

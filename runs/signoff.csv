@@ -19,9 +19,9 @@ score_tile_120,bench_event_interval_cycles,57.8
 score_tile_120,bench_idle_end_ns,25231
 score_tile_120,bench_idle_start_ns,231
 score_tile_120,bench_lone_event_latency_cycles,100.6
-score_tile_120,cell_area_um2,1.0827e+05
-score_tile_120,core_area_um2,2.3923e+05
-score_tile_120,die_area_um2,8.2671e+05
+score_tile_120,cell_area_um2,108270
+score_tile_120,core_area_um2,239230
+score_tile_120,die_area_um2,826710
 score_tile_120,excepted_endpoints,0
 score_tile_120,exceptions,4
 score_tile_120,hold_slack_ns,0.1141
@@ -30,7 +30,7 @@ score_tile_120,power_mw,13.613
 score_tile_120,setup_slack_ns,0.21662
 score_tile_120,synth_cells,4729
 score_tile_120,timed_endpoints,5432
-score_tile_120,wire_length_um,3.1033e+05
+score_tile_120,wire_length_um,310330
 score_tile_eco,bench_event_interval_cycles,57.8
 score_tile_eco,bench_idle_end_ns,28815
 score_tile_eco,bench_idle_start_ns,251
@@ -69,7 +69,7 @@ truss_pos_120,bench_event_interval_cycles,57.8
 truss_pos_120,bench_idle_end_ns,25231
 truss_pos_120,bench_idle_start_ns,231
 truss_pos_120,bench_lone_event_latency_cycles,100.6
-truss_pos_120,cell_area_um2,2.6863e+05
+truss_pos_120,cell_area_um2,268630
 truss_pos_120,core_area_um2,4.7905e+06
 truss_pos_120,die_area_um2,8.8209e+06
 truss_pos_120,event_rate_meps,2.0761
@@ -84,6 +84,25 @@ truss_pos_120,setup_slack_ns,0.51471
 truss_pos_120,synth_cells,9486
 truss_pos_120,timed_endpoints,17294
 truss_pos_120,wire_length_um,1.3443e+06
+truss_pos_120_metal,bench_event_interval_cycles,57.8
+truss_pos_120_metal,bench_idle_end_ns,25231
+truss_pos_120_metal,bench_idle_start_ns,231
+truss_pos_120_metal,bench_lone_event_latency_cycles,100.6
+truss_pos_120_metal,cell_area_um2,281036
+truss_pos_120_metal,core_area_um2,4.79045e+06
+truss_pos_120_metal,die_area_um2,8.8209e+06
+truss_pos_120_metal,event_rate_meps,2.07612
+truss_pos_120_metal,excepted_endpoints,2106
+truss_pos_120_metal,exceptions,20
+truss_pos_120_metal,hold_slack_ns,0.098065
+truss_pos_120_metal,max_delays_ns,8.333
+truss_pos_120_metal,multicycles,3
+truss_pos_120_metal,period_ns,8.333
+truss_pos_120_metal,power_mw,82.7822
+truss_pos_120_metal,setup_slack_ns,0.618295
+truss_pos_120_metal,synth_cells,9479
+truss_pos_120_metal,timed_endpoints,17298
+truss_pos_120_metal,wire_length_um,1.35591e+06
 truss_pos_eco,bench_event_interval_cycles,57.8
 truss_pos_eco,bench_idle_end_ns,28815
 truss_pos_eco,bench_idle_start_ns,251

@@ -173,9 +173,14 @@ foreach net $touched {
 }
 foreach corner {slow fast} {
     foreach {delay kind} {max setup min hold} {
-        set paths [find_timing_paths -through [get_nets $new_nets] -path_delay $delay -corner $corner \
-            -group_path_count 1]
-        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        set slack none
+        foreach path [find_timing_paths -through [get_nets $new_nets] -path_delay $delay -corner $corner \
+                -group_path_count 1] {
+            set path_slack [get_property $path slack]
+            if {$slack eq "none" || $path_slack < $slack} {
+                set slack $path_slack
+            }
+        }
         puts [format "ECO: worst %s slack through the new nets at %s: %s" $kind $corner \
             [expr {$slack eq "none" ? "no path" : [format %.3f $slack]}]]
         report_checks -through [get_nets $new_nets] -path_delay $delay -corner $corner -digits 3

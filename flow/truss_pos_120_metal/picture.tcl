@@ -32,7 +32,7 @@ set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {
 }]
 
 # The cells and the new nets alone: the other wires would hide them
-save_image -resolution 0.25 -area $area \
+save_image -resolution 0.5 -area $area \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(METAL_IMAGE)
