@@ -96,10 +96,12 @@ check-scan-shift-tile:
 	mkdir -p $(CHECKS_BUILD)/scan_tile
 	$(call SCAN_TILE,$(CHECKS_BUILD)/scan_tile,$(CHECK_TILE_RESULTS)/6_final.v)
 
-# Damage: the first scan flop of the tile's netlist has its scan enable tied low.
+# Damage: the first scan flop of the tile's netlist has its scan enable tied low. Spare
+# flops, whose enable is already on a tie, are passed over.
 check-scan-shift-fails:
 	mkdir -p $(CHECKS_BUILD)/scan_bad
-	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_bad/score_tile.v
+	perl -pe 'if (!$$done && s/\.SCE\((?!spare_)[^)]*\)/.SCE(1\x27b0)/) { $$done = 1 }' \
+	    $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_bad/score_tile.v
 	! cmp -s $(CHECK_TILE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_bad/score_tile.v
 	@$(call must_fail,$(call SCAN_TILE,$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_bad/score_tile.v),scan_out x)
 
