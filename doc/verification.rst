@@ -583,12 +583,6 @@ Other weaknesses found while testing, and not closed:
 * The scan check calls a spare flop used when its Q drives anything or its D
   is not on a tie cell's output. A fix that rewires only its scan input, scan
   enable or reset is not seen.
-* ``check-flat-timing`` counts the spare cells' open outputs among the drivers
-  without parasitics, 14 for each cluster. On the grade's first routed layouts
-  with spares, with the flow's parasitics, it stopped at 1,024 such drivers
-  against its limit of 50, before any timing. The read-offset check leaves
-  open outputs out of that count; the flat timing check does not yet.
-
 * The equivalence checker proves the grade's netlist with the metal delta equal
   to the metal RTL, but it cannot show a difference that needs the count near
   its end. A delta whose all-ones detect read ``drops[14]`` in place of
@@ -799,10 +793,11 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        rebuilt item.
 
 Current results, from the clean ``make signoff`` of run clean-signoff-1
-(runs/clean-signoff-1.rst) for the frozen design and the ECO, and from the
-grade's own checks on the layouts of tile-120-2 and top-120-1
-(runs/truss_pos_120/layout-1.rst). Each companion run failed on its damaged
-input, as it should.
+(runs/clean-signoff-1.rst) for the frozen design and the ECO, from the grade's
+own checks on its base with spares (tile-120-3 and top-120-2, with their
+sign-off runs' parasitics) and from the metal revision's own checks on metal-1
+(runs/truss_pos_120_metal/metal-1.rst). Each companion run failed on its
+damaged input, as it should.
 
 .. list-table::
    :header-rows: 1
@@ -811,89 +806,95 @@ input, as it should.
      - Run on
      - Frozen design
      - ECO
-     - 120 MHz grade
+     - 120 MHz grade, with spares
+     - Metal revision
    * - four-state
      - RTL, and the final netlists of both levels
      - pass (33 control outputs of the RTL, 8 sources in the netlists)
      - pass (34 control outputs of the ECO RTL, 8 sources in the netlists)
      - pass (34 control outputs, 8 sources in the netlists)
+     - pass (34 control outputs of the metal RTL, 8 sources in the netlists)
    * - scan shift
      - the routed top and tile netlists
      - pass: four chains of 1,371, 1,371, 1,371 and 1,370 flops each shift
        256 bits cleanly
      - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, each length equal to the one that the ECO scan stages recorded
-     - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, and the tile's 841
+     - pass: four chains of 1,454, 1,454, 1,454 and 1,453 flops, and the
+       tile's 841; 41 spare flops at the top and 8 in each tile, none used
+     - pass: the same chains; no spare flop used
    * - idle power ratio
      - the power checks of the workload and idle runs at both levels
      - pass, 5.0%
      - pass, 5.6%
-     - pass, 5.8%
+     - pass, 7.2% (3.390 mW against 47.080 mW)
+     - pass, 7.2% (3.390 mW against 47.081 mW)
    * - DC electromigration
      - both levels' grids, from their sign-off runs
      - pass: worst 0.071 of the limit in the tile, 0.154 at the top
        (TopVia2)
      - pass: worst 0.069 in the tile, 0.161 at the top
-     - pass: worst 0.106 in the tile, 0.178 at the top
+     - pass: worst 0.074 in the tile, 0.179 at the top
+     - pass: worst 0.074 in the tile, 0.179 at the top
    * - utilization
      - both synthesized netlists and the top's floorplan
      - 53.9% (pass)
      - 54.5% (pass)
      - 54.5% (pass)
+     - 54.5% (pass, the metal copy's synthesis)
    * - skew and insertion delay
      - the routed tile and top
      - reported (tile ``clk`` 0.68 to 0.81 ns; top ``clk`` registers from
        2.16 ns, tile pins up to 2.70 ns)
      - reported (new flops on new leaves of the built tree)
-     - reported (top ``clk`` flops 2.364 to 2.571 ns, the tiles' SRAMs 2.284 to 2.397 ns, read registers up to 2.683 ns)
+     - reported; spare flops on ``clk`` 0.545 to 0.667 ns in the tile and
+       2.610 to 2.895 ns at the top (the latest of the top's own ``clk``
+       flops is a spare), one on ``ev_clk`` at 2.056 ns and one on
+       ``spi_sck`` at 1.126 ns
+     - reported, the grade's tree
    * - flat timing
      - both levels' final netlists and parasitics, linked flat
      - pass: setup +1.205 ns (func, slow), +0.210 ns (shift, slow), hold
        +0.090 ns (fast)
      - pass: setup +1.212 ns (func, slow), +0.195 ns (shift, slow), hold +0.112 ns (fast)
-     - pass: setup +0.269 ns (func, slow, the tiles' read path), +0.803 ns (shift, slow), hold +0.089 ns (fast)
+     - pass: setup +0.287 ns (func, slow, the tiles' read path), +0.617 ns
+       (shift, slow), hold +0.098 ns (fast)
+     - pass: the same figures
    * - read offset
      - the grade's routed tile, sign-off's slow parasitics
      - 
      - 
-     - pass: 0.237 to 0.275 ns (at least 0.1 ns)
+     - pass: 0.253 to 0.289 ns (0.1 to 0.3 ns)
+     - the grade's tiles
+   * - floorplan, spares
+     - each level through global placement
+     - 
+     - 
+     - pass: 8 clusters of 20 cells in the tile, farthest logic cell
+       123.8 um from a cluster (207.4 um without ``band_r00c1``); 41
+       clusters at the top, 39 flops on ``clk`` and one each on ``ev_clk``
+       and ``spi_sck``, farthest logic cell 135.3 um (187.1 um without
+       ``spine_r05c1``)
+     - the grade's base
+   * - equivalence of the delta
+     - the grade's synthesized netlist with the delta, and the metal copy's
+       synthesis, against the metal RTL
+     - 
+     - 
+     - 
+     - pass (EQUIVALENT) for both; the companions end NOT-EQUIVALENT
+   * - saturation
+     - the metal RTL in the simulator
+     - 
+     - 
+     - 
+     - pass: 20-drop bursts across the limit and the read sweep, and the
+       full run of 65,541 drops from reset; the companion fails on the
+       grade's RTL
 
-The checks changed for the spare cells were also run on the grade's first
-layouts with spares, which are not signed off yet, and each companion failed
-as it should. The spare figures came out as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Run on
-     - Result
-   * - floorplan, tile
-     - the tile through global placement
-     - pass: 8 clusters of 20 cells, flops on ``clk``, farthest logic cell
-       123.8 um from a cluster; 207.4 um without ``band_r00c1``
-   * - floorplan, top
-     - the top through global placement
-     - pass: 41 clusters, 39 flops on ``clk``, one each on ``ev_clk`` and
-       ``spi_sck``, farthest logic cell 135.3 um; 187.1 um without
-       ``spine_r05c1``
-   * - scan shift
-     - the routed top and tile netlists
-     - pass: 41 spare flops at the top and 8 in the tile, none used, chains of
-       1,454, 1,454, 1,454 and 1,453 flops and the tile's 841
-   * - skew and insertion delay
-     - the routed tile and top, with the flow's parasitics
-     - reported: spare flops on ``clk`` 0.545 to 0.667 ns in the tile, 2.610 to
-       2.895 ns at the top (the latest of the top's own ``clk`` flops is a
-       spare) and 2.371 to 2.672 ns in the tiles
-   * - read offset
-     - the routed tile, with the flow's parasitics
-     - pass: 0.246 to 0.276 ns
-
-Sign-off's parasitics of this base do not exist yet, so the read offset was
-not read with them. The upper companion was run on release 1.1's grade tile
-with sign-off's parasitics, where the check itself passes at 0.237 to
-0.275 ns, and the delay gates gave 0.749 to 0.793 ns. Flat timing was not run
-on this base, except to see it fail on the open outputs (Known weaknesses).
+The read offset now comes within 0.011 ns of the check's upper bound of
+0.3 ns on the grade's base with spares, against 0.275 ns on release 1.1's grade
+tile. The upper companion was run on release 1.1's grade tile, where the delay
+gates gave 0.749 to 0.793 ns.
 
 Sign-off
 --------

@@ -298,3 +298,30 @@ database. Area is the die.
      - 
      - 8,204 off-grid pins in the kit's macros, 820 Pad.fR (recommended); extra-rules table stopped without result; antenna 0
      - 8.821
+   * - `tile-120-3 <score_tile_120/layout-3.rst>`_
+     - score_tile_120
+     - laid out again with 8 spare clusters; whole sign-off PASS
+     - +0.159
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 0.827
+   * - `top-120-2 <truss_pos_120/layout-2.rst>`_
+     - truss_pos_120
+     - laid out again with 41 spare clusters; whole sign-off, all checks but record (cell area +4.6%) PASS; own checks pass
+     - +0.618
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 8.821
+   * - `metal-1 <truss_pos_120_metal/metal-1.rst>`_
+     - truss_pos_120_metal
+     - delta on 9 spares, 38 nets rerouted on Metal2 to Metal4; whole sign-off PASS (recorded); own checks pass
+     - +0.618
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 8.821

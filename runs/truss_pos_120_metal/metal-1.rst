@@ -1,0 +1,116 @@
+metal-1: the metal revision of the grade's top
+==============================================
+
+The first metal-only change of the 120 MHz grade's top: ``DROPS`` saturates at
+0xFFFF and ``ID`` reads 0x7107 (interface specification, Metal revision). The
+nine-gate delta (``eco/metal_delta.json``) was applied by the metal stages
+(flow/truss_pos_120_metal) to the grade's routed top with spares of layout
+top-120-2, at ``NUM_CORES=8``.
+
+Before the layout, ``make truss_pos_120_metal-delta-equiv`` proved the grade's
+synthesized netlist with the delta equal to the metal RTL::
+
+    Verdict: EQUIVALENT (exit 0)
+
+and its companion (the counter's event gate fed from the ID select) ended
+``NOT-EQUIVALENT`` with ``metal_drop_event`` as the suspect.
+
+Spares used
+-----------
+
+Each gate took the free spare of its kind nearest to the pins that it joins,
+among the clusters within 450 um of the register file's centre. The register
+file lies in the middle of the spine, between cluster rows 6 and 8, so the
+spares came from five clusters there. From build/truss_pos_120_metal/delta.txt::
+
+    metal_drops_ones0      nand4  spare_spine_r06c0_nand4       169.0 um from its pins
+    metal_drops_ones1      nand4  spare_spine_r07c0_nand4       127.8 um from its pins
+    metal_drops_ones2      nand4  spare_spine_r08c0_nand4       190.5 um from its pins
+    metal_drops_ones3      nand4  spare_spine_r07c1_nand4       213.1 um from its pins
+    metal_drops_full       nor4   spare_spine_r07c0_nor4         45.0 um from its pins
+    metal_drop_event       nor2   spare_spine_r07c0_nor2        109.1 um from its pins
+    metal_drop_event_n     inv1   spare_spine_r07c0_inv1        140.5 um from its pins
+    metal_id_select_n      inv1   spare_spine_r07c1_inv1        128.3 um from its pins
+    metal_read_value1      nand4  spare_spine_r06c1_nand4       182.9 um from its pins
+
+Nets changed
+------------
+
+38 nets changed. Nine are new (the gates' outputs). Nine lost a pin and were
+routed anew on Metal2 to Metal4: ``_06932_`` (the ungated drop event, now only
+to ``irq_drop``), ``_06845_`` (the old bit 1 of the read value, now without a
+load) and seven tie nets of the used spares (``spare_spine_r06c0_low1``,
+``r06c1_low1``, ``r07c0_low0``, ``r07c0_low1``, ``r07c1_low0``, ``r07c1_low1``,
+``r08c0_low1``). Twenty only gained a pin and kept their wire, with a branch
+added below Metal5: the sixteen ``drops`` bits, the ID decode ``_06832_`` and
+the three read-mux terms ``_06842_`` to ``_06844_``.
+
+The stage took four tries to reach this split, each stopped by one of its
+own guards:
+
+#. Every touched net routed anew: stopped on ``_06832_``, which has wire on
+   Metal5, since rerouting it would change the masks above Metal4.
+#. Grown nets keeping every shape of their wire: stopped on ``_06842_``, whose
+   Metal2 wire the router reshaped to add the branch.
+#. Grown nets keeping only their shapes above Metal4, with the layer bound on
+   the rerouted nets alone: stopped on ``drops[13]``, which got a branch on
+   Metal5.
+#. The layer bound also on every grown net that has no wire above Metal4:
+   passed.
+
+From the stage's log::
+
+    ECO: 9 delta gates on spares, 38 nets touched
+    ECO: 18 nets that lost a pin lost their wires, 20 nets keep theirs and gain a branch
+    ECO: 0 antenna violations after detailed route
+    ECO: 18 nets routed anew on Metal2 to Metal4, 1787.6 um of wire, 20 nets with a branch added; 13969 other nets and every cell held
+
+(The 18 nets routed anew are the nine new nets and the nine that lost a pin.)
+
+Masks changed
+-------------
+
+``make mask-list-120`` compared the revision's chip GDS with the committed
+digests of the base::
+
+    differs: 8/0 Metal1.drawing, 14967301 shapes against 14967315
+    differs: 10/0 Metal2.drawing, 6599741 shapes against 6599844
+    differs: 10/22 Metal2.filler, 356883 shapes against 356813
+    differs: 19/0 Via1.drawing, 5725704 shapes against 5725718
+    differs: 29/0 Via2.drawing, 3072864 shapes against 3072944
+    differs: 30/0 Metal3.drawing, 2580110 shapes against 2580338
+    differs: 30/22 Metal3.filler, 255614 shapes against 255374
+    differs: 49/0 Via3.drawing, 1688671 shapes against 1688757
+    differs: 50/0 Metal4.drawing, 327645 shapes against 327755
+    differs: 50/22 Metal4.filler, 321817 shapes against 321523
+    layer digests: 10 of 57 layers differ (Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3)
+
+Seven masks: Metal1 to Metal4 and Via1 to Via3. Every base layer, Via4,
+Metal5, the top metals, the seal ring and the front-end fill are unchanged.
+Metal fill changed on Metal2 to Metal4 only, where the new wires displaced it.
+
+Timing through the change
+-------------------------
+
+The routing stage extracts the layout and times every path through the new
+nets at both corners; it would stop on a miss, since only spares may repair
+it. Worst paths::
+
+    setup, slow: +4.546 ns  u_drop_sync.q -> ... -> drops[15]
+    setup, slow: +4.842 ns  register_address[4] -> ... -> read_data[1]
+    hold,  slow: +0.656 ns  drops[12] -> nand4 -> nor4 -> nor2 -> inv -> _13915_ -> drops[0]
+    hold,  fast: +0.237 ns  drops[12] -> ... -> drops[0]
+    hold,  fast: +0.244 ns  register_address[0] (spi_sck) -> ... -> read_data[1]
+
+No repair was needed, so no spare buffer or delay gate was used.
+
+.. image:: metal_change.png
+   :width: 300
+
+The cells around the change, with the nine new nets highlighted (every other
+wire hidden), from the revision's DEF (``make truss_pos_120_metal-picture``).
+
+Sign-off
+--------
+
+Not yet recorded here.
