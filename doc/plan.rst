@@ -1423,9 +1423,14 @@ applies the delta:
   the drawn layers around it, so the fill changes only where wires changed.
 
 The change can touch Metal1 to Metal4 and Via1 to Via3, seven masks, and
-nothing from Via4 up. Timing may be repaired only with spares (a spare buffer
-or delay gate on a changed net). A repair that needs a new or resized cell is
-not a metal fix, and the revision's sign-off would then stay open.
+nothing from Via4 up. The routing stage extracts the layout and times every
+path through the new nets at both corners, and stops on a setup or hold miss.
+Timing is repaired only with spares: a spare buffer (``buf2``, ``buf4``) or
+delay gate (``delay``) is written into the delta as one more gate on a changed
+net, and is placed, checked and proved like the others. A repair that needs a
+new or resized cell cannot be written as a delta, so it is not a metal fix.
+This change met timing through the change at both corners without a repair
+(run metal-1), so its delta holds no buffer or delay gate.
 
 The metal configuration ``truss_pos_120_metal`` includes the grade top's locked
 limits. Its ``[frozen]`` table starts from the grade's routed top and keeps the

@@ -594,9 +594,12 @@ Other weaknesses found while testing, and not closed:
 * The layer digests say which layers changed, not where. They are sums of
   per-shape hashes, which guard against accidental change, not against a
   change made on purpose to cancel in the sum.
-* The metal layout stage holds every other net's wire shape by shape, but
-  that comparison is a stop inside the stage and has not been seen to fail on
-  a damaged input.
+* The metal layout stage holds every other net's wire shape by shape. That
+  comparison is a stop inside the stage, seen to stop a trial of the stage's
+  own hold repair in which a second detailed route moved a held net
+  (runs/truss_pos_120_metal/metal-1.rst). The stage has no timing repair of
+  its own: it stops on a miss, and a repair with a spare buffer or delay gate
+  is written into the delta by hand.
 
 Own scripts
 -----------

@@ -102,7 +102,16 @@ it. Worst paths::
     hold,  fast: +0.237 ns  drops[12] -> ... -> drops[0]
     hold,  fast: +0.244 ns  register_address[0] (spi_sck) -> ... -> read_data[1]
 
-No repair was needed, so no spare buffer or delay gate was used.
+No repair was needed, so the delta holds no spare buffer or delay gate.
+
+A repair made by the stage itself was tried and left out. With a trial hold
+margin of 0.3 ns, three load pins of new nets were under it, and the stage put
+a spare delay gate in front of each and routed again; the second detailed
+route moved a held net (``u_search_correction.slot_correction[63]``), and the
+stage's guard stopped it. Repairing on the global routes' estimate before the
+one detailed route instead saw every pin above 0.3 ns, while extraction after
+it gave 0.237 ns, so that trial repaired nothing. A repair is therefore written
+into the delta by hand, where it is routed in the same pass as the rest.
 
 .. image:: metal_change.png
    :width: 300
