@@ -1423,14 +1423,18 @@ applies the delta:
   the drawn layers around it, so the fill changes only where wires changed.
 
 The change can touch Metal1 to Metal4 and Via1 to Via3, seven masks, and
-nothing from Via4 up. The routing stage extracts the layout and times every
-path through the new nets at both corners, and stops on a setup or hold miss.
-Timing is repaired only with spares: a spare buffer (``buf2``, ``buf4``) or
-delay gate (``delay``) is written into the delta as one more gate on a changed
-net, and is placed, checked and proved like the others. A repair that needs a
-new or resized cell cannot be written as a delta, so it is not a metal fix.
-This change met timing through the change at both corners without a repair
-(run metal-1), so its delta holds no buffer or delay gate.
+nothing from Via4 up. Timing is repaired with spares alone. The routing stage
+extracts the layout and times every path through the new nets at both
+corners. A load pin of a new net whose hold slack is under the grade flow's
+margin of 0.1 ns gets the nearest free spare delay gate, within reach of the
+register file, in front of it, and the routing is taken back and made again in
+one pass with the repairs, so that no held wire moves for a second pass; where
+a pass still moves one, the delay gate nearest to it gives way to the next. A
+setup miss, or a hold miss with no spare delay gate in reach, stops the stage,
+since a fix that needs a new or resized cell is not a metal fix. A spare buffer
+for a long new net is written into the delta by hand. This change needed no
+repair (run metal-1): through the change it keeps +4.546 ns of setup and
++0.237 ns of hold.
 
 The metal configuration ``truss_pos_120_metal`` includes the grade top's locked
 limits. Its ``[frozen]`` table starts from the grade's routed top and keeps the

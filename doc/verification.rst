@@ -595,11 +595,10 @@ Other weaknesses found while testing, and not closed:
   per-shape hashes, which guard against accidental change, not against a
   change made on purpose to cancel in the sum.
 * The metal layout stage holds every other net's wire shape by shape. That
-  comparison is a stop inside the stage, seen to stop a trial of the stage's
-  own hold repair in which a second detailed route moved a held net
-  (runs/truss_pos_120_metal/metal-1.rst). The stage has no timing repair of
-  its own: it stops on a miss, and a repair with a spare buffer or delay gate
-  is written into the delta by hand.
+  comparison is a stop inside the stage, seen to catch a held net moved by a
+  hold repair's routing in a trial with a 0.3 ns margin
+  (runs/truss_pos_120_metal/metal-1.rst). The stage repairs hold with spare
+  delay gates but not setup, which stops it.
 
 Own scripts
 -----------

@@ -2,11 +2,11 @@
 # A net that loses a pin is routed anew, and stops the stage if it has wire above Metal4,
 # because rerouting it would change the masks from Via4 up. Antennas are cured with metal
 # alone, and the stage stops if the router added or changed a cell or changed any other
-# net's wire.
+# net's wire. Hold through the change is repaired with spare delay gates alone; a setup
+# miss, or a hold miss with no spare delay gate in reach, stops the stage.
 source [file join [file dirname [info script]] .. eco eco_lib.tcl]
 
 eco_read_design $::env(ECO_IN)
-set block [eco_block]
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $::env(METAL_TOP_LAYER)] getRoutingLevel]
 
@@ -45,79 +45,6 @@ proc highest_level {shapes} {
     return $level
 }
 
-proc cell_list {} {
-    set cells {}
-    foreach inst [[eco_block] getInsts] {
-        lassign [$inst getLocation] x y
-        lappend cells [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    return [lsort $cells]
-}
-
-# Nets that lost a pin are routed anew, on Metal2 to Metal4 alone. Nets that only gained
-# one keep their wire, which the router may change below Metal5 to add the branch.
-set touched [eco_touched_nets]
-set touched_names {}
-set cut {}
-set grown {}
-foreach net $touched {
-    lappend touched_names [$net getName]
-    if {[eco_flagged $net metal_cut] || [$net getWire] eq "NULL"} {
-        if {[highest_level [wire_shapes $net]] > $top_level} {
-            error "net [$net getName] loses a pin and has wire above $::env(METAL_TOP_LAYER), so rerouting it would change the masks above"
-        }
-        lappend cut $net
-    } else {
-        dict set grown [$net getName] [wire_shapes $net]
-    }
-}
-
-# Every other net's wire before
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $touched_names [$net getName]] >= 0} continue
-    dict set held [$net getName] [wire_shapes $net]
-}
-set cells_before [cell_list]
-
-# Global and detailed route of the touched nets
-# Every touched net is held to Metal2 to Metal4, except a grown net that already has wire
-# above, whose upper shapes must stay where they are.
-set low_nets $cut
-dict for {name shapes} $grown {
-    if {[highest_level $shapes] <= $top_level} {
-        lappend low_nets [$block findNet $name]
-    }
-}
-set_net_routing -layers $::env(METAL_BOTTOM_LAYER)-$::env(METAL_TOP_LAYER) $low_nets
-global_route -start_incremental
-foreach net $cut {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-}
-global_route -end_incremental
-puts "ECO: [llength $cut] nets that lost a pin lost their wires, [dict size $grown] nets keep theirs and gain a branch"
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -bridge_antennas -verbose 1
-set antennas [check_antennas]
-puts "ECO: $antennas antenna violations after detailed route"
-
-# Nothing else moved
-set changed {}
-dict for {name shapes} $held {
-    if {[wire_shapes [$block findNet $name]] ne $shapes} {
-        lappend changed $name
-    }
-}
-if {[llength $changed]} {
-    error "the router changed [llength $changed] held nets: [lrange $changed 0 9]"
-}
-if {[cell_list] ne $cells_before} {
-    error "the router added, removed, moved or changed cells"
-}
-# A net that gained a pin may be rerouted below the held layers, but keeps every shape
-# above them.
 proc upper_shapes {shapes top_level} {
     set upper {}
     foreach shape $shapes {
@@ -127,68 +54,296 @@ proc upper_shapes {shapes top_level} {
     }
     return [lsort $upper]
 }
-dict for {name shapes} $grown {
-    set before [upper_shapes $shapes $top_level]
-    set after [upper_shapes [wire_shapes [$block findNet $name]] $top_level]
-    if {$before ne $after} {
-        error "net $name changed its wire above $::env(METAL_TOP_LAYER)"
-    }
-}
-set length 0
-foreach net $cut {
-    set shapes [wire_shapes $net]
-    if {![llength $shapes] && [eco_load_count $net] == 0} {
-        # a tie net whose every spare input was taken
-        continue
-    }
-    if {![llength $shapes]} {
-        error "net [$net getName] is not routed"
-    }
-    if {[highest_level $shapes] > $top_level} {
-        error "net [$net getName] was routed above $::env(METAL_TOP_LAYER)"
-    }
-    incr length [[$net getWire] getLength]
-}
-foreach net $touched {
-    if {![dict exists $grown [$net getName]] && [lsearch -exact $cut $net] < 0} {
-        error "net [$net getName] is neither cut nor grown"
-    }
-}
-if {$antennas} {
-    error "$antennas antenna violations remain"
-}
-puts "ECO: [llength $cut] nets routed anew on $::env(METAL_BOTTOM_LAYER) to $::env(METAL_TOP_LAYER),\
-    [format %.1f [ord::dbu_to_microns $length]] um of wire, [dict size $grown] nets with a branch added;\
-    [dict size $held] other nets and every cell held"
 
-# Timing through the change, extracted, at both corners. Only a spare may repair it, and
-# the stage has none to offer, so a miss stops it here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-set new_nets {}
-foreach net $touched {
-    if {[string match metal_* [$net getName]]} {
-        lappend new_nets [$net getName]
+proc cell_list {} {
+    set cells {}
+    foreach inst [[eco_block] getInsts] {
+        lassign [$inst getLocation] x y
+        lappend cells [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return [lsort $cells]
+}
+
+proc touched_names {} {
+    lmap net [eco_touched_nets] {$net getName}
+}
+
+proc new_net_names {} {
+    set names {}
+    foreach name [touched_names] {
+        if {[string match metal_* $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+proc eco_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc worst_slack {through delay corner} {
+    set slack none
+    foreach path [find_timing_paths -through $through -path_delay $delay -corner $corner -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "none" || $path_slack < $slack} {
+            set slack $path_slack
+        }
+    }
+    return $slack
+}
+
+# Every other net's wire and every cell, before any routing
+set held {}
+foreach net [[eco_block] getNets] {
+    if {[$net isSpecial] || [lsearch -exact [touched_names] [$net getName]] >= 0} continue
+    dict set held [$net getName] [wire_shapes $net]
+}
+set cells_before [cell_list]
+
+# One routing pass over the touched nets
+# Nets that lost a pin are routed anew, on Metal2 to Metal4 alone. Nets that only gained
+# one keep their wire, which the router may change below Metal5 to add the branch; those
+# without wire above Metal4 are held to the lower layers too, and the others keep their
+# upper shapes. Returns the wire length routed anew.
+proc route_touched {held cells_before top_level} {
+    set block [eco_block]
+    set cut {}
+    set grown {}
+    foreach net [eco_touched_nets] {
+        if {[eco_flagged $net metal_cut] || [$net getWire] eq "NULL"} {
+            if {[highest_level [wire_shapes $net]] > $top_level} {
+                error "net [$net getName] loses a pin and has wire above $::env(METAL_TOP_LAYER), so rerouting it would change the masks above"
+            }
+            lappend cut $net
+        } else {
+            dict set grown [$net getName] [wire_shapes $net]
+        }
+    }
+    set low_nets $cut
+    dict for {name shapes} $grown {
+        if {[highest_level $shapes] <= $top_level} {
+            lappend low_nets [$block findNet $name]
+        }
+    }
+    set_net_routing -layers $::env(METAL_BOTTOM_LAYER)-$::env(METAL_TOP_LAYER) $low_nets
+    global_route -start_incremental
+    foreach net $cut {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    global_route -end_incremental
+    puts "ECO: [llength $cut] nets that lost a pin lost their wires, [dict size $grown] nets keep theirs and gain a branch"
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -bridge_antennas -verbose 1
+    set antennas [check_antennas]
+    puts "ECO: $antennas antenna violations after detailed route"
+
+    # Nothing else moved
+    set touched [touched_names]
+    set changed {}
+    dict for {name shapes} $held {
+        if {[lsearch -exact $touched $name] < 0 && [wire_shapes [$block findNet $name]] ne $shapes} {
+            lappend changed $name
+        }
+    }
+    if {[llength $changed]} {
+        puts "ECO: the router moved [llength $changed] held nets: [lrange $changed 0 9]"
+        return $changed
+    }
+    if {[cell_list] ne $cells_before} {
+        error "the router added, removed, moved or changed cells"
+    }
+    dict for {name shapes} $grown {
+        if {[upper_shapes $shapes $top_level] ne [upper_shapes [wire_shapes [$block findNet $name]] $top_level]} {
+            error "net $name changed its wire above $::env(METAL_TOP_LAYER)"
+        }
+    }
+    set length 0
+    foreach net $cut {
+        set shapes [wire_shapes $net]
+        if {![llength $shapes] && [eco_load_count $net] == 0} {
+            # a tie net whose every spare input was taken
+            continue
+        }
+        if {![llength $shapes]} {
+            error "net [$net getName] is not routed"
+        }
+        if {[highest_level $shapes] > $top_level} {
+            error "net [$net getName] was routed above $::env(METAL_TOP_LAYER)"
+        }
+        incr length [[$net getWire] getLength]
+    }
+    if {$antennas} {
+        error "$antennas antenna violations remain"
+    }
+    set held_count 0
+    dict for {name shapes} $held {
+        if {[lsearch -exact $touched $name] < 0} {
+            incr held_count
+        }
+    }
+    puts "ECO: [llength $cut] nets routed anew on $::env(METAL_BOTTOM_LAYER) to $::env(METAL_TOP_LAYER),\
+        [format %.1f [ord::dbu_to_microns $length]] um of wire, [dict size $grown] nets with a branch added;\
+        $held_count other nets and every cell held"
+    return {}
+}
+
+# Hold repair with spare delay gates
+# A load pin of a new net that drives no new net itself, and whose extracted hold slack at
+# either corner is under the margin, gets the nearest free spare delay gate, within reach
+# of the register file, in front of it. The routing is then taken back to the state before it, every repair so far is
+# applied, and the touched nets are routed again in one pass, so that no held wire moves
+# for a second pass. At most three rounds of repair are taken.
+proc apply_repair {index inst_name pin gate_name} {
+    set inst [eco_find_inst $inst_name]
+    set gate [eco_find_inst $gate_name]
+    set net [[$inst findITerm $pin] getNet]
+    set tie [[$gate findITerm A] getNet]
+    set delayed [eco_create_net metal_hold_$index]
+    $gate setDoNotTouch 0
+    eco_connect $gate A $net
+    eco_connect $gate X $delayed
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    eco_connect $inst $pin $delayed
+    $inst setDoNotTouch $kept
+    $gate setDoNotTouch 1
+    eco_flag $net metal_cut
+    eco_flag $tie metal_cut
+}
+
+proc free_delay_gate {place reach anchor taken} {
+    set best ""
+    set best_distance inf
+    foreach inst [[eco_block] getInsts] {
+        if {![string match spare_*_delay [$inst getName]] || [lsearch -exact $taken [$inst getName]] >= 0} continue
+        set input [$inst findITerm A]
+        if {[$input getNet] eq "NULL" || ![string match spare_*_low* [[$input getNet] getName]]} continue
+        set centre [eco_centre $inst]
+        if {[eco_distance $centre $anchor] > $reach} continue
+        set distance [eco_distance $centre $place]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set points {}
+foreach inst [[eco_block] getInsts] {
+    if {[string match u_spi_registers.u_register_file.* [$inst getName]]} {
+        lappend points [eco_centre $inst]
     }
 }
-foreach corner {slow fast} {
-    foreach {delay kind} {max setup min hold} {
-        set slack none
-        foreach path [find_timing_paths -through [get_nets $new_nets] -path_delay $delay -corner $corner \
-                -group_path_count 1] {
-            set path_slack [get_property $path slack]
-            if {$slack eq "none" || $path_slack < $slack} {
-                set slack $path_slack
+set anchor [eco_mean $points]
+set reach [ord::microns_to_dbu $::env(METAL_REACH_UM)]
+set hold_margin $::env(METAL_HOLD_MARGIN)
+define_process_corner -ext_model_index 0 X
+save_snapshot unrouted
+set repairs {}
+set banned {}
+set round 1
+set retries 0
+while {1} {
+    if {[llength $repairs]} {
+        restore_snapshot unrouted
+        set index 0
+        foreach {inst_name pin gate_name} $repairs {
+            apply_repair [incr index] $inst_name $pin $gate_name
+        }
+    }
+    set moved [route_touched $held $cells_before $top_level]
+
+    # A held wire that a repair's routing moved: the delay gate nearest to that net gives
+    # way to the next nearest, and the pass is made again.
+    if {[llength $moved]} {
+        if {![llength $repairs]} {
+            error "the router changed [llength $moved] held nets: [lrange $moved 0 9]"
+        }
+        if {[incr retries] > 6} {
+            error "the router moved held nets after every choice of delay gates tried: [lrange $moved 0 9]"
+        }
+        set places [lmap iterm [[[eco_block] findNet [lindex $moved 0]] getITerms] {eco_centre [$iterm getInst]}]
+        set place [eco_mean $places]
+        set nearest -1
+        set nearest_distance inf
+        for {set index 0} {$index < [llength $repairs]} {incr index 3} {
+            set distance [eco_distance [eco_centre [eco_find_inst [lindex $repairs [expr {$index + 2}]]]] $place]
+            if {$distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
             }
         }
+        lassign [lrange $repairs $nearest [expr {$nearest + 2}]] inst_name pin gate_name
+        lappend banned $gate_name
+        restore_snapshot unrouted
+        set taken [concat $banned [lmap {a b gate} $repairs {set gate}]]
+        set gate [free_delay_gate [eco_centre [eco_find_inst $inst_name]] $reach $anchor $taken]
+        if {$gate eq ""} {
+            error "no other spare delay gate in reach for $inst_name/$pin"
+        }
+        lset repairs [expr {$nearest + 2}] [$gate getName]
+        puts "ECO: hold repair of $inst_name/$pin moves from $gate_name to [$gate getName]"
+        continue
+    }
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    set late {}
+    foreach name [new_net_names] {
+        foreach iterm [eco_loads [[eco_block] findNet $name]] {
+            # a load that drives a new net itself passes its path on, and is not delayed
+            set output [eco_output_net [$iterm getInst]]
+            if {$output ne "NULL" && [string match metal_* [$output getName]]} continue
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            foreach corner {slow fast} {
+                set slack [worst_slack [get_pins $pin] min $corner]
+                if {$slack ne "none" && $slack < $hold_margin} {
+                    lappend late $iterm $slack $corner
+                    break
+                }
+            }
+        }
+    }
+    if {![llength $late]} break
+    if {[incr round] > 4} {
+        error "hold through the change is still under [format %.3f $hold_margin] ns after three rounds of repair"
+    }
+    set taken [concat $banned [lmap {a b gate} $repairs {set gate}]]
+    foreach {iterm slack corner} $late {
+        set inst [$iterm getInst]
+        set gate [free_delay_gate [eco_centre $inst] $reach $anchor $taken]
+        if {$gate eq ""} {
+            error "hold of [$inst getName]/[[$iterm getMTerm] getName] is [format %.3f $slack] ns at $corner and no spare delay gate is in reach"
+        }
+        lappend repairs [$inst getName] [[$iterm getMTerm] getName] [$gate getName]
+        lappend taken [$gate getName]
+        puts [format "ECO: hold repair: %s in front of %s/%s (%.3f ns at %s)" [$gate getName] [$inst getName] \
+            [[$iterm getMTerm] getName] $slack $corner]
+    }
+}
+
+# Timing through the change, extracted, at both corners
+set new_nets [get_nets [new_net_names]]
+foreach corner {slow fast} {
+    foreach {delay kind} {max setup min hold} {
+        set slack [worst_slack $new_nets $delay $corner]
         puts [format "ECO: worst %s slack through the new nets at %s: %s" $kind $corner \
             [expr {$slack eq "none" ? "no path" : [format %.3f $slack]}]]
-        report_checks -through [get_nets $new_nets] -path_delay $delay -corner $corner -digits 3
+        report_checks -through $new_nets -path_delay $delay -corner $corner -digits 3
         if {$slack ne "none" && $slack < 0} {
             error "$kind misses by [format %.3f $slack] ns at $corner through the change"
         }
     }
 }
+puts "ECO: [expr {[llength $repairs] / 3}] spare delay gates used for hold"
 
 write_db $::env(ECO_OUT)
 write_sdc $::env(ECO_OUT_SDC)

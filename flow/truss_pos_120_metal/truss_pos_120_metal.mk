@@ -16,6 +16,8 @@ METAL_DELTA := $(PROJECT_ROOT)/eco/metal_delta.json
 # Spares are taken from the clusters within this many um of the register file's centre
 # (Manhattan), which holds the four or five clusters at the spine's north end.
 METAL_REACH_UM ?= 450
+# Hold through the change must keep the margin of the grade's own layout flow.
+METAL_HOLD_MARGIN ?= 0.1
 METAL_BOTTOM_LAYER := Metal2
 METAL_TOP_LAYER := Metal4
 
@@ -25,7 +27,8 @@ METAL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SCORE_TILE_120_VIEW_DIR)/score_tile_fast.lib
 METAL_SETTINGS = TCLLIBPATH=/usr/share/tcltk/tcllib2.0 PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(METAL_SLOW_LIBS)" ECO_FAST_LIBS="$(METAL_FAST_LIBS)" \
 	ECO_SDC="$(truss_pos_120_SDC)" TRUSS_POS_LAYOUT=1 ECO_ROUTING_LAYERS=$(TRUSS_POS_DIR)/routing_layers.tcl \
-	METAL_REACH_UM=$(METAL_REACH_UM) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+	METAL_REACH_UM=$(METAL_REACH_UM) METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) \
+	METAL_TOP_LAYER=$(METAL_TOP_LAYER)
 
 # $(call metal_stage,SCRIPT,LOG,SETTINGS)
 metal_stage = @echo "$(1) -> $@ (log $(2))"; env $(3) $(call pnr_script,$(METAL_LAYOUT_DIR)/$(1)) > $(2) 2>&1 \

@@ -102,16 +102,27 @@ it. Worst paths::
     hold,  fast: +0.237 ns  drops[12] -> ... -> drops[0]
     hold,  fast: +0.244 ns  register_address[0] (spi_sck) -> ... -> read_data[1]
 
-No repair was needed, so the delta holds no spare buffer or delay gate.
+Both are above the hold margin of 0.1 ns that the stage keeps, so no spare
+delay gate was used.
 
-A repair made by the stage itself was tried and left out. With a trial hold
-margin of 0.3 ns, three load pins of new nets were under it, and the stage put
-a spare delay gate in front of each and routed again; the second detailed
-route moved a held net (``u_search_correction.slot_correction[63]``), and the
-stage's guard stopped it. Repairing on the global routes' estimate before the
-one detailed route instead saw every pin above 0.3 ns, while extraction after
-it gave 0.237 ns, so that trial repaired nothing. A repair is therefore written
-into the delta by hand, where it is routed in the same pass as the rest.
+The stage's hold repair was run once with a trial margin of 0.3 ns (run
+metal-hold-trial-1, ``make .../layout/2_route.odb METAL_HOLD_MARGIN=0.3`` on
+this build, not kept). Three load pins of new nets were under it, and each got
+a spare delay gate: ``spine_r06c0`` in front of ``_13915_/B`` (0.237 ns),
+``spine_r07c0`` in front of ``_13916_/A`` (0.297 ns) and ``spine_r07c1`` in
+front of ``_13828_/A1`` (0.244 ns). The pass with those repairs moved a held
+net, ``u_search_correction.slot_correction[63]``, whose flop sits beside
+cluster ``spine_r07c1``, and the stage's guard caught it. The stage then gave
+that repair the next nearest delay gate (``spine_r06c1``), and the pass after
+held every other wire::
+
+    ECO: 24 nets routed anew on Metal2 to Metal4, 2317.6 um of wire, 20 nets with a branch added; 13966 other nets and every cell held
+    ECO: worst hold slack through the new nets at fast: 0.47
+    ECO: 3 spare delay gates used for hold
+
+The trial's layout was not signed off. Two tries before it, a second routing
+pass after the first and a repair on the global routes' estimate, were
+dropped: the first moved held nets, and the second saw every pin above 0.3 ns.
 
 .. image:: metal_change.png
    :width: 300
