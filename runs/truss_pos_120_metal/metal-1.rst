@@ -133,4 +133,29 @@ wire hidden), from the revision's DEF (``make truss_pos_120_metal-picture``).
 Sign-off
 --------
 
-Not yet recorded here.
+``signoff run signoff/truss_pos_120_metal.toml --record`` gave SIGNOFF PASS,
+33 checks, with its figures written to runs/signoff.csv as the configuration's
+first record. Among them:
+
+* frozen: 11 items, with ``cells_added``, ``cells_removed``, ``cells_moved``
+  and ``cells_resized`` all 0 (the four goals) and ``nets_rerouted`` 38; the
+  base layers, ports, pins, outline and clock tree of top-120-2 kept, and
+  Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged;
+* rebuilt: both committed digests (tile and chip) equal to the rebuilt base's,
+  and the fault ``base_cell_moved`` (one nand2 of the chip GDS moved by one
+  site) made that item fail, as it must;
+* equiv and rtl against the metal copy's synthesis and RTL;
+* timing: setup +0.618 ns (shift, slow; func +0.778 ns), hold +0.098 ns
+  (fast), the same as top-120-2, since no path through the change is the worst;
+* IR drop 0.427%, DRC and LVS clean, bench with both patches passing.
+
+The metal revision's own checks (``make metal-own-checks``) passed:
+four-state on the metal RTL (34 control outputs) and on the final netlists,
+scan shift through all four chains (1,454, 1,454, 1,454, 1,453, no spare flop
+used), idle ratio 7.2%, DC EM 0.074 in the tile and 0.179 at the top,
+utilization 54.5%, the clock report, flat timing (+0.287 ns func, +0.617 ns
+shift, hold +0.098 ns), both equivalence checks, and the saturation runs (the
+short one and the full one from reset). ``make metal-own-checks-fail`` saw each
+companion fail on its damaged input. The first run of those companions stopped
+on the scan check's, whose damage fell on a spare flop's tied enable; the
+companion now skips spare flops (commit a731e48).
