@@ -981,9 +981,10 @@ the signed-off layout are in the table below.
 The grade's layout figures
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The figures measured on the grade's own layout are kept here, from the runs
-tile-120-2 and top-120-1 (runs/score_tile_120/layout-2.rst and
-runs/truss_pos_120/layout-1.rst), with sign-off's parasitics.
+The figures measured on the grade's own layout are kept here, from its base
+with spares (runs tile-120-3 and top-120-2, runs/score_tile_120/layout-3.rst
+and runs/truss_pos_120/layout-2.rst) with sign-off's parasitics, except the row
+that names release 1.1's layout (top-120-1).
 
 .. list-table::
    :header-rows: 1
@@ -992,23 +993,24 @@ runs/truss_pos_120/layout-1.rst), with sign-off's parasitics.
      - Bound or plan
      - Grade's layout
    * - Read registers after their SRAM, at slow with OCV and CRPR
-     - at least 0.1 ns, planned 0.15 to 0.3 ns
-     - 0.237 to 0.275 ns
+     - 0.1 to 0.3 ns (check), planned 0.15 to 0.3 ns
+     - 0.253 to 0.289 ns
    * - Read path setup slack at slow
      - above 0
-     - +0.269 ns (tile alone and flat)
+     - +0.287 ns (tile alone and flat)
    * - Read registers into the lane, setup slack at slow
      - above 0
-     - +1.578 ns (flat)
+     - +1.578 ns (flat, top-120-1)
    * - Tiles' clock against the spine
      - 0.29 ns later to 0.35 ns earlier
-     - 0.09 to 0.20 ns earlier (mean arrivals at slow)
+     - 0.08 ns earlier (mean of the tiles' rising-edge registers against the
+       spine's flops, at slow)
    * - ``res_data``, ``res_valid`` setup slack, slow / fast
      - above 0
-     - +2.685 / +3.076 ns
+     - +2.433 / +2.972 ns
    * - ``res_data``, ``res_valid`` hold slack, slow / fast
      - above 0
-     - +1.927 / +2.505 ns
+     - +2.211 / +2.632 ns
 
 Power
 -----
