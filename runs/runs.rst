@@ -325,3 +325,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `release-1.2 <release-1.2.rst>`_
+     - all seven
+     - make release-released and make release-120 (with SIGNOFF_RECORD=--record) of fe61569 side by side: seven SIGNOFF PASS in whole runs, own checks pass, release bars PASS (truss_pos_eco's bar repeated alone after the kernel killed it for memory)
+     - +0.159 (grade tile; top and metal +0.618)
+     - 0
+     - +0.090 (worst of seven)
+     - 0
+     - 0
+     - 8.821

@@ -19,18 +19,18 @@ score_tile_120,bench_event_interval_cycles,57.8
 score_tile_120,bench_idle_end_ns,25231
 score_tile_120,bench_idle_start_ns,231
 score_tile_120,bench_lone_event_latency_cycles,100.6
-score_tile_120,cell_area_um2,108270
+score_tile_120,cell_area_um2,110112
 score_tile_120,core_area_um2,239230
-score_tile_120,die_area_um2,826710
+score_tile_120,die_area_um2,826708
 score_tile_120,excepted_endpoints,0
 score_tile_120,exceptions,4
-score_tile_120,hold_slack_ns,0.1141
+score_tile_120,hold_slack_ns,0.09913
 score_tile_120,period_ns,8.333
-score_tile_120,power_mw,13.613
-score_tile_120,setup_slack_ns,0.21662
+score_tile_120,power_mw,13.5471
+score_tile_120,setup_slack_ns,0.158727
 score_tile_120,synth_cells,4729
 score_tile_120,timed_endpoints,5432
-score_tile_120,wire_length_um,310330
+score_tile_120,wire_length_um,311022
 score_tile_eco,bench_event_interval_cycles,57.8
 score_tile_eco,bench_idle_end_ns,28815
 score_tile_eco,bench_idle_start_ns,251
@@ -69,21 +69,21 @@ truss_pos_120,bench_event_interval_cycles,57.8
 truss_pos_120,bench_idle_end_ns,25231
 truss_pos_120,bench_idle_start_ns,231
 truss_pos_120,bench_lone_event_latency_cycles,100.6
-truss_pos_120,cell_area_um2,268630
-truss_pos_120,core_area_um2,4.7905e+06
+truss_pos_120,cell_area_um2,281036
+truss_pos_120,core_area_um2,4.79045e+06
 truss_pos_120,die_area_um2,8.8209e+06
-truss_pos_120,event_rate_meps,2.0761
+truss_pos_120,event_rate_meps,2.07612
 truss_pos_120,excepted_endpoints,2106
 truss_pos_120,exceptions,20
-truss_pos_120,hold_slack_ns,0.088592
+truss_pos_120,hold_slack_ns,0.098065
 truss_pos_120,max_delays_ns,8.333
 truss_pos_120,multicycles,3
 truss_pos_120,period_ns,8.333
-truss_pos_120,power_mw,82.222
-truss_pos_120,setup_slack_ns,0.51471
-truss_pos_120,synth_cells,9486
-truss_pos_120,timed_endpoints,17294
-truss_pos_120,wire_length_um,1.3443e+06
+truss_pos_120,power_mw,82.7813
+truss_pos_120,setup_slack_ns,0.618295
+truss_pos_120,synth_cells,9452
+truss_pos_120,timed_endpoints,17298
+truss_pos_120,wire_length_um,1.35157e+06
 truss_pos_120_metal,bench_event_interval_cycles,57.8
 truss_pos_120_metal,bench_idle_end_ns,25231
 truss_pos_120_metal,bench_idle_start_ns,231
