@@ -5,6 +5,7 @@
 # net's wire. Hold through the change is repaired with spare delay gates alone; a setup
 # miss, or a hold miss with no spare delay gate in reach, stops the stage.
 source [file join [file dirname [info script]] .. eco eco_lib.tcl]
+source $::env(METAL_ROUTER_EDITS)
 
 eco_read_design $::env(ECO_IN)
 set tech [[ord::get_db] getTech]
@@ -131,7 +132,7 @@ proc route_touched {held cells_before top_level} {
             lappend low_nets [$block findNet $name]
         }
     }
-    set_net_routing -layers $::env(METAL_BOTTOM_LAYER)-$::env(METAL_TOP_LAYER) $low_nets
+    route_nets_on_layers $::env(METAL_BOTTOM_LAYER)-$::env(METAL_TOP_LAYER) $low_nets
     global_route -start_incremental
     foreach net $cut {
         if {[$net getWire] ne "NULL"} {
@@ -141,7 +142,7 @@ proc route_touched {held cells_before top_level} {
     }
     global_route -end_incremental
     puts "ECO: [llength $cut] nets that lost a pin lost their wires, [dict size $grown] nets keep theirs and gain a branch"
-    detailed_route -output_drc $::env(ECO_DRC_REPORT) -bridge_antennas -verbose 1
+    route_in_detail_metal_only $::env(ECO_DRC_REPORT)
     set antennas [check_antennas]
     puts "ECO: $antennas antenna violations after detailed route"
 
@@ -247,14 +248,14 @@ set anchor [eco_mean $points]
 set reach [ord::microns_to_dbu $::env(METAL_REACH_UM)]
 set hold_margin $::env(METAL_HOLD_MARGIN)
 define_process_corner -ext_model_index 0 X
-save_snapshot unrouted
+keep_design_state unrouted
 set repairs {}
 set banned {}
 set round 1
 set retries 0
 while {1} {
     if {[llength $repairs]} {
-        restore_snapshot unrouted
+        return_to_design_state unrouted
         set index 0
         foreach {inst_name pin gate_name} $repairs {
             apply_repair [incr index] $inst_name $pin $gate_name
@@ -284,7 +285,7 @@ while {1} {
         }
         lassign [lrange $repairs $nearest [expr {$nearest + 2}]] inst_name pin gate_name
         lappend banned $gate_name
-        restore_snapshot unrouted
+        return_to_design_state unrouted
         set taken [concat $banned [lmap {a b gate} $repairs {set gate}]]
         set gate [free_delay_gate [eco_centre [eco_find_inst $inst_name]] $reach $anchor $taken]
         if {$gate eq ""} {

@@ -25,7 +25,8 @@ METAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SCORE_TILE_120_VIEW_DIR)/score_tile_slow.lib
 METAL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SCORE_TILE_120_VIEW_DIR)/score_tile_fast.lib
-METAL_SETTINGS = TCLLIBPATH=/usr/share/tcltk/tcllib2.0 PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(METAL_SLOW_LIBS)" ECO_FAST_LIBS="$(METAL_FAST_LIBS)" \
+METAL_ROUTER_EDITS := $(TOOLS_DIR)/router/metal_edits.tcl
+METAL_SETTINGS = TCLLIBPATH=/usr/share/tcltk/tcllib2.0 METAL_ROUTER_EDITS=$(METAL_ROUTER_EDITS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLOW_LIBS="$(METAL_SLOW_LIBS)" ECO_FAST_LIBS="$(METAL_FAST_LIBS)" \
 	ECO_SDC="$(truss_pos_120_SDC)" TRUSS_POS_LAYOUT=1 ECO_ROUTING_LAYERS=$(TRUSS_POS_DIR)/routing_layers.tcl \
 	METAL_REACH_UM=$(METAL_REACH_UM) METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) \
 	METAL_TOP_LAYER=$(METAL_TOP_LAYER)
@@ -46,7 +47,7 @@ $(METAL_STAGES)/1_delta.odb: $(METAL_STAMPS)/delta.sha256
 
 # Routing of the touched nets
 $(METAL_STAMPS)/route.sha256: $(METAL_STAGES)/1_delta.odb FORCE
-	$(call eco_stamp,$< $(METAL_LAYOUT_DIR)/metal_route.tcl $(ECO_ENGINE),$(METAL_SETTINGS))
+	$(call eco_stamp,$< $(METAL_LAYOUT_DIR)/metal_route.tcl $(ECO_ENGINE) $(METAL_ROUTER_EDITS),$(METAL_SETTINGS))
 
 $(METAL_STAGES)/2_route.odb: $(METAL_STAMPS)/route.sha256
 	$(call metal_stage,metal_route.tcl,$(METAL_BUILD)/2_route.log,$(METAL_SETTINGS) \
