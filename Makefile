@@ -62,14 +62,7 @@ bench-eco: eco-src metal-src
 TILE_BENCH_BUILD := $(BUILD_DIR)/bench_tile
 TILE_BENCH_TIMEOUT ?= 60
 # $(call TILE_BENCH_PREPARE,CONFIG,WORK FOLDER,RTL FOLDER) writes files.f, runs.txt and top.txt.
-TILE_BENCH_PREPARE = $(PYTHON) -c "import json, sys, tomllib; \
-	config = tomllib.load(open(sys.argv[1], 'rb')); design = json.load(open(config['design'])); \
-	bench = config['extra_bench'][0]; \
-	rtl = [sys.argv[3] + '/' + name.split('/')[-1] for name in design['files']] if sys.argv[3] else design['files']; \
-	open(sys.argv[2] + '/files.f', 'w').write(''.join(name + '\n' for name in rtl + bench['files'])); \
-	period = ' +period_ns=%s' % design['clocks'][0]['period_ns']; \
-	open(sys.argv[2] + '/runs.txt', 'w').write(''.join(run + period + '\n' for run in bench['plusargs'])); \
-	open(sys.argv[2] + '/top.txt', 'w').write(bench['top'] + '\n')" $(1) $(2) "$(3)"
+TILE_BENCH_PREPARE = $(PYTHON) scripts/tile_bench_files.py --config $(1) --out $(2) --rtl-dir "$(3)"
 # $(call TILE_BENCH_RUN,CONFIG,WORK FOLDER,RTL FOLDER)
 TILE_BENCH_RUN = rm -rf $(2) && mkdir -p $(2) && $(call TILE_BENCH_PREPARE,$(1),$(2),$(3)) && \
 	status=0; count=0; top=$$(cat $(2)/top.txt); \
@@ -237,10 +230,8 @@ grade-four-state-fails: eco-src
 	rm -rf $(GRADE_FOUR_STATE_BAD) && mkdir -p $(GRADE_FOUR_STATE_BAD)
 	sed '/^ *stat_busy <= 1.b0;$$/d' $(ECO_RTL)/register_file.sv > $(GRADE_FOUR_STATE_BAD)/register_file.sv
 	! cmp -s $(ECO_RTL)/register_file.sv $(GRADE_FOUR_STATE_BAD)/register_file.sv
-	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
-	    design['files'] = [sys.argv[2] if name.endswith('/register_file.sv') else name for name in design['files']]; \
-	    json.dump(design, open(sys.argv[3], 'w'), indent=1)" \
-	    designs/truss_pos_120.json $(GRADE_FOUR_STATE_BAD)/register_file.sv $(GRADE_FOUR_STATE_BAD)/design.json
+	$(PYTHON) scripts/design_with_file.py --design designs/truss_pos_120.json \
+	    --replace $(GRADE_FOUR_STATE_BAD)/register_file.sv --out $(GRADE_FOUR_STATE_BAD)/design.json
 	@$(call must_fail,$(call FOUR_STATE_RUN,$(GRADE_FOUR_STATE_BAD),--design $(GRADE_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
 
 # Each companion on the grade's own inputs, where it takes them from the variables above
@@ -289,10 +280,8 @@ metal-four-state-fails: metal-src
 	rm -rf $(METAL_FOUR_STATE_BAD) && mkdir -p $(METAL_FOUR_STATE_BAD)
 	sed '/^ *stat_busy <= 1.b0;$$/d' $(METAL_RTL)/register_file.sv > $(METAL_FOUR_STATE_BAD)/register_file.sv
 	! cmp -s $(METAL_RTL)/register_file.sv $(METAL_FOUR_STATE_BAD)/register_file.sv
-	$(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
-	    design['files'] = [sys.argv[2] if name.endswith('/register_file.sv') else name for name in design['files']]; \
-	    json.dump(design, open(sys.argv[3], 'w'), indent=1)" \
-	    designs/truss_pos_120_metal.json $(METAL_FOUR_STATE_BAD)/register_file.sv $(METAL_FOUR_STATE_BAD)/design.json
+	$(PYTHON) scripts/design_with_file.py --design designs/truss_pos_120_metal.json \
+	    --replace $(METAL_FOUR_STATE_BAD)/register_file.sv --out $(METAL_FOUR_STATE_BAD)/design.json
 	@$(call must_fail,$(call FOUR_STATE_RUN,$(METAL_FOUR_STATE_BAD),--design $(METAL_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
 
 metal-own-checks-fail: metal-four-state-fails

@@ -92,10 +92,7 @@ truss_pos_120_metal-delta-equiv: truss_pos_120-synth metal-src
 # 0x7FFF, got no answer from the check instead.
 truss_pos_120_metal-delta-equiv-fails: truss_pos_120-synth metal-src
 	mkdir -p $(METAL_DELTA_BUILD)
-	$(PYTHON) -c "import json, sys; delta = json.load(open(sys.argv[1])); \
-	    gates = {gate['name']: gate['inputs'] for gate in delta['gates']}; \
-	    assert gates['metal_drop_event']['A'] != gates['metal_id_select_n']['A']; \
-	    gates['metal_drop_event']['A'] = gates['metal_id_select_n']['A']; \
-	    json.dump(delta, open(sys.argv[2], 'w'), indent=1)" $(METAL_DELTA) $(METAL_DELTA_BUILD)/moved_input.json
+	$(PYTHON) $(METAL_DIR)/move_delta_input.py --delta $(METAL_DELTA) --gate metal_drop_event --pin A \
+	    --to-gate metal_id_select_n --out $(METAL_DELTA_BUILD)/moved_input.json
 	$(call METAL_DELTA_NETLIST,$(METAL_DELTA_BUILD)/moved_input.json,$(METAL_DELTA_BUILD)/moved_input)
 	$(call equiv_netlist_differs,truss_pos_120_metal,$(METAL_DELTA_BUILD)/moved_input/truss_pos.v,$(METAL_DELTA_BUILD)/equiv_fails)

@@ -13,13 +13,8 @@ METAL_SATURATION_MODELS := $(METAL_SATURATION_KIT)/sg13g2_stdcell/verilog/sg13g2
 # $(call METAL_SATURATION_PREPARE,WORK FOLDER,RTL FOLDER) writes files.f and period.txt. The RTL
 # files of the grade's design file are taken from RTL FOLDER, and its bench files, less the
 # main bench, with the saturation bench from the metal copy.
-METAL_SATURATION_PREPARE = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[3])); \
-	rtl = [sys.argv[2] + '/' + name.split('/')[-1] for name in design['files']]; \
-	bench = [sys.argv[4] + '/' + name.split('/tb/', 1)[1] for name in design['bench']['files'] \
-	    if not name.endswith('/truss_pos_tb.sv')] + [sys.argv[4] + '/truss_pos_saturation_tb.sv']; \
-	open(sys.argv[1] + '/files.f', 'w').write(''.join(name + '\n' for name in rtl + bench + sys.argv[5:])); \
-	open(sys.argv[1] + '/period.txt', 'w').write('%s\n' % design['clocks'][0]['period_ns'])" \
-	$(1) $(2) $(METAL_SATURATION_DESIGN) $(METAL_SRC)/tb $(METAL_SATURATION_MODELS)
+METAL_SATURATION_PREPARE = $(PYTHON) eco/saturation_files.py --design $(METAL_SATURATION_DESIGN) --rtl-dir $(2) \
+	--bench-dir $(METAL_SRC)/tb --out $(1) $(METAL_SATURATION_MODELS)
 
 # $(call METAL_SATURATION_RUN,WORK FOLDER,RTL FOLDER,RUN,TIME LIMIT IN S) passes only when the
 # simulation ends normally and its last line is BENCH PASS.

@@ -256,9 +256,7 @@ $(eval $(call handoff_rules,metal))
 HANDOFF_FAILS := $(HANDOFF_BUILD)/fails
 handoff-fails:
 	mkdir -p $(HANDOFF_FAILS)/signoff
-	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); \
-	    name = next(key for key in report['inputs'] if key.endswith('6_final.def')); \
-	    report['inputs'][name] = '0' * 64; json.dump(report, open(sys.argv[2], 'w'))" \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/damaged_report.py --zero-input 6_final.def \
 	    $(HANDOFF_frozen_SIGNOFF_TILE)/report.json $(HANDOFF_FAILS)/signoff/report.json
 	@$(call must_fail,$(PYTHON) $(HANDOFF_SCRIPTS)/excerpts.py --level score_tile --root $(PROJECT_ROOT) \
 	    --signoff $(HANDOFF_FAILS)/signoff --input $(HANDOFF_frozen_TILE_DEF) \

@@ -126,8 +126,8 @@ check-power-ratio:
 # Damage: the tile's workload report loses its macro power.
 check-power-ratio-fails:
 	mkdir -p $(CHECKS_BUILD)/power_bad
-	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); del report['figures']['macro_power_mw']; \
-	    json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_TILE_OUT)/report.json $(CHECKS_BUILD)/power_bad/report.json
+	$(PYTHON) scripts/damaged_report.py --remove-figure macro_power_mw \
+	    $(SIGNOFF_TILE_OUT)/report.json $(CHECKS_BUILD)/power_bad/report.json
 	@$(call must_fail,$(PYTHON) scripts/power_ratio.py --workload $(CHECKS_BUILD)/power_bad/report.json \
 	    --idle $(SIGNOFF_TILE_OUT)/report.json,has no macro_power_mw)
 
@@ -261,13 +261,8 @@ GATE_RULE_MODELS := $(GATE_RULE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(GATE_RULE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(GATE_RULE_KIT)/sg13g2_io/verilog/sg13g2_io.v
 GATE_RULE_TIMEOUT ?= 300
 # $(call GATE_RULE_PREPARE,WORK FOLDER,RTL FOLDER,DESIGN FILE) writes files.f and runs.txt.
-GATE_RULE_PREPARE = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[3])); \
-	rtl = [sys.argv[2] + '/' + name.split('/')[-1] for name in design['files']]; \
-	files = list(dict.fromkeys(rtl + design['bench']['files'] + sys.argv[4:])); \
-	open(sys.argv[1] + '/files.f', 'w').write(''.join(name + '\n' for name in files)); \
-	period = ' +period_ns=%s' % design['clocks'][0]['period_ns']; \
-	open(sys.argv[1] + '/runs.txt', 'w').write(''.join(run + period + '\n' for run in design['bench']['plusargs']))" \
-	$(1) $(2) $(3) tb/gate_rule_check.sv $(GATE_RULE_MODELS)
+GATE_RULE_PREPARE = $(PYTHON) scripts/gate_rule_files.py --design $(3) --rtl-dir $(2) --out $(1) \
+	tb/gate_rule_check.sv $(GATE_RULE_MODELS)
 # $(call GATE_RULE_RUN,WORK FOLDER,RTL FOLDER,DESIGN FILE)
 GATE_RULE_RUN = rm -rf $(1) && mkdir -p $(1) && $(call GATE_RULE_PREPARE,$(1),$(2),$(3)) && \
 	status=0; count=0; \
