@@ -27,6 +27,17 @@ link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# Register clock gates, where a level asks for them: the cell, the fewest and the most bits
+# behind one gate, and registers left out
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+    lassign $::env(SYNTH_CLOCK_GATING) gate_cell least_bits most_bits
+    set gating_options [list -cells $gate_cell -min_bits $least_bits -max_bits $most_bits]
+    if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+        lappend gating_options -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+    }
+    set_clock_gating {*}$gating_options
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$top.v

@@ -50,6 +50,11 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 #   NAME_INCLUDE_DIR    include folder of the RTL (optional; default rtl/)
 #   NAME_LAYOUT_EXTRA   further layout scripts whose content the layout depends on
 #                       (optional), for a level that uses another level's hooks
+#   NAME_CLOCK_GATING   register clock gates inferred by synthesis (optional), as
+#                       "CELL LEAST MOST": the gating cell and the fewest and most register
+#                       bits behind one gate. The equivalence check then reads the gates as
+#                       enables, by the hints that synthesis writes for them.
+#   NAME_CLOCK_GATE_EXCEPT  registers that get no inferred gate (optional)
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-equiv-fails, NAME-stage-STAGE (a stage of the
 # flow: floorplan, place, cts, route, finish, generate_abstract), and the files NAME_NETLIST
@@ -75,7 +80,7 @@ $(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$
 $$($(1)_SYNTH_STAMP): FORCE
 	mkdir -p $$(@D)
 	{ sha256sum $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS); \
-	  echo "$$($(1)_DONT_USE) $$($(1)_KEEP_MODULES)"; } > $$@.new
+	  echo "$$($(1)_DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_CLOCK_GATING) $$($(1)_CLOCK_GATE_EXCEPT)"; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
 
@@ -93,6 +98,7 @@ $$($(1)_NETLIST): $$($(1)_SYNTH_STAMP)
 	    SLOW_LIB_FILES="$(TOOLS_SC_SLOW_LIB)" MACRO_SLOW_LIBS="$$($(1)_MACRO_LIBS)" \
 	    TECH_LEF=$(TOOLS_TECH_LEF) SC_LEF=$(TOOLS_SC_LEF) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	    DONT_USE_CELLS="$$($(1)_DONT_USE)" SYNTH_KEEP_MODULES="$$($(1)_KEEP_MODULES)" \
+	    SYNTH_CLOCK_GATING="$$($(1)_CLOCK_GATING)" SYNTH_CLOCK_GATE_EXCEPT="$$($(1)_CLOCK_GATE_EXCEPT)" \
 	    $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -40 $$(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-9]|cells|area|slack" $$(@D)/synth.log | head -20
 
@@ -147,6 +153,7 @@ $(1)-equiv: $$($(1)_NETLIST)
 	$$(foreach port,$$($(1)_SCAN_OUTPUTS),sed -i -E -e '1,/;/ s/,\s*$$(port)\b//' \
 	    -e 's/^(\s*)output $$(port);/\1wire $$(port);/' $$($(1)_EQUIV)/in/net.v &&) true
 	cp -r $$(dir $$($(1)_NETLIST))stages $$($(1)_EQUIV)/in/stages
+	$$(if $$($(1)_CLOCK_GATING),cp -r $$(dir $$($(1)_NETLIST))hints $$($(1)_EQUIV)/in/hints)
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -160,7 +167,8 @@ $(1)-equiv: $$($(1)_NETLIST)
 	    "clock: $$(call yaml_list,$$($(1)_EQUIV_CLOCKS))" \
 	    "constants: {$$($(1)_EQUIV_CONSTANTS)}" \
 	    $$(if $$($(1)_EQUIV_MULTICLOCK),"control_rule: off") \
-	    "hints: ['in/stages']" \
+	    $$(if $$($(1)_CLOCK_GATING),"clock_gates: as_enables") \
+	    $$(if $$($(1)_CLOCK_GATING),"hints: ['in/hints']","hints: ['in/stages']") \
 	    "threads: $(NUM_CORES)" \
 	    "budget_wall_s: $(EQUIV_BUDGET_S)" > $$($(1)_EQUIV)/job.yml
 	cd $$($(1)_EQUIV) && $(EQUIV_EXE) --config job.yml > equiv.log 2>&1 \
@@ -177,6 +185,7 @@ $(1)_DAMAGED = $$($(1)_EQUIV_FAILS)/netlist/$$($(1)_TOP).v
 $(1)-equiv-fails: $$($(1)_NETLIST)
 	rm -rf $$($(1)_EQUIV_FAILS) && mkdir -p $$($(1)_EQUIV_FAILS)/netlist
 	cp -r $$(dir $$($(1)_NETLIST))stages $$($(1)_EQUIV_FAILS)/netlist/stages
+	$$(if $$($(1)_CLOCK_GATING),cp -r $$(dir $$($(1)_NETLIST))hints $$($(1)_EQUIV_FAILS)/netlist/hints)
 	sed -E '0,/^(\s*)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $$($(1)_NETLIST) > $$($(1)_DAMAGED)
 	diff $$($(1)_NETLIST) $$($(1)_DAMAGED) || true
 	! cmp -s $$($(1)_NETLIST) $$($(1)_DAMAGED)
