@@ -295,8 +295,9 @@ signoff-120-metal: signoff-top-120-metal signoff-idle-120-metal
 	$(MAKE) metal-own-checks-fail
 
 # Release bars on every level, once every level has passed
-# The four runs read finished results only, so they run side by side. Each
-# keeps its own log, and the target fails if any run fails.
+# The runs read finished results only, so they may run side by side, but a whole run takes
+# up to 8 GB at the top: they go RELEASE_BAR_JOBS at a time. Each keeps its own log, and the
+# target fails if any run fails.
 # The released design's four levels and the grade's two can also be released apart, each
 # from its own clone, side by side.
 RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120 truss_pos_120_metal
@@ -309,14 +310,17 @@ release-120:
 	    RELEASE_LEVELS="score_tile_120 truss_pos_120 truss_pos_120_metal"
 
 RELEASE_PREREQUISITES ?= signoff signoff-120 signoff-120-metal
+RELEASE_BAR_JOBS ?= 2
 release: $(RELEASE_PREREQUISITES)
 	mkdir -p $(BUILD_DIR)/release
-	pids=""; \
+	status=0; pids=""; \
 	for level in $(RELEASE_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD_DIR)/release/$$level \
 	        > $(BUILD_DIR)/release/$$level.log 2>&1 & pids="$$pids $$!"; \
+	    if [ $$(echo $$pids | wc -w) -ge $(RELEASE_BAR_JOBS) ]; then \
+	        for pid in $$pids; do wait $$pid || status=1; done; pids=""; \
+	    fi; \
 	done; \
-	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(RELEASE_LEVELS); do tail -n 1 $(BUILD_DIR)/release/$$level.log; done; \
 	exit $$status
