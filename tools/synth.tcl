@@ -27,6 +27,11 @@ link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# Constraints that only synthesis reads, where a level has them
+if {[info exists ::env(SYNTH_SDC_FILE)] && $::env(SYNTH_SDC_FILE) ne ""} {
+    read_sdc $::env(SYNTH_SDC_FILE)
+}
+
 # Register clock gates, where a level asks for them: the cell, the fewest and the most bits
 # behind one gate, and registers left out
 if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {

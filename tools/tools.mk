@@ -55,6 +55,8 @@ TOOLS_SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 #                       bits behind one gate. The equivalence check then reads the gates as
 #                       enables, by the hints that synthesis writes for them.
 #   NAME_CLOCK_GATE_EXCEPT  registers that get no inferred gate (optional)
+#   NAME_SYNTH_SDC      constraints that synthesis reads after NAME_SDC and layout does not
+#                       (optional)
 # and then runs $(eval $(call tool_rules,NAME)).
 # The targets are NAME-synth, NAME-equiv, NAME-equiv-fails, NAME-stage-STAGE (a stage of the
 # flow: floorplan, place, cts, route, finish, generate_abstract), and the files NAME_NETLIST
@@ -79,7 +81,7 @@ $(1)_LAYOUT_INPUTS = $$($(1)_CONFIG) $$(wildcard $$(dir $$($(1)_CONFIG))*.tcl $$
 
 $$($(1)_SYNTH_STAMP): FORCE
 	mkdir -p $$(@D)
-	{ sha256sum $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS); \
+	{ sha256sum $$($(1)_RTL) $$($(1)_SDC) $$($(1)_SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS); \
 	  echo "$$($(1)_DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_CLOCK_GATING) $$($(1)_CLOCK_GATE_EXCEPT)"; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
@@ -94,7 +96,8 @@ $$($(1)_NETLIST): $$($(1)_SYNTH_STAMP)
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	env DESIGN_NAME=$$($(1)_TOP) SYNTH_OUT_DIR=$$(@D) NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    VERILOG_FILES="$$(abspath $$($(1)_RTL))" RTL_INCLUDE_DIR=$$($(1)_INCLUDE_DIR) \
-	    SDC_FILE=$$(abspath $$($(1)_SDC)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	    SDC_FILE=$$(abspath $$($(1)_SDC)) SYNTH_SDC_FILE="$$(abspath $$($(1)_SYNTH_SDC))" \
+	    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    SLOW_LIB_FILES="$(TOOLS_SC_SLOW_LIB)" MACRO_SLOW_LIBS="$$($(1)_MACRO_LIBS)" \
 	    TECH_LEF=$(TOOLS_TECH_LEF) SC_LEF=$(TOOLS_SC_LEF) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	    DONT_USE_CELLS="$$($(1)_DONT_USE)" SYNTH_KEEP_MODULES="$$($(1)_KEEP_MODULES)" \
