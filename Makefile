@@ -20,6 +20,7 @@ include flow/truss_pos_120/truss_pos_120.mk
 -include flow/truss_pos_120_metal/truss_pos_120_metal.mk
 include scripts/digests.mk
 include scripts/power.mk
+include scripts/read_pins.mk
 -include eco/metal_bench.mk
 
 SHELL := /bin/bash

@@ -27,6 +27,10 @@ SPARE_NAME = re.compile(r"spare_(\w+?_r\d+c\d+)_(\w+)$")
 SPARE_REACH_UM = 150.0
 TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
 
+# Read register on the SRAM data outputs
+READ_PIN = "A_DOUT"
+READ_FLOP = re.compile(r"sg13g2_\w*dfrbp\w*$")
+
 # Targets of each level, from the plan
 TARGETS = {
     "score_tile": {
@@ -69,6 +73,21 @@ def read_lef_classes(paths):
                 elif name and words[:2] == ["END", name]:
                     name = None
     return classes
+
+
+def read_lef_pins(path, macro, prefix):
+    pins = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:2] == ["END", macro]:
+                break
+            elif inside and len(words) >= 2 and words[0] == "PIN" and words[1].startswith(prefix + "["):
+                pins.append(words[1])
+    return pins
 
 
 def read_def(path):
@@ -242,23 +261,91 @@ def check_spares(level, cells, misses):
                       % (far, SPARE_REACH_UM, worst[0], worst[1]))
 
 
+def check_read_pins(macros, components, nets, misses):
+    """Every SRAM data output drives the D pin of one flop and nothing else, so that no
+    hold mux or buffer sits on the read path."""
+    outputs = read_lef_pins(SRAM_LEF, SRAM, READ_PIN)
+    if not outputs:
+        misses.append("no %s pins in %s" % (READ_PIN, SRAM_LEF))
+    if not macros:
+        misses.append("no SRAM to check the read pins of")
+    output_nets = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance in macros and pin.startswith(READ_PIN + "["):
+                output_nets[(instance, pin)].append(net)
+
+    def describe(instance, pin):
+        if instance == "PIN":
+            return "port " + pin
+        return "%s %s (%s)" % (instance, pin, components.get(instance, ("no such instance",))[0])
+
+    single = 0
+    for macro in sorted(macros):
+        for output in outputs:
+            name = "%s %s" % (macro, output)
+            on_nets = output_nets.get((macro, output), [])
+            if not on_nets:
+                misses.append("read pin %s is on no net" % name)
+                continue
+            if len(on_nets) > 1:
+                misses.append("read pin %s is on %d nets: %s" % (name, len(on_nets), ", ".join(sorted(on_nets))))
+                continue
+            loads = [(instance, pin) for instance, pin in nets[on_nets[0]] if (instance, pin) != (macro, output)]
+            if len(loads) != 1:
+                misses.append("read pin %s drives %d pins instead of one: %s"
+                              % (name, len(loads), ", ".join(describe(*load) for load in loads) or "none"))
+                continue
+            instance, pin = loads[0]
+            master = components.get(instance, ("",))[0]
+            if pin != "D" or not READ_FLOP.match(master):
+                misses.append("read pin %s drives %s and no flop D pin" % (name, describe(instance, pin)))
+                continue
+            single += 1
+
+    total = len(macros) * len(outputs)
+    if total and single == total:
+        print("read pins: %d SRAM data outputs, each on one D pin" % total)
+    else:
+        print("read pins: %d of %d SRAM data outputs on one D pin alone" % (single, total))
+
+
+def verdict(title, misses):
+    for miss in misses:
+        print("MISS " + miss)
+    if misses:
+        print("%s: FAIL (%d misses)" % (title, len(misses)))
+        return 1
+    print("%s: PASS" % title)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", action="append", required=True)
+    parser.add_argument("--config", action="append", default=[])
     parser.add_argument("--floorplan", action="append", default=[])
     parser.add_argument("--spares", action="store_true", help="the level has spare cell clusters")
+    parser.add_argument("--read-pins", action="store_true",
+                        help="every SRAM data output drives one flop D pin and nothing else")
+    parser.add_argument("--only", choices=["read-pins"], help="run this rule alone, without the settings")
     args = parser.parse_args()
+    if not args.only and not args.config:
+        parser.error("--config is needed for the whole check")
     target = TARGETS[args.level]
     misses = []
 
-    sizes = read_lef_sizes([CELL_LEF, SRAM_LEF, IO_LEF])
     units, die, components, pins, nets, statuses = read_def(args.def_file)
+    macros = {name: comp for name, comp in components.items() if comp[0] == SRAM}
+    if args.only == "read-pins":
+        check_read_pins(macros, components, nets, misses)
+        return verdict("read-pin check of %s" % args.level, misses)
+
+    sizes = read_lef_sizes([CELL_LEF, SRAM_LEF, IO_LEF])
     settings = read_settings(args.config + args.floorplan)
 
     # macro placement and orientation
-    macros = {name: comp for name, comp in components.items() if comp[0] == SRAM}
     for name, orient in target["macros"].items():
         if name not in macros:
             misses.append("macro %s is missing" % name)
@@ -354,13 +441,10 @@ def main():
                 cells[name]["clock"] += " (port %s)" % ports[cells[name]["clock"]]
         check_spares(args.level, cells, misses)
 
-    for miss in misses:
-        print("MISS " + miss)
-    if misses:
-        print("floorplan check of %s: FAIL (%d misses)" % (args.level, len(misses)))
-        return 1
-    print("floorplan check of %s: PASS" % args.level)
-    return 0
+    if args.read_pins:
+        check_read_pins(macros, components, nets, misses)
+
+    return verdict("floorplan check of %s" % args.level, misses)
 
 
 if __name__ == "__main__":
