@@ -13,11 +13,14 @@ include scripts/checks.mk
 include scripts/ci_top.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include eco/lp.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
 include flow/score_tile_120/score_tile_120.mk
 include flow/truss_pos_120/truss_pos_120.mk
 -include flow/truss_pos_120_metal/truss_pos_120_metal.mk
+-include flow/score_tile_120_lp/score_tile_120_lp.mk
+-include flow/truss_pos_120_lp/truss_pos_120_lp.mk
 include scripts/digests.mk
 include scripts/power.mk
 include scripts/read_pins.mk
@@ -141,7 +144,17 @@ CI_120_STEPS := tile-120-ci check-floorplan-120 tile-120-ci-views truss_pos_120-
 CI_METAL_STEPS := truss_pos_120_metal-synth truss_pos_120_metal-equiv truss_pos_120_metal-equiv-fails \
 	check-metal-saturation check-metal-saturation-fails
 
-CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS) $(CI_METAL_STEPS)
+# The low-power revision's cheap steps: its tile through global placement with the floorplan
+# and read-pin checks, both levels' synthesis and equivalence, early sign-off of the top, and
+# the saturation run on its RTL
+.PHONY: early-120-lp
+early-120-lp: tile-120-lp-ci-views truss_pos_120_lp-synth
+	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --early $(truss_pos_120_lp_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120_lp
+
+CI_LP_STEPS := tile-120-lp-ci check-floorplan-120-lp check-read-pins-fails tile-120-lp-ci-views \
+	truss_pos_120_lp-synth truss_pos_120_lp-equiv early-120-lp check-lp-saturation
+
+CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS) $(CI_METAL_STEPS) $(CI_LP_STEPS)
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 ci: $(CI_STEPS)
@@ -295,13 +308,65 @@ signoff-120-metal: signoff-top-120-metal signoff-idle-120-metal
 	$(MAKE) metal-own-checks
 	$(MAKE) metal-own-checks-fail
 
+# The grade's low-power revision at both levels: layouts, sign-off, the idle runs and the own
+# checks on the revision's layouts, whose inputs the variables below point to
+LP_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_lp CHECK_TILE_RESULTS=$(score_tile_120_lp_RESULTS) \
+	CHECK_TOP_RESULTS=$(truss_pos_120_lp_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_lp_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_120_lp_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_LP_VIEW_DIR) \
+	CHECK_SRAM_LIBERTY=$(SCORE_TILE_120_LP_LIBERTY) FLAT_FUNC_SDC="$(TRUSS_POS_120_SDC_FILES)" \
+	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_120_lp SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_120_lp \
+	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120_lp.idle \
+	SIGNOFF_TOP_IDLE_OUT=$(BUILD_DIR)/signoff/truss_pos_120_lp.idle \
+	READ_OFFSET_RESULTS=$(score_tile_120_lp_RESULTS) \
+	READ_OFFSET_SPEF=$(BUILD_DIR)/signoff/score_tile_120_lp/parasitics/slow_1p08V_125C.spef
+
+.PHONY: signoff-tile-120-lp signoff-top-120-lp signoff-idle-120-lp lp-own-checks lp-own-checks-fail \
+	lp-four-state-fails signoff-120-lp release-120-lp
+
+signoff-tile-120-lp: score_tile_120_lp-gds
+	$(SIGNOFF) run signoff/score_tile_120_lp.toml $(SIGNOFF_RECORD)
+
+signoff-top-120-lp: signoff-tile-120-lp truss_pos_120_lp-gds
+	$(SIGNOFF) run signoff/truss_pos_120_lp.toml $(SIGNOFF_RECORD)
+
+signoff-idle-120-lp:
+	$(SIGNOFF) run signoff/score_tile_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120_lp.idle
+	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120_lp.idle
+
+lp-own-checks: lp-src
+	mkdir -p $(BUILD_DIR)/checks_120_lp/four_state
+	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120_lp/four_state,--design designs/truss_pos_120_lp.json)
+	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
+	    check-utilization check-clocks check-flat-timing check-read-offset $(LP_CHECK_VARS)
+	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv check-lp-saturation check-lp-saturation-full
+
+# Four-state on the revision's design file, with stat_busy's reset taken out
+LP_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120_lp/four_state_bad
+lp-four-state-fails: lp-src
+	rm -rf $(LP_FOUR_STATE_BAD) && mkdir -p $(LP_FOUR_STATE_BAD)
+	sed '/^ *stat_busy <= 1.b0;$$/d' $(LP_RTL)/register_file.sv > $(LP_FOUR_STATE_BAD)/register_file.sv
+	! cmp -s $(LP_RTL)/register_file.sv $(LP_FOUR_STATE_BAD)/register_file.sv
+	$(PYTHON) scripts/design_with_file.py --design designs/truss_pos_120_lp.json \
+	    --replace $(LP_FOUR_STATE_BAD)/register_file.sv --out $(LP_FOUR_STATE_BAD)/design.json
+	@$(call must_fail,$(call FOUR_STATE_RUN,$(LP_FOUR_STATE_BAD),--design $(LP_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
+
+lp-own-checks-fail: lp-four-state-fails
+	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails $(LP_CHECK_VARS)
+	$(MAKE) score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails check-metal-saturation-fails
+
+signoff-120-lp: signoff-top-120-lp signoff-idle-120-lp
+	$(MAKE) lp-own-checks
+	$(MAKE) lp-own-checks-fail
+
 # Release bars on every level, once every level has passed
 # The runs read finished results only, so they may run side by side, but a whole run takes
 # up to 8 GB at the top: they go RELEASE_BAR_JOBS at a time. Each keeps its own log, and the
 # target fails if any run fails.
-# The released design's four levels and the grade's two can also be released apart, each
-# from its own clone, side by side.
-RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120 truss_pos_120_metal
+# The released design's four levels, the grade's three and the low-power revision's two can
+# also be released apart, each from its own clone, side by side.
+RELEASE_LEVELS ?= score_tile truss_pos score_tile_eco truss_pos_eco score_tile_120 truss_pos_120 truss_pos_120_metal \
+	score_tile_120_lp truss_pos_120_lp
 
 release-released:
 	$(MAKE) release RELEASE_PREREQUISITES=signoff RELEASE_LEVELS="score_tile truss_pos score_tile_eco truss_pos_eco"
@@ -310,7 +375,10 @@ release-120:
 	$(MAKE) release RELEASE_PREREQUISITES="signoff-120 signoff-120-metal" \
 	    RELEASE_LEVELS="score_tile_120 truss_pos_120 truss_pos_120_metal"
 
-RELEASE_PREREQUISITES ?= signoff signoff-120 signoff-120-metal
+release-120-lp:
+	$(MAKE) release RELEASE_PREREQUISITES=signoff-120-lp RELEASE_LEVELS="score_tile_120_lp truss_pos_120_lp"
+
+RELEASE_PREREQUISITES ?= signoff signoff-120 signoff-120-metal signoff-120-lp
 RELEASE_BAR_JOBS ?= 2
 release: $(RELEASE_PREREQUISITES)
 	mkdir -p $(BUILD_DIR)/release

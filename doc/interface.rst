@@ -247,6 +247,16 @@ each of them. A read of ``DROPS`` that meets a dropped frame returns the count
 before that frame or the count after it, and once the count is 0xFFFF it
 returns 0xFFFF either way.
 
+Low-power revision
+------------------
+
+The low-power revision of the 120 MHz grade (``truss_pos_120_lp`` with its tile
+``score_tile_120_lp``) has the metal revision's ports, cycle behaviour, clocks,
+registers and table layout, and its ``ID`` reads 0x7107 as the metal
+revision's does, since ``ID`` names the register-level function. Only the way
+registers are clocked inside the chip changed. Its die, pad ring, pad
+assignment and tile places are the grade's.
+
 Event input
 -----------
 

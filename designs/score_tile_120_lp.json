@@ -1,0 +1,105 @@
+{
+ "top": "score_tile",
+ "files": [
+  "build/lp/src/rtl/truss_pkg.sv",
+  "build/lp/src/rtl/truss_sram.sv",
+  "build/lp/src/rtl/truss_clock_gate_row.sv",
+  "build/lp/src/rtl/tile_bank.sv",
+  "build/lp/src/rtl/tile_lane.sv",
+  "build/lp/src/rtl/score_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "truss_pos_tb",
+  "files": [
+   "build/lp/src/rtl/truss_sync.sv",
+   "build/lp/src/rtl/truss_reset_sync.sv",
+   "build/lp/src/rtl/truss_clock_gate.sv",
+   "build/lp/src/rtl/truss_clock_mux.sv",
+   "build/lp/src/rtl/truss_pad_in.sv",
+   "build/lp/src/rtl/truss_pad_out.sv",
+   "build/lp/src/rtl/clock_reset.sv",
+   "build/lp/src/rtl/event_receiver.sv",
+   "build/lp/src/rtl/event_fifo.sv",
+   "build/lp/src/rtl/event_buffer.sv",
+   "build/lp/src/rtl/search_address.sv",
+   "build/lp/src/rtl/search_walker.sv",
+   "build/lp/src/rtl/search_correction.sv",
+   "build/lp/src/rtl/search_sequencer.sv",
+   "build/lp/src/rtl/compare_tree.sv",
+   "build/lp/src/rtl/gate_control.sv",
+   "build/lp/src/rtl/result_fifo.sv",
+   "build/lp/src/rtl/result_serializer.sv",
+   "build/lp/src/rtl/result_path.sv",
+   "build/lp/src/rtl/spi_slave.sv",
+   "build/lp/src/rtl/spi_registers.sv",
+   "build/lp/src/rtl/register_file.sv",
+   "build/lp/src/rtl/table_writer.sv",
+   "build/lp/src/rtl/truss_pos.sv",
+   "build/lp/src/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+   "build/lp/src/tb/truss_tb_pkg.sv",
+   "build/lp/src/tb/event_sender.sv",
+   "build/lp/src/tb/spi_host.sv",
+   "build/lp/src/tb/result_receiver.sv",
+   "build/lp/src/tb/truss_pos_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "build/lp/src/tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=idle +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=edges +tables=build/lp/src/tests/cases/tables/ties +cases=build/lp/src/tests/cases",
+   "+test=stall +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=fifo +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=spi +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=rewrite +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=reset_pin +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=soft_reset +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=test_mode +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=correction +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases",
+   "+test=correction_writes +tables=build/lp/src/tests/cases/tables/crystal +cases=build/lp/src/tests/cases"
+  ],
+  "instance": "dut.u_tile0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/truss_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/score_tile_120_lp/config.mk",
+  "sdc": [
+   "constraints/grade_120.sdc",
+   "constraints/score_tile.sdc",
+   "flow/eco/score_tile_eco.sdc",
+   "constraints/score_tile_120.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "doc/plan.rst",
+   "doc/interface.rst"
+  ]
+ }
+}
