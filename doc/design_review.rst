@@ -15,6 +15,15 @@ metal-only revision of its top. The lesser points of that round were taken into
 the plan as they stood: the metal copy is built on the grade's exact RTL, the
 metal bench patch changes only the expected ID and adds the saturation run, and
 the clusters hold a nand4 and a nor4 for wide detects.
+
+P1 to P3 are the review of the grade's low-power revision, whose goals were
+derived from one tile's measured workload breakdown. Its lesser points were
+taken into the plan: the spare flops stay as in the grade's base, since their
+idle cost was overstated and does not touch the workload goals, the SRAM hold
+delay cells stay, since they barely switch in the workload, and the tile goal is
+written from its own rule on the unrounded figures (12.26 mW), the top's as
+75.72 mW.
+
 Bench runs are named by their ``+test`` plusarg (see the verification plan).
 
 .. list-table::
@@ -363,6 +372,45 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
        outside CI.
      - ``make check-metal-saturation`` with its companion on the grade's RTL,
        and ``make check-metal-saturation-full``
+   * - P1
+     - The enable rule would have left the largest groups ungated. A gate's
+       enable is timed at the gate's clock pin, which leads its flops' clock
+       by the gate (0.3 to 0.6 ns at slow), so an enable that arrives with its
+       data always has less slack than the data. A rule of enable slack
+       against data slack drops the table write strobe and the running-best
+       compare, and what is left saves about 0.5 of the tile's 1.30 mW.
+     - serious
+     - Each inferred gate's enable setup slack at the gate, at slow with OCV
+       and uncertainty, must be at least the grade flow's setup margin (0 ns);
+       a group that misses it keeps its multiplexer or has its enable retimed.
+     - ``make check-clock-gates``, which lists every gate with its fanout and
+       enable slack and fails below the margin (companion: a gate's enable
+       behind delay cells), and sign-off's timing
+   * - P2
+     - An enable on the read register without its gate puts a multiplexer on
+       ``A_DOUT``. The register reloads at every edge, so gating it needs an
+       RTL enable, and if the gate were dropped to keep the offset
+       construction, synthesis would build the enable as a hold multiplexer.
+       The read path needs 8.30 of 8.333 ns before the offset, and a mux2_1
+       adds about 0.25 ns.
+     - serious
+     - The read register is left out of inference. It is gated only by gates
+       that the RTL places, which are themselves the offset element, and the
+       enable and the gates are added or dropped together.
+     - The floorplan check's read-pin rule (every ``A_DOUT`` pin drives one
+       flop's D pin and nothing else), seen to fail on copies with a
+       multiplexer input there (``check-read-pins-fails``), and the
+       read-offset check
+   * - P3
+     - One gate cannot drive a wide group. sg13g2_slgcp_1's output has a
+       0.3 pF limit, the 128 read-register clock pins alone load about
+       0.38 pF, and buffering below one gate across 784 um adds about 0.6 ns.
+       Clones made in layout have no equivalence hint.
+     - serious
+     - Synthesis infers gates with a limit of 8 to 16 flops, so every gate
+       comes from synthesis, sits beside its flops and has its hint.
+     - ``make check-clock-gates`` (at most eight flops a gate, companion with
+       nine), and the equivalence checks at both levels
 
 The same work found these sound: the bank hash at every clamped centre (16, 4
 and 9 points per bank), the two-slot schedule (58 to 59 cycles per event at

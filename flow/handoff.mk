@@ -1,4 +1,5 @@
-# Hand-off views of the frozen design, of the ECO, of the 120 MHz grade and of its metal revision
+# Hand-off views of the frozen design, of the ECO, of the 120 MHz grade, of its metal revision
+# and of its low-power revision
 
 HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
 PROJECT_ROOT ?= $(abspath $(HANDOFF_SCRIPTS)/../..)
@@ -114,6 +115,27 @@ HANDOFF_metal_SIGNOFF_TOP_IDLE := $(BUILD_DIR)/signoff/truss_pos_120_metal.idle
 HANDOFF_metal_SIGNOFF_TILE := $(HANDOFF_g120_SIGNOFF_TILE)
 HANDOFF_metal_SIGNOFF_TILE_IDLE := $(HANDOFF_g120_SIGNOFF_TILE_IDLE)
 
+# Low-power revision of the grade: its own top on its own tiles, with the grade's
+# constraints
+HANDOFF_lp_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120_lp/orfs/results/$(PLATFORM)/truss_pos/base
+HANDOFF_lp_TOP_GDS := $(BUILD_DIR)/truss_pos_120_lp/final/truss_pos.gds
+HANDOFF_lp_TOP_DEF := $(HANDOFF_lp_TOP_RESULTS)/6_final.def
+HANDOFF_lp_TOP_ODB := $(HANDOFF_lp_TOP_RESULTS)/6_final.odb
+HANDOFF_lp_TOP_NETLIST := $(HANDOFF_lp_TOP_RESULTS)/6_final.v
+HANDOFF_lp_TOP_SDC_func := $(BUILD_DIR)/truss_pos_120_lp/constraints.sdc
+HANDOFF_lp_TOP_SDC_shift := $(HANDOFF_g120_TOP_SDC_shift)
+HANDOFF_lp_TILE_RESULTS := $(BUILD_DIR)/score_tile_120_lp/orfs/results/$(PLATFORM)/score_tile/base
+HANDOFF_lp_TILE_GDS := $(HANDOFF_lp_TILE_RESULTS)/6_final.gds
+HANDOFF_lp_TILE_DEF := $(HANDOFF_lp_TILE_RESULTS)/6_final.def
+HANDOFF_lp_TILE_NETLIST := $(HANDOFF_lp_TILE_RESULTS)/6_final.v
+HANDOFF_lp_TILE_VIEWS := $(BUILD_DIR)/score_tile_120_lp/views
+HANDOFF_lp_TILE_SDC := $(BUILD_DIR)/score_tile_120_lp/constraints.sdc
+HANDOFF_lp_SRAM_SLOW := $(BUILD_DIR)/score_tile_120_lp/orfs/liberty/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_lp_SIGNOFF_TOP := $(BUILD_DIR)/signoff/truss_pos_120_lp
+HANDOFF_lp_SIGNOFF_TOP_IDLE := $(BUILD_DIR)/signoff/truss_pos_120_lp.idle
+HANDOFF_lp_SIGNOFF_TILE := $(BUILD_DIR)/signoff/score_tile_120_lp
+HANDOFF_lp_SIGNOFF_TILE_IDLE := $(BUILD_DIR)/signoff/score_tile_120_lp.idle
+
 # The files that each level's sign-off run must have read, as they are now
 HANDOFF_TILE_VIEW_FILES := score_tile.lef score_tile_slow.lib score_tile_typ.lib score_tile_fast.lib
 HANDOFF_frozen_TOP_SIGNED ?= $(HANDOFF_frozen_TOP_DEF) $(HANDOFF_frozen_TOP_GDS) $(HANDOFF_frozen_TILE_GDS) \
@@ -128,9 +150,12 @@ HANDOFF_g120_TILE_SIGNED ?= $(HANDOFF_g120_TILE_DEF) $(HANDOFF_g120_TILE_GDS)
 HANDOFF_metal_TOP_SIGNED ?= $(HANDOFF_metal_TOP_DEF) $(HANDOFF_metal_TOP_GDS) $(HANDOFF_metal_TILE_GDS) \
 	$(addprefix $(HANDOFF_metal_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
 HANDOFF_metal_TILE_SIGNED ?= $(HANDOFF_g120_TILE_SIGNED)
+HANDOFF_lp_TOP_SIGNED ?= $(HANDOFF_lp_TOP_DEF) $(HANDOFF_lp_TOP_GDS) $(HANDOFF_lp_TILE_GDS) \
+	$(addprefix $(HANDOFF_lp_TILE_VIEWS)/,$(HANDOFF_TILE_VIEW_FILES))
+HANDOFF_lp_TILE_SIGNED ?= $(HANDOFF_lp_TILE_DEF) $(HANDOFF_lp_TILE_GDS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-g120 handoff-metal handoff-fails
-handoff: handoff-frozen handoff-eco handoff-g120 handoff-metal
+.PHONY: handoff handoff-frozen handoff-eco handoff-g120 handoff-metal handoff-lp handoff-fails
+handoff: handoff-frozen handoff-eco handoff-g120 handoff-metal handoff-lp
 
 # A sign-off run has no make rule: make signoff runs them all.
 $(BUILD_DIR)/signoff/%/report.json:
@@ -250,6 +275,7 @@ $(eval $(call handoff_rules,frozen))
 $(eval $(call handoff_rules,eco))
 $(eval $(call handoff_rules,g120))
 $(eval $(call handoff_rules,metal))
+$(eval $(call handoff_rules,lp))
 
 # The checks of the hand-off must also be seen to fail: a sign-off report whose DEF is not
 # the handed-off one, and a pad ring whose first two event data pads trade places.

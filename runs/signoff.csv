@@ -31,6 +31,22 @@ score_tile_120,setup_slack_ns,0.158727
 score_tile_120,synth_cells,4729
 score_tile_120,timed_endpoints,5432
 score_tile_120,wire_length_um,311022
+score_tile_120_lp,bench_event_interval_cycles,57.8
+score_tile_120_lp,bench_idle_end_ns,25231
+score_tile_120_lp,bench_idle_start_ns,231
+score_tile_120_lp,bench_lone_event_latency_cycles,100.6
+score_tile_120_lp,cell_area_um2,110049
+score_tile_120_lp,core_area_um2,239230
+score_tile_120_lp,die_area_um2,826708
+score_tile_120_lp,excepted_endpoints,0
+score_tile_120_lp,exceptions,4
+score_tile_120_lp,hold_slack_ns,0.101147
+score_tile_120_lp,period_ns,8.333
+score_tile_120_lp,power_mw,12.1322
+score_tile_120_lp,setup_slack_ns,0.261367
+score_tile_120_lp,synth_cells,4304
+score_tile_120_lp,timed_endpoints,5612
+score_tile_120_lp,wire_length_um,305074
 score_tile_eco,bench_event_interval_cycles,57.8
 score_tile_eco,bench_idle_end_ns,28815
 score_tile_eco,bench_idle_start_ns,251

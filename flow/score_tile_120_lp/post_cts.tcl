@@ -12,9 +12,9 @@ set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set gate_master sg13g2_slgcp_1
 set gates_per_trunk 4
 set fanout_limit 8
-# Trunks are size 8 whatever the SRAM's driver is, so that a trunk's wire along its four
-# gates adds little to the offset.
-set trunk_sizes {0 sg13g2_buf_8 1 sg13g2_inv_8}
+# Trunks are size 4 whatever the SRAM's driver is: with four gates each they kept the
+# offset within 0.25 ns, and size 8 trunks cost 0.12 mW (run tile-lp-3).
+set trunk_sizes {0 sg13g2_buf_4 1 sg13g2_inv_4}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -245,7 +245,7 @@ while {$removed} {
 }
 
 # Clock leaves sized for power
-set ::clock_leaf_span 100.0
+set ::clock_leaf_span 150.0
 source [file join [file dirname [info script]] .. common clock_leaves.tcl]
 
 # Port budgets after the clock tree
