@@ -23,6 +23,7 @@ include flow/truss_pos_120/truss_pos_120.mk
 -include flow/truss_pos_120_lp/truss_pos_120_lp.mk
 include scripts/digests.mk
 include scripts/power.mk
+include scripts/clock_gates.mk
 include scripts/read_pins.mk
 -include eco/metal_bench.mk
 
@@ -320,6 +321,12 @@ LP_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_lp CHECK_TILE_RESULTS=$(sco
 	READ_OFFSET_RESULTS=$(score_tile_120_lp_RESULTS) \
 	READ_OFFSET_SPEF=$(BUILD_DIR)/signoff/score_tile_120_lp/parasitics/slow_1p08V_125C.spef
 
+# The clock-gate check on the revision's top, whose libraries are the pads' and the tiles'
+LP_TOP_CLOCK_GATES = CLOCK_GATES_RESULTS=$(truss_pos_120_lp_RESULTS) \
+	CLOCK_GATES_SPEF=$(BUILD_DIR)/signoff/truss_pos_120_lp/parasitics/slow_1p08V_125C.spef \
+	CLOCK_GATES_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(SCORE_TILE_120_LP_VIEW_DIR)/score_tile_slow.lib" CLOCK_GATES_WORK=$(BUILD_DIR)/checks_120_lp/clock_gates_top
+
 .PHONY: signoff-tile-120-lp signoff-top-120-lp signoff-idle-120-lp lp-own-checks lp-own-checks-fail \
 	lp-four-state-fails signoff-120-lp release-120-lp
 
@@ -338,6 +345,9 @@ lp-own-checks: lp-src
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120_lp/four_state,--design designs/truss_pos_120_lp.json)
 	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
 	    check-utilization check-clocks check-flat-timing check-read-offset $(LP_CHECK_VARS)
+	$(MAKE) check-clock-gates $(LP_CHECK_VARS)
+	$(MAKE) check-clock-gates $(LP_CHECK_VARS) $(LP_TOP_CLOCK_GATES)
+	$(MAKE) check-floorplan-120-lp check-top-spares-120-lp
 	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv check-lp-saturation check-lp-saturation-full
 
 # Four-state on the revision's design file, with stat_busy's reset taken out
@@ -352,8 +362,9 @@ lp-four-state-fails: lp-src
 
 lp-own-checks-fail: lp-four-state-fails
 	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
-	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails $(LP_CHECK_VARS)
-	$(MAKE) score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails check-metal-saturation-fails
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails \
+	    check-clock-gates-fails $(LP_CHECK_VARS)
+	$(MAKE) check-read-pins-fails score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails check-metal-saturation-fails
 
 signoff-120-lp: signoff-top-120-lp signoff-idle-120-lp
 	$(MAKE) lp-own-checks

@@ -594,6 +594,16 @@ Other weaknesses found while testing, and not closed:
 * The layer digests say which layers changed, not where. They are sums of
   per-shape hashes, which guard against accidental change, not against a
   change made on purpose to cancel in the sum.
+* The clock-gate check counts flops alone against the limit of eight. A scan
+  lockup latch on a gated clock is listed among the other sinks but not
+  counted, so a gate with eight flops and a lockup latch drives nine clock
+  pins and passes (three inferred gates at the top). The enable slack of an
+  instantiated gate is listed but held to the margin only by sign-off's
+  timing, and hold at the gates is left to sign-off. Its companions keep the
+  real layout's parasitics, so the added delay gates and the joined clock pins
+  have no extracted wire. The limit of eight flops holds for inferred gates
+  only: the released design's root and FIFO entry gates drive trees of up to
+  176 flops by design.
 * The metal layout stage holds every other net's wire shape by shape. That
   comparison is a stop inside the stage, seen to catch a held net moved by a
   hold repair's routing in a trial with a 0.3 ns margin
@@ -724,6 +734,31 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        (``check-read-offset-late-fails``), a copy of the grade's routed tile
        whose read registers' leaf buffers are made delay gates
        (``sg13g2_dlygate4sd3_1``), with the same parasitics.
+   * - ``check-clock-gates``
+     - The low-power revision's register clock gates (``sg13g2_slgcp_1``) on a
+       routed level, at slow with 5% OCV, clock uncertainty and sign-off's slow
+       parasitics. For every gate it follows the gated clock through buffers
+       and inverters and lists the flops behind it with their register groups
+       (the RTL name without bit index), its other sinks (a tile's clock pin, a
+       lockup latch, further gates) and the setup slack of its enable at the
+       gate's GATE pin with the path's startpoint, in a table
+       (``clock_gates.rst`` and ``clock_gates.tsv``). A gate inside a clock-gate
+       wrapper (``*.u_cell``) counts as instantiated, every other one as
+       inferred. It fails when an inferred gate's enable slack is below the
+       grade flow's setup margin (0 ns, since the grade's flows set no
+       ``SETUP_SLACK_MARGIN``; the revision's tile flow aims 0.05 ns above
+       it), when an inferred gate drives more than eight flops, when
+       a gate has nothing behind it or no timed enable, when a gated clock
+       reaches anything but a clock pin, and on more than 50 drivers without
+       parasitics, where outputs that drive nothing and the drivers of port
+       nets are not counted.
+     - A copy of the tile in which the inferred gate with the least enable
+       slack takes its enable through delay gates (``sg13g2_dlygate4sd3_1``),
+       one more until it misses by 1 ns without parasitics
+       (``check-clock-gates-late-fails``, which must name that gate), and a
+       copy in which free-running flops are joined to the gated clock of the
+       inferred gate with the most flops until it drives nine
+       (``check-clock-gates-fanout-fails``). Both keep the real parasitics.
    * - ``check-floorplan``
      - In CI, holds the placed design and the flow's settings to the plan's
        floorplan and scan targets. For the 120 MHz grade's tile
@@ -897,6 +932,25 @@ The read offset now comes within 0.011 ns of the check's upper bound of
 0.3 ns on the grade's base with spares, against 0.275 ns on release 1.1's grade
 tile. The upper companion was run on release 1.1's grade tile, where the delay
 gates gave 0.749 to 0.793 ns.
+
+The clock-gate check belongs to the low-power revision. On the routed tile of
+run tile-lp-5 with its sign-off parasitics it passed: 55 inferred gates drive
+6 to 8 flops each (404 in all) and the 32 read-register gates 4 each. The
+worst inferred enable slack is +0.868 ns, at the two gates of ``u_lane.tag``
+whose enable comes from ``rd_en``, against a margin of 0 ns. The companions
+failed on that tile as they should: four delay gates took ``clockgate$_36`` to
+-1.617 ns with the parasitics, and one spare flop joined to ``clockgate$_1``
+made it drive nine.
+
+On the routed top (run top-lp-4) the 153 inferred gates drive 4 to 8 flops
+each (1,166 in all), and their worst enable slack is +2.684 ns
+(``clockgate$_60``, from the sequencer's ``state``). The tile gates drive their
+tile's clock pin alone, and the three spine gates (buffer, search and result)
+drive 1, 5 and 8 flops and 65, 61 and 18 inferred gates. Five gates of the
+released design drive a clock tree, each of the four event FIFO entry gates
+176 flops and the table writer's data gate 140, as they were signed off in
+release 1.2. A first version of the check held these to eight flops too and
+failed on them, and the limit now applies to inferred gates alone.
 
 Sign-off
 --------
