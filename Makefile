@@ -23,6 +23,7 @@ include flow/truss_pos_120/truss_pos_120.mk
 -include flow/truss_pos_120_lp/truss_pos_120_lp.mk
 include scripts/digests.mk
 include scripts/power.mk
+include scripts/kit_decks.mk
 include scripts/clock_gates.mk
 include scripts/read_pins.mk
 -include eco/metal_bench.mk
