@@ -689,3 +689,21 @@ grade's, to build/handoff/metal/. The top's GDS, LEF, netlist, parasitics and
 reports are the metal revision's own (build/truss_pos_120_metal/), and the
 tile's views are the grade's (build/score_tile_120/), since the tiles did not
 change. The constraints are the grade's.
+
+Low-power revision
+------------------
+
+The low-power revision is the grade laid out again with register clock gates,
+for less power in the sustained workload. Its package, pads, pad assignment,
+die, tile places and constraints are the grade's, and its ports, registers and
+``ID`` (0x7107) are the metal revision's, so the pad tables, supplies,
+start-up, port budgets and software of the metal revision hold for it
+unchanged. The tile's and the top's netlists, layouts and timing views are its
+own.
+
+``make handoff-lp`` writes its views, under the same file names as the
+grade's, to build/handoff/lp/: the chip GDS and LEF, the tile's GDS, LEF and
+Liberty at the three corners, both levels' netlists and parasitics, the
+constraints of each mode, the pad list, and the timing, power and IR reports.
+The tile's Liberty views were written one corner to a session, as the grade's
+are.

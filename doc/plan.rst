@@ -1446,3 +1446,201 @@ removed, moved or resized. Its rebuilt item compares the rebuilt base's digests
 with the committed ones, and its fault ``base_cell_moved`` shows that item
 failing on a base with one cell moved. The tiles are the grade's, so the
 revision has no tile configuration.
+
+Low-power revision
+------------------
+
+The low-power revision is the 120 MHz grade with the same function, clocks,
+die, pad ring, pad assignment, tile places and spare clusters, and less
+standard-cell power in the sustained workload. Its levels are
+``score_tile_120_lp`` (placed four times as ``u_tile0`` to ``u_tile3``) and
+``truss_pos_120_lp``. It starts from the metal revision's copy of the RTL, so
+``DROPS`` saturates and ``ID`` reads 0x7107, and the metal revision's bench
+checks it unchanged. The grade's and the released configurations keep their
+sources, scripts and results.
+
+Goals
+~~~~~
+
+Both goals come from the grade's workload runs of release 1.2 and take 15% off
+the standard-cell share, since SRAM power is set by the search (every point of
+a level is read once) and pad power by the result link's 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade, release-1.2 run
+     - Goal (``power_mw``)
+   * - ``score_tile_120_lp``
+     - 13.547 mW: SRAMs 4.999, cells 8.549
+     - 4.999 + 0.85 x 8.549 = 12.265, held at 12.26 mW
+   * - ``truss_pos_120_lp``
+     - 82.78 mW: four tiles 54.19, pads 15.71, top cells 12.89 (cells of both
+       levels 47.08)
+     - 82.78 - 0.15 x 47.08 = 75.72 mW
+
+The figures are the power check's workload run at 8.333 ns with extracted
+parasitics, the same locked bench and the same SRAM and pad models, so they
+compare like with like. Activity comes from a run without cell delays, so
+nothing that only cuts glitches is credited. The idle ratio stays at most 15%
+of the new workload figure.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` (``scripts/power_breakdown.py``) tallies a sign-off
+power run by class and by register group. A group's load rate is the rate of
+changes of its flops' outputs per clock edge that reaches them, which is a
+lower bound of the rate of loads. The grade's runs (release 1.2) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile (mW)
+     - Top's own cells (mW)
+   * - flops
+     - 5.106
+     - 6.595
+   * - clock buffers and gates
+     - 1.542
+     - 3.937
+   * - delay cells
+     - 0.025
+     - 0.034
+   * - spares
+     - 0.040
+     - 0.204
+   * - other logic
+     - 1.835
+     - 2.116
+   * - standard cells
+     - 8.549
+     - 12.886
+
+A flop costs about 6 uW at 120 MHz whatever its data does, so the clock pins
+set the figure. The groups that load rarely or hold their value are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Flops
+     - mW
+     - Mean load rate
+   * - tile
+     - ``u_bank.write_data``, ``write_address``
+     - 138
+     - 0.722
+     - 0 (table writes only)
+   * - tile
+     - ``u_bank.point`` (read register)
+     - 128
+     - 0.704
+     - 0.19 (a read every other cycle)
+   * - tile
+     - ``u_lane.tag``
+     - 98
+     - 0.532
+     - 0.17
+   * - tile
+     - running and event bests (``slot_best_*``, ``best_*``)
+     - 105
+     - 0.445
+     - 0.02
+   * - tile
+     - ``negated_sum_term``, ``read_correction``
+     - 70
+     - 0.384
+     - 0.19 and 0
+   * - top
+     - ``u_event_buffer.slot_counts``
+     - 320
+     - 1.345
+     - 0.003 (once per event)
+   * - top
+     - ``u_search_correction.slot_correction``, ``rd_correction``
+     - 192
+     - 0.958
+     - 0
+   * - top
+     - ``u_compare_tree`` scores and coordinates
+     - 224
+     - 0.953
+     - 0.01
+   * - top
+     - ``u_register_file.depth_correction``
+     - 64
+     - 0.330
+     - 0
+   * - top
+     - ``u_result_path.u_fifo.entry``
+     - 128
+     - 0.168
+     - 0.01
+
+The tile's product, count, adder-tree and accumulator registers (298 flops,
+2.3 mW) load every cycle while the lanes search, which is 96.5% of the
+workload, and the top's ``cnt_data`` broadcast (80 flops) likewise. Their clock
+pins cannot be spared.
+
+Measures
+~~~~~~~~
+
+In the order of their saving:
+
+* Register clock gates inferred by synthesis (``NAME_CLOCK_GATING``), with
+  sg13g2_slgcp_1, at least four bits to an enable and at most eight flops to a
+  gate (synthesis keeps to the cell's fanout limit). The tile gets 55 gates for
+  404 bits, the top 153 for 1,166. Every gate sits beside its flops and has
+  its hint, so both levels' equivalence checks read the gates as enables. The
+  layout moves every inferred gate's test enable from synthesis's tie cell to
+  ``scan_en``, so every flop shifts. Expected: the tile's write path and bests
+  (about 1.1 mW less their gates), the top's groups above (about 3 mW).
+* RTL enables where a register reloads a value that nothing reads
+  (``eco/lp_rtl.patch`` on the metal copy). A read tag's fields load only with
+  a valid read, and the depth correction and the three preload stages only
+  behind their read's tag. Each port keeps its cycle behaviour, which the
+  locked bench and both levels' equivalence checks confirm. Expected about
+  0.3 mW, measured 0.31 mW before the gates' own cost.
+* The read register behind gates that the RTL places (P2). A row of 32 gates
+  of four bits each, on the registered read enable, is the offset element: each
+  SRAM's clock driver gets a branch twin above it and four trunks of four gates
+  each along the pin edge. Eight bits to a gate would have halved the gates,
+  but sg13g2_slgcp_1 then drove its flops with 171 ps of slew at typ against
+  the limit of 150 (run tile-lp-1). The gates save 0.24 mW of the register's
+  clock pins and cost most of it back; without them (run tile-lp-4) the tile
+  drew 0.06 mW more.
+* Clock leaves sized for power. The tree builder drives most leaves with buf_8
+  or inv_8, whose internal power was half of the tile's tree, so a leaf whose
+  loads lie within 150 um (tile) or 100 um (top) takes the size 4 cell. The
+  slew limit and the port budgets still hold after the repair that follows.
+* Sizing recovery after global routing was tried on paths with more than
+  0.15 ns of slack. The router took its own changes back (no cell resized) and
+  added 13 hold buffers, and the flow's own recovery step stops on STA-0103
+  with two corners loaded, so the revision has none.
+
+SRAM hold delay cells and spare flops stay as in the grade's base.
+
+Hazards and checks
+~~~~~~~~~~~~~~~~~~
+
+An inferred gate's enable is timed at the gate's clock pin, which leads its
+flops by the gate and its buffers. ``make check-clock-gates`` lists every gate
+with its flops, their groups and its enable's setup slack at slow with OCV and
+uncertainty, and fails on an inferred gate below the grade flow's margin
+(0 ns) or a gate with more than eight flops. The top's synthesis reads
+``constraints/truss_pos.synth.sdc`` after the functional constraints: it
+times ``test_mode`` and removes ``rst_n``'s one-period bound, because
+synthesis infers no gate behind a clear that it takes as untimed, and every
+clear at the top comes from ``rst_n`` through its pad and the reset bypass.
+Layout and sign-off read the functional constraints unchanged.
+
+The read register's offset is checked after each layout (``check-read-offset``,
+planned 0.15 to 0.3 ns), and the floorplan check's read-pin rule confirms that
+every ``A_DOUT`` pin drives one D pin and nothing else. Flat timing across both
+levels, the scan chains and the four-state check after reset run on the
+revision as on the grade. An inferred gate's latch has a known enable from
+reset, because every enable is a function of registers with a reset.

@@ -451,6 +451,40 @@ Not checked by these runs:
   one to three.
 * The saturation bench has not been run in Verilator.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+The low-power revision's copy (``make lp-src``, under build/lp/src) is the
+metal copy with ``eco/lp_rtl.patch``, which changes the tile's RTL alone: the
+read tags' fields, the depth correction and the preload stages load only
+behind a valid read, and the read register is clocked through a row of gates
+that the RTL places (``truss_clock_gate_row``). The testbench is the metal
+revision's, unchanged: the chip's twelve runs and the tile's nine passed in
+sign-off's bench check of both levels, and the saturation run passes on the
+copy (``check-lp-saturation``, its companion being the metal revision's).
+
+The revision's own checks (``make lp-own-checks``, companions in
+``make lp-own-checks-fail``) are the grade's on the revision's layouts, with
+three more: the clock-gate check at both levels, the read-pin rule of the
+floorplan check, and the power breakdown (``make power-breakdown``), which
+reports and fails only where its sums miss the power check's figures. On run
+tile-lp-5 and top-lp-4 the four chains shifted 1,455, 1,455, 1,455 and 1,454
+flops and the tile's chain 842, every control output was known after
+``rst_n`` in the four-state check on RTL, utilization was 54.0%, the read
+offset 0.225 to 0.261 ns, and every companion tried failed as it should.
+
+Not checked for the revision:
+
+* The power breakdown counts changes, not loads: a group that loads an
+  unchanged value reads 0, and changes made by an asynchronous reset count, so
+  a rate can pass 1. Rates are per edge that reaches the flop, the tile's
+  figures are u_tile0's, and glitch power is not counted.
+* The read-pin rule runs at global placement. A buffer that repair puts on a
+  read pin later is not seen there; on the released tile one sits on
+  ``A_DOUT[21]`` through placement and is gone after routing, so the rule is
+  not applied to the released tile. The read-offset check covers the routed
+  tile.
+
 Known weaknesses
 ----------------
 

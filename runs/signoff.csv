@@ -100,6 +100,25 @@ truss_pos_120,setup_slack_ns,0.618295
 truss_pos_120,synth_cells,9452
 truss_pos_120,timed_endpoints,17298
 truss_pos_120,wire_length_um,1.35157e+06
+truss_pos_120_lp,bench_event_interval_cycles,57.8
+truss_pos_120_lp,bench_idle_end_ns,25231
+truss_pos_120_lp,bench_idle_start_ns,231
+truss_pos_120_lp,bench_lone_event_latency_cycles,100.6
+truss_pos_120_lp,cell_area_um2,264931
+truss_pos_120_lp,core_area_um2,4.79045e+06
+truss_pos_120_lp,die_area_um2,8.8209e+06
+truss_pos_120_lp,event_rate_meps,2.07612
+truss_pos_120_lp,excepted_endpoints,2106
+truss_pos_120_lp,exceptions,20
+truss_pos_120_lp,hold_slack_ns,0.076163
+truss_pos_120_lp,max_delays_ns,8.333
+truss_pos_120_lp,multicycles,3
+truss_pos_120_lp,period_ns,8.333
+truss_pos_120_lp,power_mw,71.9654
+truss_pos_120_lp,setup_slack_ns,0.524498
+truss_pos_120_lp,synth_cells,7360
+truss_pos_120_lp,timed_endpoints,17757
+truss_pos_120_lp,wire_length_um,1.29396e+06
 truss_pos_120_metal,bench_event_interval_cycles,57.8
 truss_pos_120_metal,bench_idle_end_ns,25231
 truss_pos_120_metal,bench_idle_start_ns,231
