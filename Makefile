@@ -362,7 +362,7 @@ lp-four-state-fails: lp-src
 	@$(call must_fail,$(call FOUR_STATE_RUN,$(LP_FOUR_STATE_BAD),--design $(LP_FOUR_STATE_BAD)/design.json),unknown: stat_busy)
 
 lp-own-checks-fail: lp-four-state-fails
-	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
+	$(MAKE) check-scan-shift-fails check-scan-gate-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails \
 	    check-clock-gates-fails $(LP_CHECK_VARS)
 	$(MAKE) check-read-pins-fails score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails check-metal-saturation-fails

@@ -33,7 +33,7 @@ CHECK_LIBS_fast_1p32V_m40C := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 .PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-four-state-netlist \
-	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-scan-spare-fails check-power-ratio \
+	check-scan-shift check-scan-shift-tile check-scan-shift-fails check-scan-gate-fails check-scan-spare-fails check-power-ratio \
 	check-power-ratio-fails check-em check-em-fails check-em-shape-fails check-utilization \
 	check-utilization-fails check-clocks check-clocks-fails check-flat-timing check-flat-timing-fails \
 	check-gate-rule check-gate-rule-eco check-gate-rule-120 check-gate-rule-fails check-gate-window-fails
@@ -97,13 +97,22 @@ check-scan-shift-tile:
 	$(call SCAN_TILE,$(CHECKS_BUILD)/scan_tile,$(CHECK_TILE_RESULTS)/6_final.v)
 
 # Damage: the first scan flop of the tile's netlist has its scan enable tied low. Spare
-# flops, whose enable is already on a tie, are passed over.
+# flops, whose enable is already on a tie, and clock gates are passed over.
 check-scan-shift-fails:
 	mkdir -p $(CHECKS_BUILD)/scan_bad
-	perl -pe 'if (!$$done && s/\.SCE\((?!spare_)[^)]*\)/.SCE(1\x27b0)/) { $$done = 1 }' \
+	perl -pe '$$cell = $$1 if /^\s*(sg13g2_\w+)\s/; if (!$$done && $$cell =~ /dfrbp/ && s/\.SCE\((?!spare_)[^)]*\)/.SCE(1\x27b0)/) { $$done = 1 }' \
 	    $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_bad/score_tile.v
 	! cmp -s $(CHECK_TILE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_bad/score_tile.v
 	@$(call must_fail,$(call SCAN_TILE,$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_bad/score_tile.v),scan_out x)
+
+# Damage, on a tile with inferred clock gates: the first gate's test enable tied low, so its
+# flops take no edge in shift and the chain loses their bits
+check-scan-gate-fails:
+	mkdir -p $(CHECKS_BUILD)/scan_gate_bad
+	perl -pe '$$cell = $$1 if /^\s*(sg13g2_\w+)\s/; if (!$$done && $$cell eq "sg13g2_slgcp_1" && s/\.SCE\([^)]*\)/.SCE(1\x27b0)/) { $$done = 1 }' \
+	    $(CHECK_TILE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_gate_bad/score_tile.v
+	! cmp -s $(CHECK_TILE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_gate_bad/score_tile.v
+	@$(call must_fail,$(call SCAN_TILE,$(CHECKS_BUILD)/scan_gate_bad,$(CHECKS_BUILD)/scan_gate_bad/score_tile.v),went in as)
 
 # Damage, on a tile with spare cells: the spare flop of cluster band_r00c0 drives that cluster's
 # spare inverter and stays out of the chain.
