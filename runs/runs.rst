@@ -334,3 +334,21 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `tile-lp-1 to tile-lp-5 <score_tile_120_lp/layout-1.rst>`_
+     - score_tile_120_lp
+     - five layouts of the low-power tile; tile-lp-5 whole sign-off PASS (recorded), 12.132 mW against 12.26
+     - +0.261
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 0.827
+   * - `top-lp-1 to top-lp-4 <truss_pos_120_lp/layout-1.rst>`_
+     - truss_pos_120_lp
+     - four layouts of the low-power top; top-lp-4 whole sign-off PASS (recorded), 71.965 mW against 75.72; own checks pass
+     - +0.525
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 8.821

@@ -8,6 +8,9 @@ from synthesis to the abstract views, each followed by a whole sign-off run
 8.549 mW of it in cells; the goal is 12.26 mW. Every run kept the grade's
 outline, SRAM places, pins and spare clusters.
 
+.. image:: score_tile_120_lp.png
+   :width: 300
+
 .. list-table::
    :header-rows: 1
 
