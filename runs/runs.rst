@@ -352,3 +352,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `release-1.3 <release-1.3.rst>`_
+     - all nine
+     - make release-released, make release-120 and make release-120-lp (with SIGNOFF_RECORD=--record) of f9728b7 side by side, bars one at a time: nine SIGNOFF PASS in whole runs and under the bars, each target exit 0, own checks pass, every companion fails
+     - +0.159 (grade tile; LP tile +0.261, LP top +0.525)
+     - 0
+     - +0.076 (worst of nine)
+     - 0
+     - 0
+     - 8.821
