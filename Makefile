@@ -14,6 +14,7 @@ include scripts/ci_top.mk
 -include eco/eco.mk
 -include eco/metal.mk
 -include eco/lp.mk
+include eco/mend.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
 include flow/score_tile_120/score_tile_120.mk
