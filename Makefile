@@ -11,10 +11,10 @@ include flow/score_tile/score_tile.mk
 include flow/truss_pos/truss_pos.mk
 include scripts/checks.mk
 include scripts/ci_top.mk
+include eco/mend.mk
 -include eco/eco.mk
 -include eco/metal.mk
 -include eco/lp.mk
-include eco/mend.mk
 -include flow/eco/eco_layout.mk
 -include flow/handoff.mk
 include flow/score_tile_120/score_tile_120.mk
@@ -22,6 +22,7 @@ include flow/truss_pos_120/truss_pos_120.mk
 -include flow/truss_pos_120_metal/truss_pos_120_metal.mk
 -include flow/score_tile_120_lp/score_tile_120_lp.mk
 -include flow/truss_pos_120_lp/truss_pos_120_lp.mk
+include flow/mend/mend.mk
 include scripts/digests.mk
 include scripts/power.mk
 include scripts/kit_decks.mk

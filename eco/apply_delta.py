@@ -23,7 +23,14 @@ SPARE_CELLS = {
     "xor2": "sg13g2_xor2_1",
     "mux2": "sg13g2_mux2_1",
     "delay": "sg13g2_dlygate4sd3_1",
+    "flop": "sg13g2_sdfrbpq_1",
 }
+
+# A gate's input is the output pin that drives it (pin:), a new net of the delta (net:), the
+# net on any pin (netof:), the clock of a register (clock:, which in the layout stays the
+# spare's own leaf of that clock's tree) or a constant (tie:0, tie:1, which in the layout
+# stays on the spare's tie). A load names its new net as net: or netof:, and what drives it
+# now: pin:, tree: (that output through buffers alone), netof: or tie:.
 
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\s+|.", re.S)
@@ -193,6 +200,56 @@ def cell_pin(cells, netlist, reference):
     return instance, cell, pin
 
 
+def pin_net(netlist, cells, reference):
+    """The net or constant on INSTANCE/PIN."""
+    instance, _, pin = cell_pin(cells, netlist, reference)
+    net = instance.pins.get(pin, (None,))[0]
+    if net is None:
+        raise DeltaError("%s is not connected" % reference)
+    return net
+
+
+def constant(value):
+    if value not in ("0", "1"):
+        raise DeltaError("tie:%s is not tie:0 or tie:1" % value)
+    return "1'b%s" % value
+
+
+def tie_value(netlist, cells, net):
+    """0 or 1 where a tie cell drives NET, else None."""
+    for instance in netlist.instances.values():
+        cell = cells.get(instance.cell)
+        if cell is None:
+            continue
+        for pin, (pin_net_name, _, _) in instance.pins.items():
+            if pin_net_name == net and pin in cell["pins"] and cell["pins"][pin][0] == "output":
+                function = (cell["pins"][pin][1] or "").strip("() ")
+                return function if function in ("0", "1") else None
+    return None
+
+
+def tree_root(netlist, cells, net):
+    """The output that drives NET, followed back through buffers."""
+    drivers = {}
+    for instance in netlist.instances.values():
+        cell = cells.get(instance.cell)
+        if cell is None:
+            continue
+        for pin, (pin_net_name, _, _) in instance.pins.items():
+            if pin in cell["pins"] and cell["pins"][pin][0] == "output" and pin_net_name is not None:
+                drivers[pin_net_name] = (instance, cell)
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        instance, cell = drivers[net]
+        if not is_buffer(cell):
+            outputs = [pin for pin, (direction, _) in cell["pins"].items() if direction == "output"]
+            return "%s/%s" % (instance.name, outputs[0])
+        inputs = [pin for pin, (direction, _) in cell["pins"].items() if direction == "input"]
+        net = instance.pins[inputs[0]][0]
+    return None
+
+
 def is_buffer(cell):
     functions = [function for direction, function in cell["pins"].values() if direction == "output"]
     inputs = [name for name, (direction, _) in cell["pins"].items() if direction == "input"]
@@ -238,6 +295,10 @@ def resolve(delta, netlist, cells):
                     raise DeltaError("gate %s: no gate of the delta drives net %s" % (name, reference))
                 connections[pin] = reference
                 used.add(reference)
+            elif kind_of_source in ("netof", "clock"):
+                connections[pin] = pin_net(netlist, cells, reference)
+            elif kind_of_source == "tie":
+                connections[pin] = constant(reference)
             elif kind_of_source == "pin":
                 instance, cell, driver_pin = cell_pin(cells, netlist, reference)
                 if cell["pins"][driver_pin][0] != "output":
@@ -251,31 +312,57 @@ def resolve(delta, netlist, cells):
                     raise DeltaError("gate %s: %s is connected to %s, not to a net" % (name, reference, net))
                 connections[pin] = net
             else:
-                raise DeltaError("gate %s: input %s must start with pin: or net:" % (name, source))
+                raise DeltaError("gate %s: input %s must start with pin:, net:, netof:, clock: or tie:"
+                                 % (name, source))
         gates.append((name, cell_name, connections, gate["output"]["net"]))
 
     moves = {}
     for load in delta["loads"]:
-        if load["net"] not in new_nets:
-            raise DeltaError("load %s: no gate of the delta drives net %s" % (load["pin"], load["net"]))
+        kind_of_net, _, net_reference = load["net"].partition(":")
+        if kind_of_net == "netof":
+            target = pin_net(netlist, cells, net_reference)
+            if "'" in target or "{" in target:
+                raise DeltaError("load %s: %s is on %s, not on a net" % (load["pin"], net_reference, target))
+        elif kind_of_net == "net":
+            target = net_reference
+            if target not in new_nets:
+                raise DeltaError("load %s: no gate of the delta drives net %s" % (load["pin"], target))
+        else:
+            target = load["net"]
+            if target not in new_nets:
+                raise DeltaError("load %s: no gate of the delta drives net %s" % (load["pin"], target))
         instance, cell, pin = cell_pin(cells, netlist, load["pin"])
         if cell["pins"][pin][0] != "input":
             raise DeltaError("load %s: not an input" % load["pin"])
         if pin not in instance.pins or instance.pins[pin][0] is None:
             raise DeltaError("load %s: the pin is not connected" % load["pin"])
+        present = instance.pins[pin][0]
         kind_of_was, _, was = load["was"].partition(":")
-        if kind_of_was != "pin":
-            raise DeltaError("load %s: was must name the driver as pin:INSTANCE/PIN" % load["pin"])
-        driver, driver_cell, driver_pin = cell_pin(cells, netlist, was)
-        if driver_cell["pins"][driver_pin][0] != "output":
-            raise DeltaError("load %s: %s is not an output" % (load["pin"], load["was"]))
-        if driver.pins.get(driver_pin, (None,))[0] != instance.pins[pin][0]:
-            raise DeltaError("load %s: the pin is not on the net of %s" % (load["pin"], load["was"]))
+        if kind_of_was == "pin":
+            driver, driver_cell, driver_pin = cell_pin(cells, netlist, was)
+            if driver_cell["pins"][driver_pin][0] != "output":
+                raise DeltaError("load %s: %s is not an output" % (load["pin"], load["was"]))
+            if driver.pins.get(driver_pin, (None,))[0] != present:
+                raise DeltaError("load %s: the pin is not on the net of %s" % (load["pin"], load["was"]))
+        elif kind_of_was == "tree":
+            root = tree_root(netlist, cells, present)
+            if root is None or root != "%s/%s" % split_pin(was):
+                raise DeltaError("load %s: the pin is driven from %s, not from %s" % (load["pin"], root, was))
+        elif kind_of_was == "netof":
+            if pin_net(netlist, cells, was) != present:
+                raise DeltaError("load %s: the pin is not on the net of %s" % (load["pin"], was))
+        elif kind_of_was == "tie":
+            if present != constant(was) and tie_value(netlist, cells, present) != was:
+                raise DeltaError("load %s: the pin is on %s, not on %s" % (load["pin"], present, constant(was)))
+        else:
+            raise DeltaError("load %s: was must be pin:, tree:, netof: or tie:" % load["pin"])
+        if present == target:
+            raise DeltaError("load %s: the pin is already on %s" % (load["pin"], target))
         key = (instance.name, pin)
         if key in moves:
             raise DeltaError("load %s: moved twice" % load["pin"])
-        moves[key] = load["net"]
-        used.add(load["net"])
+        moves[key] = target
+        used.add(target)
 
     for net, name in new_nets.items():
         if net not in used:
@@ -337,7 +424,7 @@ def write(netlist, gates, moves, delta_path):
         _, first, last = netlist.instances[name].pins[pin]
         start = netlist.tokens[first][1]
         end = netlist.tokens[last][1]
-        edits.append((start, end, net))
+        edits.append((start, end, net + (" " if net.startswith("\\") else "")))
     declarations = "".join("  wire %s;\n" % output for _, _, _, output in gates)
     line_start = netlist.text.rfind("\n", 0, netlist.first_instance) + 1
     edits.append((line_start, line_start, declarations))

@@ -37,6 +37,8 @@ $(ECO_SRC_DONE): $(ECO_SRC_STAMP)
 .PHONY: eco-src
 eco-src: $(ECO_SRC_DONE)
 
+$(eval $(call mend_src_rules,eco,$(ECO_PATCHES)))
+
 # Tile synthesis, with the frozen tile's constraints and settings
 score_tile_eco_TOP := score_tile
 score_tile_eco_RTL = $(ECO_RTL)/truss_pkg.sv $(ECO_RTL)/truss_sram.sv \
@@ -63,11 +65,17 @@ SCORE_TILE_ECO_VIEW_DIR ?= $(BUILD_DIR)/score_tile_eco/views
 ECO_TILE_LIB := $(SCORE_TILE_ECO_VIEW_DIR)/score_tile_slow.lib
 ECO_TILE_LEF := $(SCORE_TILE_ECO_VIEW_DIR)/score_tile.lef
 
+# The top is synthesized from the mended copy. ECO_TOP_RTL, the copy without the mend, is
+# what the 120 MHz grade's base was laid out from.
 ECO_TILE_RTL = $(ECO_RTL)/score_tile.sv $(ECO_RTL)/truss_sram.sv $(wildcard $(ECO_RTL)/tile_*.sv)
-truss_pos_eco_TOP := truss_pos
-truss_pos_eco_RTL = $(ECO_RTL)/truss_pkg.sv \
+ECO_TOP_RTL = $(ECO_RTL)/truss_pkg.sv \
 	$(filter-out $(ECO_RTL)/truss_pkg.sv $(ECO_TILE_RTL),$(sort $(wildcard $(ECO_RTL)/*.sv)))
-truss_pos_eco_INCLUDE_DIR := $(ECO_RTL)
+ECO_MEND_TILE_RTL = $(eco_MEND_RTL)/score_tile.sv $(eco_MEND_RTL)/truss_sram.sv $(wildcard $(eco_MEND_RTL)/tile_*.sv)
+ECO_MEND_TOP_RTL = $(eco_MEND_RTL)/truss_pkg.sv \
+	$(filter-out $(eco_MEND_RTL)/truss_pkg.sv $(ECO_MEND_TILE_RTL),$(sort $(wildcard $(eco_MEND_RTL)/*.sv)))
+truss_pos_eco_TOP := truss_pos
+truss_pos_eco_RTL = $(ECO_MEND_TOP_RTL)
+truss_pos_eco_INCLUDE_DIR := $(eco_MEND_RTL)
 truss_pos_eco_SDC := $(truss_pos_SDC)
 truss_pos_eco_CONFIG := $(truss_pos_CONFIG)
 truss_pos_eco_BUILD := $(BUILD_DIR)/truss_pos_eco
@@ -83,7 +91,7 @@ truss_pos_eco_CLOCK_SKEW := $(truss_pos_CLOCK_SKEW)
 
 $(eval $(call tool_rules,truss_pos_eco))
 
-$(truss_pos_eco_SYNTH_STAMP): $(ECO_SRC_DONE) $(ECO_TILE_LIB) $(ECO_TILE_LEF)
+$(truss_pos_eco_SYNTH_STAMP): $(eco_MEND_DONE) $(ECO_TILE_LIB) $(ECO_TILE_LEF)
 
 # Changed registers
 # The registers that the ECO adds, removes, renames or gives new logic, against the

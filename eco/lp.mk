@@ -30,6 +30,8 @@ $(LP_SRC_DONE): $(LP_SRC_STAMP)
 .PHONY: lp-src
 lp-src: $(LP_SRC_DONE)
 
+$(eval $(call mend_src_rules,lp,$(LP_PATCHES)))
+
 # DROPS saturation on the revision's RTL, with the metal revision's saturation bench. The
 # companion that sees the bench fail is the metal revision's, on the grade's RTL.
 .PHONY: check-lp-saturation check-lp-saturation-full

@@ -1,6 +1,7 @@
 # Receiver mend: the soft reset's frame logic reset, in a copy of each patched tree
-# The grade's and the revision's own copies stay as their layouts were made, so that make
-# still rebuilds the bases that the mend is laid on.
+# The ECO's, the metal revision's and the low-power revision's own copies stay as the bases'
+# layouts were made from them, so that make still rebuilds the bases that the mend is laid on.
+# Each include that makes a copy calls mend_src_rules after its own patch list.
 
 MEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MEND_PATCH := $(MEND_DIR)/receiver_rtl.patch
@@ -34,10 +35,6 @@ $$($(1)_MEND_DONE): $$($(1)_MEND_STAMP)
 .PHONY: $(1)-mend-src
 $(1)-mend-src: $$($(1)_MEND_DONE)
 endef
-
-$(eval $(call mend_src_rules,eco,$(ECO_PATCHES)))
-$(eval $(call mend_src_rules,metal,$(METAL_PATCHES)))
-$(eval $(call mend_src_rules,lp,$(LP_PATCHES)))
 
 .PHONY: mend-src
 mend-src: eco-mend-src metal-mend-src lp-mend-src

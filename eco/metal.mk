@@ -32,14 +32,16 @@ $(METAL_SRC_DONE): $(METAL_SRC_STAMP)
 .PHONY: metal-src
 metal-src: $(METAL_SRC_DONE)
 
+$(eval $(call mend_src_rules,metal,$(METAL_PATCHES)))
+
 # Synthesis of the copy, with the grade top's constraints, tile views and settings
 # This netlist is the reference of the metal revision's equivalence. The revision's layout
 # is the delta below on the grade's routed database, so the level has no flow settings.
 truss_pos_120_metal_TOP := truss_pos
-METAL_TILE_RTL = $(METAL_RTL)/score_tile.sv $(METAL_RTL)/truss_sram.sv $(wildcard $(METAL_RTL)/tile_*.sv)
-truss_pos_120_metal_RTL = $(METAL_RTL)/truss_pkg.sv \
-	$(filter-out $(METAL_RTL)/truss_pkg.sv $(METAL_TILE_RTL),$(sort $(wildcard $(METAL_RTL)/*.sv)))
-truss_pos_120_metal_INCLUDE_DIR := $(METAL_RTL)
+METAL_TILE_RTL = $(metal_MEND_RTL)/score_tile.sv $(metal_MEND_RTL)/truss_sram.sv $(wildcard $(metal_MEND_RTL)/tile_*.sv)
+truss_pos_120_metal_RTL = $(metal_MEND_RTL)/truss_pkg.sv \
+	$(filter-out $(metal_MEND_RTL)/truss_pkg.sv $(METAL_TILE_RTL),$(sort $(wildcard $(metal_MEND_RTL)/*.sv)))
+truss_pos_120_metal_INCLUDE_DIR := $(metal_MEND_RTL)
 truss_pos_120_metal_BUILD := $(BUILD_DIR)/truss_pos_120_metal
 truss_pos_120_metal_SDC := $(BUILD_DIR)/metal/constraints.sdc
 truss_pos_120_metal_MACRO_LIBS = $(truss_pos_120_MACRO_LIBS)
@@ -53,7 +55,7 @@ truss_pos_120_metal_EQUIV_MULTICLOCK = $(truss_pos_120_EQUIV_MULTICLOCK)
 
 $(eval $(call tool_rules,truss_pos_120_metal))
 
-$(truss_pos_120_metal_SYNTH_STAMP): $(METAL_SRC_DONE) $(truss_pos_120_metal_SDC)
+$(truss_pos_120_metal_SYNTH_STAMP): $(metal_MEND_DONE) $(truss_pos_120_metal_SDC)
 
 # The flow's stages would lay the netlist out anew over the revision's results, so they stop.
 $(truss_pos_120_metal_LAYOUT_STAMP): truss_pos_120_metal-no-flow

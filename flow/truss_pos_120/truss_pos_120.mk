@@ -5,7 +5,7 @@ TRUSS_POS_120_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 SCORE_TILE_120_VIEW_DIR ?= $(BUILD_DIR)/score_tile_120/views
 truss_pos_120_TOP := truss_pos
-truss_pos_120_RTL = $(truss_pos_eco_RTL)
+truss_pos_120_RTL = $(ECO_TOP_RTL)
 truss_pos_120_INCLUDE_DIR := $(ECO_RTL)
 truss_pos_120_BUILD := $(BUILD_DIR)/truss_pos_120
 truss_pos_120_SDC := $(truss_pos_120_BUILD)/constraints.sdc

@@ -1,6 +1,7 @@
 # Metal-only change of the grade's routed top: the hand-written delta on spare cells
 # Each gate of the delta takes a free spare of its kind, the nearest to the pins that it
-# joins, from the clusters within reach of the register file. No cell is added, removed,
+# joins, from the clusters within reach of the delta's anchor (the cells that METAL_ANCHOR
+# matches). A flop takes a spare on the clock tree of its clock: input. No cell is added, removed,
 # moved or resized. The spare's inputs leave their tie nets, and every net whose pins
 # change is marked, so that the routing stage rewires those nets alone.
 source [file join [file dirname [info script]] .. eco eco_lib.tcl]
@@ -15,18 +16,19 @@ set reach [ord::microns_to_dbu $::env(METAL_REACH_UM)]
 set masters [dict create inv1 sg13g2_inv_1 inv2 sg13g2_inv_2 buf2 sg13g2_buf_2 buf4 sg13g2_buf_4 \
     nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nand4 sg13g2_nand4_1 nor4 sg13g2_nor4_1 \
     a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 \
-    delay sg13g2_dlygate4sd3_1]
+    delay sg13g2_dlygate4sd3_1 flop sg13g2_sdfrbpq_1]
+set anchor_pattern [eco_env METAL_ANCHOR u_spi_registers.u_register_file.*]
 
 # Nets that lose a pin (the old nets of moved loads, the used spares' tie nets) are marked
 # metal_cut and are routed anew. Nets that only gain a pin keep their wire, and the router
 # adds the branch.
 
-# Spares that are still free: every input on a tie net of their cluster
+# Spares that are still free: every input but a flop's clock on a tie net of their cluster
 proc spare_is_free {inst} {
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_*_low* [$net getName]]} {
+        if {$net eq "NULL" || ![string match spare_*_low* [$net getName]] && ![string match spare_*_high* [$net getName]]} {
             return 0
         }
     }
@@ -38,15 +40,15 @@ proc spare_is_free {inst} {
     return 1
 }
 
-# The register file's place, which the reach is measured from
+# The anchor's place, which the reach is measured from
 set points {}
 foreach inst [$block getInsts] {
-    if {[string match u_spi_registers.u_register_file.* [$inst getName]]} {
+    if {[string match $anchor_pattern [$inst getName]]} {
         lappend points [eco_centre $inst]
     }
 }
 if {![llength $points]} {
-    error "no cells of the register file"
+    error "no cells match $anchor_pattern"
 }
 set anchor [eco_mean $points]
 
@@ -73,6 +75,14 @@ proc delta_net {reference new_nets} {
         }
         return [$iterm getNet]
     }
+    if {[string match netof:* $reference] || [string match clock:* $reference]} {
+        set path [string range $reference [expr {[string first : $reference] + 1}] end]
+        set net [[delta_pin $path] getNet]
+        if {$net eq "NULL"} {
+            error "delta: $path is not connected"
+        }
+        return $net
+    }
     if {[string match net:* $reference]} {
         set name [string range $reference 4 end]
         if {![dict exists $new_nets $name]} {
@@ -80,7 +90,40 @@ proc delta_net {reference new_nets} {
         }
         return [dict get $new_nets $name]
     }
-    error "delta: $reference is neither pin: nor net:"
+    error "delta: $reference is not pin:, net:, netof: or clock:"
+}
+
+# The output that drives a net, followed back through buffers
+proc tree_root {net} {
+    set seen {}
+    while {1} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $seen [$net getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        dict set seen [$net getName] 1
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# A tie of the spares or of the logic, of value 0 or 1
+proc is_tie {net value} {
+    set name [$net getName]
+    if {[string match spare_*_[expr {$value ? "high" : "low"}]* $name]} {
+        return 1
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return 0
+    }
+    string equal [[[$driver getInst] getMaster] getName] [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
 }
 
 proc pin_place {iterm} {
@@ -105,7 +148,13 @@ foreach gate $gates {
 
     # Where the gate's pins are: its input drivers and its loads
     set places {}
+    set clock_root ""
     dict for {pin reference} [dict get $gate inputs] {
+        if {[string match tie:* $reference]} continue
+        if {[string match clock:* $reference]} {
+            set clock_root [tree_root [delta_net $reference $new_nets]]
+            continue
+        }
         set net [delta_net $reference $new_nets]
         set driver [eco_driver $net]
         if {$driver ne "NULL" && $driver ne ""} {
@@ -124,6 +173,7 @@ foreach gate $gates {
     foreach inst [$block getInsts] {
         if {![string match spare_*_$kind [$inst getName]] || [dict exists $used [$inst getName]]} continue
         if {[[$inst getMaster] getName] ne [dict get $masters $kind] || ![spare_is_free $inst]} continue
+        if {$clock_root ne "" && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
         set place [eco_centre $inst]
         if {[eco_distance $place $anchor] > $reach} continue
         set distance [eco_distance $place $target]
@@ -133,20 +183,36 @@ foreach gate $gates {
         }
     }
     if {$best eq ""} {
-        error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of the register file for $name"
+        error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of $anchor_pattern for $name"
     }
     dict set used [$best getName] $name
 
     # Off the ties and onto the delta's nets
     $best setDoNotTouch 0
+    # A tie: input stays on the spare's tie and a clock: input on the spare's leaf.
     dict for {pin reference} [dict get $gate inputs] {
-        eco_flag [[$best findITerm $pin] getNet] metal_cut
+        set iterm [$best findITerm $pin]
+        if {[string match tie:* $reference]} {
+            if {![is_tie [$iterm getNet] [string range $reference 4 end]]} {
+                error "delta: input $pin of $name ([$best getName]) is not on a $reference net"
+            }
+            continue
+        }
+        if {[string match clock:* $reference]} {
+            if {[$iterm getNet] eq "NULL"} {
+                error "delta: clock pin $pin of $name ([$best getName]) is not connected"
+            }
+            continue
+        }
+        eco_flag [$iterm getNet] metal_cut
         eco_connect $best $pin [delta_net $reference $new_nets]
     }
     eco_connect $best [dict get $gate output pin] [dict get $new_nets [dict get $gate output net]]
     foreach iterm [$best getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low* [[$iterm getNet] getName]]} {
-            error "delta: input [[$iterm getMTerm] getName] of $name ([$best getName]) is left on its tie"
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_* [[$iterm getNet] getName]]
+            && ![string match tie:* [dict get [dict get $gate inputs] $pin]]} {
+            error "delta: input $pin of $name ([$best getName]) is left on its tie"
         }
     }
     $best setDoNotTouch 1
@@ -163,16 +229,34 @@ foreach load [dict get $delta loads] {
     if {![$iterm isInputSignal]} {
         error "delta: $path is not an input pin"
     }
-    set was [delta_net [dict get $load was] {}]
-    if {[$iterm getNet] ne $was} {
-        error "delta: $path is not on the net of [dict get $load was]"
+    set was [dict get $load was]
+    set present [$iterm getNet]
+    if {[string match tree:* $was]} {
+        if {[tree_root $present] ne [string trimleft [string range $was 5 end] \\]} {
+            error "delta: $path is driven from [tree_root $present], not from [string range $was 5 end]"
+        }
+    } elseif {[string match tie:* $was]} {
+        if {![is_tie $present [string range $was 4 end]]} {
+            error "delta: $path is not on a $was net"
+        }
+    } elseif {$present ne [delta_net $was {}]} {
+        error "delta: $path is not on the net of $was"
     }
     set net [dict get $load net]
-    if {![dict exists $new_nets $net]} {
-        error "delta: load $path goes to $net, which no gate drives"
+    if {[string match netof:* $net]} {
+        set target [delta_net $net {}]
+    } else {
+        set net [string range $net [expr {[string match net:* $net] ? 4 : 0}] end]
+        if {![dict exists $new_nets $net]} {
+            error "delta: load $path goes to $net, which no gate drives"
+        }
+        set target [dict get $new_nets $net]
     }
-    eco_flag $was metal_cut
-    eco_connect $inst $pin [dict get $new_nets $net]
+    if {$present eq $target} {
+        error "delta: $path is already on [$target getName]"
+    }
+    eco_flag $present metal_cut
+    eco_connect $inst $pin $target
 }
 
 # Every new net drives something
@@ -191,7 +275,7 @@ foreach line $report {
 puts $file "Nets changed"
 foreach net [eco_touched_nets] {
     set change [expr {[eco_flagged $net metal_cut] ? "rerouted" : "branch added"}]
-    if {[eco_driver $net] ne "NULL" && [string match metal_* [$net getName]]} {
+    if {[eco_driver $net] ne "NULL" && [dict exists $new_nets [$net getName]]} {
         set change new
     }
     puts $file "  [$net getName] ([eco_load_count $net] loads, $change)"

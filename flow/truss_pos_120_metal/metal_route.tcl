@@ -69,10 +69,20 @@ proc touched_names {} {
     lmap net [eco_touched_nets] {$net getName}
 }
 
+# The delta's new nets, by the prefixes of their names
+proc is_new_net {name} {
+    foreach pattern [eco_env METAL_NEW_NETS metal_*] {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc new_net_names {} {
     set names {}
     foreach name [touched_names] {
-        if {[string match metal_* $name]} {
+        if {[is_new_net $name]} {
             lappend names $name
         }
     }
@@ -199,7 +209,7 @@ proc route_touched {held cells_before top_level} {
 # Hold repair with spare delay gates
 # A load pin of a new net that drives no new net itself, and whose extracted hold slack at
 # either corner is under the margin, gets the nearest free spare delay gate, within reach
-# of the register file, in front of it. The routing is then taken back to the state before it, every repair so far is
+# of the load, in front of it. The routing is then taken back to the state before it, every repair so far is
 # applied, and the touched nets are routed again in one pass, so that no held wire moves
 # for a second pass. At most three rounds of repair are taken.
 proc apply_repair {index inst_name pin gate_name} {
@@ -220,7 +230,7 @@ proc apply_repair {index inst_name pin gate_name} {
     eco_flag $tie metal_cut
 }
 
-proc free_delay_gate {place reach anchor taken} {
+proc free_delay_gate {place reach taken} {
     set best ""
     set best_distance inf
     foreach inst [[eco_block] getInsts] {
@@ -228,7 +238,7 @@ proc free_delay_gate {place reach anchor taken} {
         set input [$inst findITerm A]
         if {[$input getNet] eq "NULL" || ![string match spare_*_low* [[$input getNet] getName]]} continue
         set centre [eco_centre $inst]
-        if {[eco_distance $centre $anchor] > $reach} continue
+        if {[eco_distance $centre $place] > $reach} continue
         set distance [eco_distance $centre $place]
         if {$distance < $best_distance} {
             set best $inst
@@ -238,13 +248,6 @@ proc free_delay_gate {place reach anchor taken} {
     return $best
 }
 
-set points {}
-foreach inst [[eco_block] getInsts] {
-    if {[string match u_spi_registers.u_register_file.* [$inst getName]]} {
-        lappend points [eco_centre $inst]
-    }
-}
-set anchor [eco_mean $points]
 set reach [ord::microns_to_dbu $::env(METAL_REACH_UM)]
 set hold_margin $::env(METAL_HOLD_MARGIN)
 define_process_corner -ext_model_index 0 X
@@ -287,7 +290,7 @@ while {1} {
         lappend banned $gate_name
         return_to_design_state unrouted
         set taken [concat $banned [lmap {a b gate} $repairs {set gate}]]
-        set gate [free_delay_gate [eco_centre [eco_find_inst $inst_name]] $reach $anchor $taken]
+        set gate [free_delay_gate [eco_centre [eco_find_inst $inst_name]] $reach $taken]
         if {$gate eq ""} {
             error "no other spare delay gate in reach for $inst_name/$pin"
         }
@@ -302,7 +305,7 @@ while {1} {
         foreach iterm [eco_loads [[eco_block] findNet $name]] {
             # a load that drives a new net itself passes its path on, and is not delayed
             set output [eco_output_net [$iterm getInst]]
-            if {$output ne "NULL" && [string match metal_* [$output getName]]} continue
+            if {$output ne "NULL" && [is_new_net [$output getName]]} continue
             set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             foreach corner {slow fast} {
                 set slack [worst_slack [get_pins $pin] min $corner]
@@ -320,7 +323,7 @@ while {1} {
     set taken [concat $banned [lmap {a b gate} $repairs {set gate}]]
     foreach {iterm slack corner} $late {
         set inst [$iterm getInst]
-        set gate [free_delay_gate [eco_centre $inst] $reach $anchor $taken]
+        set gate [free_delay_gate [eco_centre $inst] $reach $taken]
         if {$gate eq ""} {
             error "hold of [$inst getName]/[[$iterm getMTerm] getName] is [format %.3f $slack] ns at $corner and no spare delay gate is in reach"
         }
