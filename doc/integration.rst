@@ -484,7 +484,7 @@ Clocks
    * - ``ev_clk``
      - in
      - the front-end digitizer, forwarded with ``ev_data`` and ``ev_frame``
-     - 50 MHz, free-running, asynchronous to ``clk``
+     - 50 MHz, asynchronous to ``clk``, may stop between frames (see Event input in the interface specification)
    * - ``spi_sck``
      - in
      - the SPI host

@@ -28,7 +28,7 @@ Signal ports
      - west
      - in
      - own
-     - event link forwarded clock, 50 MHz, free-running
+     - event link forwarded clock, 50 MHz, may stop between frames
    * - ``ev_frame``
      - west
      - in
@@ -287,6 +287,10 @@ least 11.5 ``ev_clk`` cycles apart and ``ev_ready`` falls within two cycles of
 the first byte of the frame that fills the FIFO, a sender that keeps to this
 rule never loses an event.
 
+``ev_clk`` may stop between frames once four rising edges have followed a
+frame's last byte. A frame's event, or its drop, reaches the ``clk`` side only
+after those edges.
+
 A frame is dropped whole and counted in ``DROPS`` when
 
 * it starts while it would not be accepted by the rule above,
@@ -294,6 +298,12 @@ A frame is dropped whole and counted in ``DROPS`` when
 * ``ev_frame`` stays high for more than 22 bytes.
 
 Every dropped frame is counted once, at the byte at which ``ev_frame`` falls.
+``DROPS`` and ``IRQ_STATUS.drop`` show it within 10 ``clk`` cycles after that
+byte, and ``stat_irq`` one cycle later. A frame whose ``ev_frame`` falls before
+a soft reset takes effect is counted in the same way. The frozen design of
+release 1.0.1 is the exception: there a dropped frame whose ``ev_frame`` falls
+in the last two ``ev_clk`` cycles before a soft reset takes effect is not
+counted.
 
 Every dropped frame also sets ``IRQ_STATUS.drop``. Bytes with ``ev_frame``
 high that follow a reset without a rising ``ev_frame`` are ignored and not
@@ -343,7 +353,7 @@ low separates two results. ``res_data`` is zero when ``res_valid`` is low.
      - the event's timestamp
 
 Results leave in the order in which their frames were accepted. A lone event
-on an idle chip has its result start about 101 ``clk`` cycles after the last
+on an idle chip has its result start 98 to 104 ``clk`` cycles after the last
 byte of its frame; with two events in flight the interval between results is
 about 58 cycles.
 
@@ -424,7 +434,7 @@ and writes to it are ignored.
      - ``STATUS``
      - R
      - 0
-     - bit 0 ``busy`` (as ``stat_busy``), bit 1 FIFO not empty, bits 3:2 slots in use, bit 4 result pending
+     - bit 0 ``busy`` (as ``stat_busy``), bit 1 FIFO not empty, bit 2 slot 0 in use, bit 3 slot 1 in use, bit 4 result pending
    * - 0x03
      - ``DROPS``
      - R
@@ -475,7 +485,8 @@ clears it, the bit stays set. ``stat_irq`` is
 while the event FIFO is not empty, a slot holds an event, or a result is
 waiting or being sent. It rises within 16 ``clk`` cycles after the last byte
 of an accepted frame and falls within 8 ``clk`` cycles after the last byte of
-the last result. Register bits not named in the table read as zero, and so does
+the last result. A frame enters the event FIFO after its last byte, so a frame
+being received or dropped does not raise ``stat_busy``. Register bits not named in the table read as zero, and so does
 ``TABLE``.
 
 Response table
@@ -699,7 +710,13 @@ first byte comes at the falling edge after rising edge 3 is accepted, and so is
 one that starts at rising edge 4 (the first edge at which a sender sees
 ``ev_ready`` high). A frame whose first byte comes at rising edge 3,
 where ``ev_ready`` is still low, is dropped and counted in ``DROPS``. A frame
-that starts while the receiver is still in reset is ignored and not counted.
+that starts before the rising edge at which ``ev_ready`` rises is ignored and
+not counted, after ``rst_n`` and after a soft reset alike.
+
+When ``ev_clk`` does not run at all from edge ``S`` to the end of the soft
+reset, the event side has no edge to synchronize the soft reset with. The
+write side is still cleared, the frame logic keeps its idle state, and
+``ev_ready`` rises at the second rising edge after ``ev_clk`` starts again.
 
 In the ``clk`` domain the synchronizer lets go just after edge 2, and the
 ``res_clk`` divider, which runs on the falling edge, is the first flip-flop to
