@@ -7,6 +7,10 @@ MEND_LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MEND_DELTA := $(PROJECT_ROOT)/eco/receiver_delta.json
 MEND_ANCHOR := u_event_receiver.*
 MEND_NEW_NETS := mend_* metal_hold_*
+# Three of the reset nets that lose a frame flop (the soft reset's and two of rst_ev_n's
+# tree) run on Metal5, so those nets are routed anew up to Metal5 and the mend changes Via4
+# and Metal5 as well.
+MEND_REROUTE_TOP_LAYER := Metal5
 
 # Reference synthesis of the mended tops, with each base's settings
 truss_pos_120_mend_TOP := truss_pos
@@ -101,7 +105,8 @@ $(1)_MEND_SETTINGS = TCLLIBPATH=/usr/share/tcltk/tcllib2.0 METAL_ROUTER_EDITS=$$
 	ECO_FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(4)/score_tile_fast.lib" \
 	ECO_ROUTING_LAYERS=$(TRUSS_POS_DIR)/routing_layers.tcl METAL_REACH_UM=$$(METAL_REACH_UM) \
 	METAL_HOLD_MARGIN=$$(METAL_HOLD_MARGIN) METAL_BOTTOM_LAYER=$$(METAL_BOTTOM_LAYER) \
-	METAL_TOP_LAYER=$$(METAL_TOP_LAYER) METAL_ANCHOR='$(MEND_ANCHOR)' METAL_NEW_NETS='$(MEND_NEW_NETS)'
+	METAL_TOP_LAYER=$$(METAL_TOP_LAYER) METAL_ANCHOR='$(MEND_ANCHOR)' METAL_NEW_NETS='$(MEND_NEW_NETS)' \
+	METAL_REROUTE_TOP_LAYER=$(MEND_REROUTE_TOP_LAYER)
 
 # Delta on spares
 $$($(1)_MEND_STAMPS)/delta.sha256: $(3)/6_final.odb FORCE

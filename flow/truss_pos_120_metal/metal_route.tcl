@@ -1,6 +1,7 @@
 # Metal-only change: the touched nets routed on Metal2 to Metal4, every other wire held
 # A net that loses a pin is routed anew, and stops the stage if it has wire above Metal4,
-# because rerouting it would change the masks from Via4 up. Antennas are cured with metal
+# because rerouting it would change the masks from Via4 up. METAL_REROUTE_TOP_LAYER lets
+# such a net be routed anew up to that layer instead, and those masks then change. Antennas are cured with metal
 # alone, and the stage stops if the router added or changed a cell or changed any other
 # net's wire. Hold through the change is repaired with spare delay gates alone; a setup
 # miss, or a hold miss with no spare delay gate in reach, stops the stage.
@@ -10,6 +11,8 @@ source $::env(METAL_ROUTER_EDITS)
 eco_read_design $::env(ECO_IN)
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $::env(METAL_TOP_LAYER)] getRoutingLevel]
+set reroute_top_layer [eco_env METAL_REROUTE_TOP_LAYER $::env(METAL_TOP_LAYER)]
+set reroute_level [[$tech findLayer $reroute_top_layer] getRoutingLevel]
 
 # Shapes of a net's wire, in a fixed order, and the highest routing level that they use
 proc wire_shapes {net} {
@@ -123,20 +126,35 @@ set cells_before [cell_list]
 # without wire above Metal4 are held to the lower layers too, and the others keep their
 # upper shapes. Returns the wire length routed anew.
 proc route_touched {held cells_before top_level} {
+    global reroute_top_layer reroute_level
     set block [eco_block]
     set cut {}
+    set upper_cut {}
     set grown {}
     foreach net [eco_touched_nets] {
         if {[eco_flagged $net metal_cut] || [$net getWire] eq "NULL"} {
-            if {[highest_level [wire_shapes $net]] > $top_level} {
-                error "net [$net getName] loses a pin and has wire above $::env(METAL_TOP_LAYER), so rerouting it would change the masks above"
+            set level [highest_level [wire_shapes $net]]
+            if {$level > $reroute_level} {
+                error "net [$net getName] loses a pin and has wire above $reroute_top_layer, so rerouting it would change the masks above"
             }
             lappend cut $net
+            if {$level > $top_level} {
+                lappend upper_cut $net
+                puts "ECO: net [$net getName] loses a pin and has wire above $::env(METAL_TOP_LAYER); it is routed anew up to $reroute_top_layer"
+            }
         } else {
             dict set grown [$net getName] [wire_shapes $net]
         }
     }
-    set low_nets $cut
+    set low_nets {}
+    foreach net $cut {
+        if {[lsearch -exact $upper_cut $net] < 0} {
+            lappend low_nets $net
+        }
+    }
+    if {[llength $upper_cut]} {
+        route_nets_on_layers $::env(METAL_BOTTOM_LAYER)-$reroute_top_layer $upper_cut
+    }
     dict for {name shapes} $grown {
         if {[highest_level $shapes] <= $top_level} {
             lappend low_nets [$block findNet $name]
@@ -186,8 +204,9 @@ proc route_touched {held cells_before top_level} {
         if {![llength $shapes]} {
             error "net [$net getName] is not routed"
         }
-        if {[highest_level $shapes] > $top_level} {
-            error "net [$net getName] was routed above $::env(METAL_TOP_LAYER)"
+        set limit [expr {[lsearch -exact $upper_cut $net] < 0 ? $top_level : $reroute_level}]
+        if {[highest_level $shapes] > $limit} {
+            error "net [$net getName] was routed above its layers"
         }
         incr length [[$net getWire] getLength]
     }
