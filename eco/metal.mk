@@ -84,17 +84,23 @@ METAL_DELTA_NETLIST = rm -rf $(2) && mkdir -p $(2) && cp -r $(dir $(truss_pos_12
 	$(APPLY_DELTA) --netlist $(truss_pos_120_NETLIST) --delta $(1) -o $(2)/truss_pos.v
 
 .PHONY: truss_pos_120_metal-delta-equiv truss_pos_120_metal-delta-equiv-fails
-truss_pos_120_metal-delta-equiv: truss_pos_120-synth metal-src
+truss_pos_120_metal-delta-equiv: truss_pos_120-synth metal-mend-src
 	$(call METAL_DELTA_NETLIST,$(METAL_DELTA),$(METAL_DELTA_BUILD)/applied)
+	$(APPLY_DELTA) --netlist $(METAL_DELTA_BUILD)/applied/truss_pos.v --delta $(MEND_DELTA) \
+	    -o $(METAL_DELTA_BUILD)/applied/mended.v
+	mv $(METAL_DELTA_BUILD)/applied/mended.v $(METAL_DELTA_BUILD)/applied/truss_pos.v
 	$(call equiv_netlist,truss_pos_120_metal,$(METAL_DELTA_BUILD)/applied/truss_pos.v,$(METAL_DELTA_BUILD)/equiv)
 
 # The companion feeds the counter's event gate from the ID select instead of the drop
 # event, so DROPS counts in every cycle without an ID address, and must end with a
 # difference. A damage that shows only deep in the count, such as a detect that stops it at
 # 0x7FFF, got no answer from the check instead.
-truss_pos_120_metal-delta-equiv-fails: truss_pos_120-synth metal-src
+truss_pos_120_metal-delta-equiv-fails: truss_pos_120-synth metal-mend-src
 	mkdir -p $(METAL_DELTA_BUILD)
 	$(PYTHON) $(METAL_DIR)/move_delta_input.py --delta $(METAL_DELTA) --gate metal_drop_event --pin A \
 	    --to-gate metal_id_select_n --out $(METAL_DELTA_BUILD)/moved_input.json
 	$(call METAL_DELTA_NETLIST,$(METAL_DELTA_BUILD)/moved_input.json,$(METAL_DELTA_BUILD)/moved_input)
+	$(APPLY_DELTA) --netlist $(METAL_DELTA_BUILD)/moved_input/truss_pos.v --delta $(MEND_DELTA) \
+	    -o $(METAL_DELTA_BUILD)/moved_input/mended.v
+	mv $(METAL_DELTA_BUILD)/moved_input/mended.v $(METAL_DELTA_BUILD)/moved_input/truss_pos.v
 	$(call equiv_netlist_differs,truss_pos_120_metal,$(METAL_DELTA_BUILD)/moved_input/truss_pos.v,$(METAL_DELTA_BUILD)/equiv_fails)

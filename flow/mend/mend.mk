@@ -11,6 +11,8 @@ MEND_NEW_NETS := mend_* metal_hold_*
 # tree) run on Metal5, so those nets are routed anew up to Metal5 and the mend changes Via4
 # and Metal5 as well.
 MEND_REROUTE_TOP_LAYER := Metal5
+# The router may move a few other nets below Metal5 to make way for them.
+MEND_LET_MOVE := 1
 
 # Reference synthesis of the mended tops, with each base's settings
 truss_pos_120_mend_TOP := truss_pos
@@ -106,7 +108,7 @@ $(1)_MEND_SETTINGS = TCLLIBPATH=/usr/share/tcltk/tcllib2.0 METAL_ROUTER_EDITS=$$
 	ECO_ROUTING_LAYERS=$(TRUSS_POS_DIR)/routing_layers.tcl METAL_REACH_UM=$$(METAL_REACH_UM) \
 	METAL_HOLD_MARGIN=$$(METAL_HOLD_MARGIN) METAL_BOTTOM_LAYER=$$(METAL_BOTTOM_LAYER) \
 	METAL_TOP_LAYER=$$(METAL_TOP_LAYER) METAL_ANCHOR='$(MEND_ANCHOR)' METAL_NEW_NETS='$(MEND_NEW_NETS)' \
-	METAL_REROUTE_TOP_LAYER=$(MEND_REROUTE_TOP_LAYER)
+	METAL_REROUTE_TOP_LAYER=$(MEND_REROUTE_TOP_LAYER) METAL_LET_MOVE=$(MEND_LET_MOVE)
 
 # Delta on spares
 $$($(1)_MEND_STAMPS)/delta.sha256: $(3)/6_final.odb FORCE

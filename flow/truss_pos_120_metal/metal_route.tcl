@@ -1,7 +1,8 @@
 # Metal-only change: the touched nets routed on Metal2 to Metal4, every other wire held
 # A net that loses a pin is routed anew, and stops the stage if it has wire above Metal4,
 # because rerouting it would change the masks from Via4 up. METAL_REROUTE_TOP_LAYER lets
-# such a net be routed anew up to that layer instead, and those masks then change. Antennas are cured with metal
+# such a net be routed anew up to that layer instead, and those masks then change.
+# METAL_LET_MOVE lets the router move other nets below the top layer to make way. Antennas are cured with metal
 # alone, and the stage stops if the router added or changed a cell or changed any other
 # net's wire. Hold through the change is repaired with spare delay gates alone; a setup
 # miss, or a hold miss with no spare delay gate in reach, stops the stage.
@@ -181,6 +182,20 @@ proc route_touched {held cells_before top_level} {
         if {[lsearch -exact $touched $name] < 0 && [wire_shapes [$block findNet $name]] ne $shapes} {
             lappend changed $name
         }
+    }
+    # With METAL_LET_MOVE, a held net that the router moved to make way stands if its wire
+    # above the change's top layer is as it was.
+    if {[llength $changed] && [eco_env METAL_LET_MOVE 0]} {
+        set kept {}
+        foreach name $changed {
+            if {[upper_shapes [dict get $held $name] $top_level] eq [upper_shapes [wire_shapes [$block findNet $name]] $top_level]} {
+                eco_flag [$block findNet $name] metal_moved
+            } else {
+                lappend kept $name
+            }
+        }
+        puts "ECO: the router moved [expr {[llength $changed] - [llength $kept]}] held nets below $::env(METAL_TOP_LAYER) to make way: [lrange $changed 0 9]"
+        set changed $kept
     }
     if {[llength $changed]} {
         puts "ECO: the router moved [llength $changed] held nets: [lrange $changed 0 9]"

@@ -1,6 +1,7 @@
 # Metal-only revision of the 120 MHz grade's top: the hand-written delta on the spare cells
-# of the grade's routed top, rerouted on Metal2 to Metal4 with every other wire held, and
-# finished by the grade's own last steps and chip GDS scripts. The tiles are the grade's.
+# of the grade's routed top and then the receiver mend's, rerouted on Metal2 to Metal4 with
+# every other wire held (the mend's Metal5 nets up to Metal5), and finished by the grade's
+# own last steps and chip GDS scripts. The tiles are the grade's.
 
 METAL_LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 METAL_BUILD := $(BUILD_DIR)/truss_pos_120_metal
@@ -45,13 +46,26 @@ $(METAL_STAGES)/1_delta.odb: $(METAL_STAMPS)/delta.sha256
 	$(call metal_stage,metal_delta.tcl,$(METAL_BUILD)/1_delta.log,$(METAL_SETTINGS) \
 	    ECO_IN=$(METAL_START)/6_final.odb METAL_DELTA=$(METAL_DELTA) METAL_REPORT=$(METAL_BUILD)/delta.txt ECO_OUT=$@)
 
+# The receiver mend's delta, on spares of its own near the event receiver
+METAL_MEND_SETTINGS = $(METAL_SETTINGS) METAL_ANCHOR='$(MEND_ANCHOR)'
+
+$(METAL_STAMPS)/mend.sha256: $(METAL_STAGES)/1_delta.odb FORCE
+	$(call eco_stamp,$< $(MEND_DELTA) $(METAL_LAYOUT_DIR)/metal_delta.tcl $(ECO_ENGINE),$(METAL_MEND_SETTINGS))
+
+$(METAL_STAGES)/1_mend.odb: $(METAL_STAMPS)/mend.sha256
+	$(call metal_stage,metal_delta.tcl,$(METAL_BUILD)/1_mend.log,$(METAL_MEND_SETTINGS) \
+	    ECO_IN=$(METAL_STAGES)/1_delta.odb METAL_DELTA=$(MEND_DELTA) METAL_REPORT=$(METAL_BUILD)/mend.txt ECO_OUT=$@)
+
 # Routing of the touched nets
-$(METAL_STAMPS)/route.sha256: $(METAL_STAGES)/1_delta.odb FORCE
-	$(call eco_stamp,$< $(METAL_LAYOUT_DIR)/metal_route.tcl $(ECO_ENGINE) $(METAL_ROUTER_EDITS),$(METAL_SETTINGS))
+METAL_ROUTE_SETTINGS = $(METAL_SETTINGS) METAL_NEW_NETS='metal_* $(MEND_NEW_NETS)' \
+	METAL_REROUTE_TOP_LAYER=$(MEND_REROUTE_TOP_LAYER) METAL_LET_MOVE=$(MEND_LET_MOVE)
+
+$(METAL_STAMPS)/route.sha256: $(METAL_STAGES)/1_mend.odb FORCE
+	$(call eco_stamp,$< $(METAL_LAYOUT_DIR)/metal_route.tcl $(ECO_ENGINE) $(METAL_ROUTER_EDITS),$(METAL_ROUTE_SETTINGS))
 
 $(METAL_STAGES)/2_route.odb: $(METAL_STAMPS)/route.sha256
-	$(call metal_stage,metal_route.tcl,$(METAL_BUILD)/2_route.log,$(METAL_SETTINGS) \
-	    ECO_IN=$(METAL_STAGES)/1_delta.odb ECO_DRC_REPORT=$(METAL_BUILD)/2_route_drc.rpt \
+	$(call metal_stage,metal_route.tcl,$(METAL_BUILD)/2_route.log,$(METAL_ROUTE_SETTINGS) \
+	    ECO_IN=$(METAL_STAGES)/1_mend.odb ECO_DRC_REPORT=$(METAL_BUILD)/2_route_drc.rpt \
 	    ECO_OUT=$@ ECO_OUT_SDC=$(METAL_STAGES)/2_route.sdc)
 
 # The grade's final steps: the final database, DEF, netlist and SPEF, then the flow's GDS
