@@ -11,7 +11,7 @@ MEND_NEW_NETS := mend_* metal_hold_*
 # tree) run on Metal5, so those nets are routed anew up to Metal5 and the mend changes Via4
 # and Metal5 as well.
 MEND_REROUTE_TOP_LAYER := Metal5
-# The router may move a few other nets below Metal5 to make way for them.
+# The router may move a few other nets up to Metal5 to make way for them.
 MEND_LET_MOVE := 1
 
 # Reference synthesis of the mended tops, with each base's settings

@@ -2,7 +2,7 @@
 # A net that loses a pin is routed anew, and stops the stage if it has wire above Metal4,
 # because rerouting it would change the masks from Via4 up. METAL_REROUTE_TOP_LAYER lets
 # such a net be routed anew up to that layer instead, and those masks then change.
-# METAL_LET_MOVE lets the router move other nets below the top layer to make way. Antennas are cured with metal
+# METAL_LET_MOVE lets the router move other nets up to that layer to make way. Antennas are cured with metal
 # alone, and the stage stops if the router added or changed a cell or changed any other
 # net's wire. Hold through the change is repaired with spare delay gates alone; a setup
 # miss, or a hold miss with no spare delay gate in reach, stops the stage.
@@ -184,17 +184,17 @@ proc route_touched {held cells_before top_level} {
         }
     }
     # With METAL_LET_MOVE, a held net that the router moved to make way stands if its wire
-    # above the change's top layer is as it was.
+    # above the layer that nets may be routed anew up to is as it was.
     if {[llength $changed] && [eco_env METAL_LET_MOVE 0]} {
         set kept {}
         foreach name $changed {
-            if {[upper_shapes [dict get $held $name] $top_level] eq [upper_shapes [wire_shapes [$block findNet $name]] $top_level]} {
+            if {[upper_shapes [dict get $held $name] $reroute_level] eq [upper_shapes [wire_shapes [$block findNet $name]] $reroute_level]} {
                 eco_flag [$block findNet $name] metal_moved
             } else {
                 lappend kept $name
             }
         }
-        puts "ECO: the router moved [expr {[llength $changed] - [llength $kept]}] held nets below $::env(METAL_TOP_LAYER) to make way: [lrange $changed 0 9]"
+        puts "ECO: the router moved [expr {[llength $changed] - [llength $kept]}] held nets up to $reroute_top_layer to make way: [lrange $changed 0 9]"
         set changed $kept
     }
     if {[llength $changed]} {
