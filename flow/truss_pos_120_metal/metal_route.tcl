@@ -205,8 +205,8 @@ proc route_touched {held cells_before top_level} {
         error "the router added, removed, moved or changed cells"
     }
     dict for {name shapes} $grown {
-        if {[upper_shapes $shapes $top_level] ne [upper_shapes [wire_shapes [$block findNet $name]] $top_level]} {
-            error "net $name changed its wire above $::env(METAL_TOP_LAYER)"
+        if {[upper_shapes $shapes $reroute_level] ne [upper_shapes [wire_shapes [$block findNet $name]] $reroute_level]} {
+            error "net $name changed its wire above $reroute_top_layer"
         }
     }
     set length 0
