@@ -229,13 +229,18 @@ proc route_touched {held cells_before top_level} {
         error "$antennas antenna violations remain"
     }
     set held_count 0
+    set moved_count 0
     dict for {name shapes} $held {
-        if {[lsearch -exact $touched $name] < 0} {
+        if {[lsearch -exact $touched $name] >= 0} continue
+        if {[eco_flagged [$block findNet $name] metal_moved]} {
+            incr moved_count
+        } else {
             incr held_count
         }
     }
-    puts "ECO: [llength $cut] nets routed anew on $::env(METAL_BOTTOM_LAYER) to $::env(METAL_TOP_LAYER),\
-        [format %.1f [ord::dbu_to_microns $length]] um of wire, [dict size $grown] nets with a branch added;\
+    puts "ECO: [llength $cut] nets routed anew on $::env(METAL_BOTTOM_LAYER) to $::env(METAL_TOP_LAYER)\
+        ([llength $upper_cut] of them up to $reroute_top_layer), [format %.1f [ord::dbu_to_microns $length]] um of wire,\
+        [dict size $grown] nets with a branch added, $moved_count nets moved to make way;\
         $held_count other nets and every cell held"
     return {}
 }
