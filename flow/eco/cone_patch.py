@@ -738,6 +738,22 @@ def main():
         cell_name = new.instances[name][0]
         patch.new_registers[key] = (name, {})
         patch.cells.append((name, twins.get(cell_name, cell_name), "new register"))
+    # A new register's clock that a cell of the same name and kind drives in both netlists,
+    # such as an instantiated clock mux, is that cell's net in the start design, whose tree
+    # the new register joins. Random samples must agree on it.
+    def start_clock(net):
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return None
+        instance, pin = driver[1], driver[2]
+        if instance not in start.instances or start.instances[instance][0] != new.instances[instance][0]:
+            return None
+        start_net = start.instances[instance][1].get(pin)
+        if start_net is None or differs(start_net, net):
+            return None
+        report.append(f"clock {net} of new registers is {start_net} of {instance} in the start design")
+        return ("start", start_net)
+
     for key in added:
         name = new_keys[key]
         cell_name, pins = new.instances[name]
@@ -749,7 +765,7 @@ def main():
             if net is None:
                 fail(f"input {pin} of the new register {name} is open")
             if pin in cell.clocks:
-                patch.connections.append((name, pin, ("clock", patch.copy_net(net))))
+                patch.connections.append((name, pin, ("clock", start_clock(net) or patch.copy_net(net))))
             else:
                 patch.connections.append((name, pin, patch.copy_net(net)))
     for key, pins in sorted(changed.items()):
