@@ -211,11 +211,11 @@ signoff-eco: signoff-tile-eco signoff-top-eco signoff-idle-eco eco-checks
 # A release of the grade renews its recorded figures with SIGNOFF_RECORD=--record.
 SIGNOFF_RECORD ?=
 
-# The 120 MHz grade: both levels laid out anew, the idle runs and the own checks on the
-# grade's layouts, whose inputs the variables below point to
+# The 120 MHz grade: both levels laid out anew and the receiver mend on the top's spares, the
+# idle runs and the own checks on the grade's layouts, whose inputs the variables below point to
 GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(score_tile_120_RESULTS) \
-	CHECK_TOP_RESULTS=$(truss_pos_120_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_NETLIST) \
-	CHECK_TOP_SYNTH=$(truss_pos_120_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_VIEW_DIR) \
+	CHECK_TOP_RESULTS=$(truss_pos_120_mend_MEND_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_120_mend_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_VIEW_DIR) \
 	CHECK_SRAM_LIBERTY=$(SCORE_TILE_120_LIBERTY) FLAT_FUNC_SDC="$(TRUSS_POS_120_SDC_FILES)" \
 	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_120 SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_120 \
 	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120.idle \
@@ -228,24 +228,24 @@ GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(sco
 signoff-tile-120: score_tile_120-gds
 	$(SIGNOFF) run signoff/score_tile_120.toml $(SIGNOFF_RECORD)
 
-signoff-top-120: signoff-tile-120 truss_pos_120-gds
+signoff-top-120: signoff-tile-120 truss_pos_120-gds truss_pos_120_mend-gds truss_pos_120_mend-synth eco-mend-src
 	$(SIGNOFF) run signoff/truss_pos_120.toml $(SIGNOFF_RECORD)
 
 signoff-idle-120:
 	$(SIGNOFF) run signoff/score_tile_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120.idle
 	$(SIGNOFF) run signoff/truss_pos_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120.idle
 
-# The four-state check takes the grade's design file, whose sources are the ECO's patched copy.
-grade-own-checks: eco-src
+# The four-state check takes the grade's design file, whose sources are the mended copy.
+grade-own-checks: eco-src eco-mend-src
 	mkdir -p $(BUILD_DIR)/checks_120/four_state
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120/four_state,--design designs/truss_pos_120.json)
 	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
 	    check-utilization check-clocks check-flat-timing check-read-offset $(GRADE_CHECK_VARS)
-	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv
+	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv truss_pos_120_mend-equiv mend-delta-equiv
 
 # Four-state on the grade's design file, with stat_busy's reset taken out of the patched copy
 GRADE_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120/four_state_bad
-grade-four-state-fails: eco-src
+grade-four-state-fails: eco-src eco-mend-src
 	rm -rf $(GRADE_FOUR_STATE_BAD) && mkdir -p $(GRADE_FOUR_STATE_BAD)
 	sed '/^ *stat_busy <= 1.b0;$$/d' $(ECO_RTL)/register_file.sv > $(GRADE_FOUR_STATE_BAD)/register_file.sv
 	! cmp -s $(ECO_RTL)/register_file.sv $(GRADE_FOUR_STATE_BAD)/register_file.sv
@@ -258,13 +258,13 @@ grade-own-checks-fail: grade-four-state-fails
 	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails \
 	    check-read-offset-late-fails $(GRADE_CHECK_VARS)
-	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails
+	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails truss_pos_120_mend-equiv-fails mend-delta-equiv-fails
 
 signoff-120: signoff-top-120 signoff-idle-120
 	$(MAKE) grade-own-checks
 	$(MAKE) grade-own-checks-fail
 
-# The metal revision of the grade's top, on the grade's routed top with spares: its layout,
+# The metal revision of the grade's top, with the receiver mend, on the grade's routed top with spares: its layout,
 # sign-off with the base's digests, the idle run and the own checks, whose inputs the
 # variables below point to. The tiles are the grade's.
 METAL_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_metal CHECK_TILE_RESULTS=$(score_tile_120_RESULTS) \
@@ -278,7 +278,7 @@ METAL_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_metal CHECK_TILE_RESULTS
 .PHONY: signoff-top-120-metal signoff-idle-120-metal metal-own-checks metal-own-checks-fail metal-four-state-fails \
 	signoff-120-metal release-120-metal
 
-signoff-top-120-metal: truss_pos_120_metal-gds truss_pos_120_metal-synth metal-src
+signoff-top-120-metal: truss_pos_120_metal-gds truss_pos_120_metal-synth metal-src metal-mend-src
 	$(MAKE) digests-120 mask-list-120
 	$(SIGNOFF) run signoff/truss_pos_120_metal.toml $(SIGNOFF_RECORD)
 
@@ -286,7 +286,7 @@ signoff-idle-120-metal:
 	$(SIGNOFF) run signoff/truss_pos_120_metal.toml --only power -D power_run=idle \
 	    --out $(BUILD_DIR)/signoff/truss_pos_120_metal.idle
 
-metal-own-checks: metal-src
+metal-own-checks: metal-src metal-mend-src
 	mkdir -p $(BUILD_DIR)/checks_120_metal/four_state
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120_metal/four_state,--design designs/truss_pos_120_metal.json)
 	$(MAKE) check-four-state-netlist check-scan-shift check-power-ratio check-em check-utilization check-clocks \
@@ -295,7 +295,7 @@ metal-own-checks: metal-src
 
 # Four-state on the metal revision's design file, with stat_busy's reset taken out
 METAL_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120_metal/four_state_bad
-metal-four-state-fails: metal-src
+metal-four-state-fails: metal-src metal-mend-src
 	rm -rf $(METAL_FOUR_STATE_BAD) && mkdir -p $(METAL_FOUR_STATE_BAD)
 	sed '/^ *stat_busy <= 1.b0;$$/d' $(METAL_RTL)/register_file.sv > $(METAL_FOUR_STATE_BAD)/register_file.sv
 	! cmp -s $(METAL_RTL)/register_file.sv $(METAL_FOUR_STATE_BAD)/register_file.sv
@@ -312,11 +312,12 @@ signoff-120-metal: signoff-top-120-metal signoff-idle-120-metal
 	$(MAKE) metal-own-checks
 	$(MAKE) metal-own-checks-fail
 
-# The grade's low-power revision at both levels: layouts, sign-off, the idle runs and the own
-# checks on the revision's layouts, whose inputs the variables below point to
+# The grade's low-power revision at both levels, with the receiver mend on the top's spares:
+# layouts, sign-off, the idle runs and the own checks on the revision's layouts, whose inputs
+# the variables below point to
 LP_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_lp CHECK_TILE_RESULTS=$(score_tile_120_lp_RESULTS) \
-	CHECK_TOP_RESULTS=$(truss_pos_120_lp_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_lp_NETLIST) \
-	CHECK_TOP_SYNTH=$(truss_pos_120_lp_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_LP_VIEW_DIR) \
+	CHECK_TOP_RESULTS=$(truss_pos_120_lp_mend_MEND_RESULTS) CHECK_TILE_SYNTH=$(score_tile_120_lp_NETLIST) \
+	CHECK_TOP_SYNTH=$(truss_pos_120_lp_mend_NETLIST) CHECK_TILE_VIEWS=$(SCORE_TILE_120_LP_VIEW_DIR) \
 	CHECK_SRAM_LIBERTY=$(SCORE_TILE_120_LP_LIBERTY) FLAT_FUNC_SDC="$(TRUSS_POS_120_SDC_FILES)" \
 	SIGNOFF_TILE_OUT=$(BUILD_DIR)/signoff/score_tile_120_lp SIGNOFF_TOP_OUT=$(BUILD_DIR)/signoff/truss_pos_120_lp \
 	SIGNOFF_TILE_IDLE_OUT=$(BUILD_DIR)/signoff/score_tile_120_lp.idle \
@@ -325,7 +326,7 @@ LP_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120_lp CHECK_TILE_RESULTS=$(sco
 	READ_OFFSET_SPEF=$(BUILD_DIR)/signoff/score_tile_120_lp/parasitics/slow_1p08V_125C.spef
 
 # The clock-gate check on the revision's top, whose libraries are the pads' and the tiles'
-LP_TOP_CLOCK_GATES = CLOCK_GATES_RESULTS=$(truss_pos_120_lp_RESULTS) \
+LP_TOP_CLOCK_GATES = CLOCK_GATES_RESULTS=$(truss_pos_120_lp_mend_MEND_RESULTS) \
 	CLOCK_GATES_SPEF=$(BUILD_DIR)/signoff/truss_pos_120_lp/parasitics/slow_1p08V_125C.spef \
 	CLOCK_GATES_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(SCORE_TILE_120_LP_VIEW_DIR)/score_tile_slow.lib" CLOCK_GATES_WORK=$(BUILD_DIR)/checks_120_lp/clock_gates_top
@@ -336,14 +337,14 @@ LP_TOP_CLOCK_GATES = CLOCK_GATES_RESULTS=$(truss_pos_120_lp_RESULTS) \
 signoff-tile-120-lp: score_tile_120_lp-gds
 	$(SIGNOFF) run signoff/score_tile_120_lp.toml $(SIGNOFF_RECORD)
 
-signoff-top-120-lp: signoff-tile-120-lp truss_pos_120_lp-gds
+signoff-top-120-lp: signoff-tile-120-lp truss_pos_120_lp-gds truss_pos_120_lp_mend-gds truss_pos_120_lp_mend-synth lp-mend-src
 	$(SIGNOFF) run signoff/truss_pos_120_lp.toml $(SIGNOFF_RECORD)
 
 signoff-idle-120-lp:
 	$(SIGNOFF) run signoff/score_tile_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120_lp.idle
 	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120_lp.idle
 
-lp-own-checks: lp-src
+lp-own-checks: lp-src lp-mend-src
 	mkdir -p $(BUILD_DIR)/checks_120_lp/four_state
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120_lp/four_state,--design designs/truss_pos_120_lp.json)
 	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
@@ -351,11 +352,12 @@ lp-own-checks: lp-src
 	$(MAKE) check-clock-gates $(LP_CHECK_VARS)
 	$(MAKE) check-clock-gates $(LP_CHECK_VARS) $(LP_TOP_CLOCK_GATES)
 	$(MAKE) check-floorplan-120-lp check-top-spares-120-lp
-	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv check-lp-saturation check-lp-saturation-full
+	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv truss_pos_120_lp_mend-equiv mend-delta-equiv \
+	    check-lp-saturation check-lp-saturation-full
 
 # Four-state on the revision's design file, with stat_busy's reset taken out
 LP_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120_lp/four_state_bad
-lp-four-state-fails: lp-src
+lp-four-state-fails: lp-src lp-mend-src
 	rm -rf $(LP_FOUR_STATE_BAD) && mkdir -p $(LP_FOUR_STATE_BAD)
 	sed '/^ *stat_busy <= 1.b0;$$/d' $(LP_RTL)/register_file.sv > $(LP_FOUR_STATE_BAD)/register_file.sv
 	! cmp -s $(LP_RTL)/register_file.sv $(LP_FOUR_STATE_BAD)/register_file.sv
@@ -367,7 +369,8 @@ lp-own-checks-fail: lp-four-state-fails
 	$(MAKE) check-scan-shift-fails check-scan-gate-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails \
 	    check-clock-gates-fails $(LP_CHECK_VARS)
-	$(MAKE) check-read-pins-fails score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails check-metal-saturation-fails
+	$(MAKE) check-read-pins-fails score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails \
+	    truss_pos_120_lp_mend-equiv-fails check-metal-saturation-fails
 
 signoff-120-lp: signoff-top-120-lp signoff-idle-120-lp
 	$(MAKE) lp-own-checks

@@ -3,9 +3,32 @@ include = ["signoff/truss_pos_120_lp.limits.toml", "signoff/power_eco_$power_run
 design = "designs/truss_pos_120_lp.json"
 
 [files]
-synth = "build/truss_pos_120_lp/synth/truss_pos.v"
-def = "build/truss_pos_120_lp/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
-gds = "build/truss_pos_120_lp/final/truss_pos.gds"
+synth = "build/truss_pos_120_lp_mend/synth/truss_pos.v"
+def = "build/truss_pos_120_lp_mend/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
+gds = "build/truss_pos_120_lp_mend/final/truss_pos.gds"
+
+# A metal-only change on the revision's own routed top
+[frozen]
+start = "build/truss_pos_120_lp/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the receiver mend is made on spare cells in Metal1 to Metal5 and Via1 to Via4 alone (three of the reset nets that it rewires run on Metal5), so the revision's base layers and the masks above Metal5 are those of its layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -148,7 +171,14 @@ reason = "the chip reset asserts asynchronously and is released through a reset 
 scheme = "reset"
 from = ["u_clock_reset.soft_reset_active"]
 modes = ["func"]
-reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers"
+reason = "the soft reset asserts the datapath reset, the event FIFO's write-side reset and ev_ready asynchronously and is released through their synchronizers; the event frame logic's reset asserts and releases at ev_clk edges from the frame stage behind u_ev_reset_sync's first stage, so drop_toggle, on the chip reset, takes no input that the soft reset changes between ev_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.soft_reset_active"]
+to = ["u_clock_reset.u_ev_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the soft reset enters the event side's first stage, on the chip reset alone, as data; the second stage and the frame stage sample it at the next ev_clk edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,12 +9,12 @@ def = "build/truss_pos_120_metal/orfs/results/ihp-sg13g2/truss_pos/base/6_final.
 gds = "build/truss_pos_120_metal/final/truss_pos.gds"
 
 # A metal-only change: the base layers, ports, pins, outline and clock tree of the grade's
-# routed top stay, and so does every mask from Via4 up.
+# routed top stay, and so does every mask from TopVia1 up.
 [frozen]
 start = "build/truss_pos_120/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the change is made on spare cells in Metal1 to Metal4 and Via1 to Via3 alone, so the base's layers and the masks above Metal4 are those that were taped out"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the revision's own change is made on spare cells in Metal1 to Metal4 and Via1 to Via3 alone, and the receiver mend after it on spare cells in Metal1 to Metal5 and Via1 to Via4 (three of the reset nets that it rewires run on Metal5), so the base's layers and the masks above Metal5 are those that were taped out"
 
 [[goal]]
 figure = "cells_added"
@@ -190,7 +190,14 @@ reason = "the chip reset asserts asynchronously and is released through a reset 
 scheme = "reset"
 from = ["u_clock_reset.soft_reset_active"]
 modes = ["func"]
-reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers"
+reason = "the soft reset asserts the datapath reset, the event FIFO's write-side reset and ev_ready asynchronously and is released through their synchronizers; the event frame logic's reset asserts and releases at ev_clk edges from the frame stage behind u_ev_reset_sync's first stage, so drop_toggle, on the chip reset, takes no input that the soft reset changes between ev_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.soft_reset_active"]
+to = ["u_clock_reset.u_ev_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the soft reset enters the event side's first stage, on the chip reset alone, as data; the second stage and the frame stage sample it at the next ev_clk edge"
 
 [[crossing]]
 scheme = "qualified"
