@@ -134,13 +134,15 @@ early:
 	$(SIGNOFF) run signoff/truss_pos.toml --early $(truss_pos_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos
 
 # The 120 MHz grade's cheap steps: its tile through global placement with the floorplan
-# check, both levels' synthesis and equivalence, and early sign-off at both levels
-early-120: tile-120-ci-views truss_pos_120-synth
+# check, the synthesis and equivalence of both levels and of the mended top, the mend's delta
+# on the base netlists of the grade and the low-power revision with its companion, and early
+# sign-off at both levels
+early-120: tile-120-ci-views truss_pos_120_mend-synth
 	$(SIGNOFF) run signoff/score_tile_120.toml --early $(TILE_120_GP_DEF) --out $(BUILD_DIR)/signoff_early/score_tile_120
-	$(SIGNOFF) run signoff/truss_pos_120.toml --early $(truss_pos_120_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120
+	$(SIGNOFF) run signoff/truss_pos_120.toml --early $(truss_pos_120_mend_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120
 
 CI_120_STEPS := tile-120-ci check-floorplan-120 tile-120-ci-views truss_pos_120-synth truss_pos_120-equiv \
-	check-top-floorplan-120 check-top-spares-120 early-120
+	truss_pos_120_mend-synth truss_pos_120_mend-equiv check-top-floorplan-120 check-top-spares-120 early-120
 
 # The metal revision's cheap steps: its RTL copy's synthesis and equivalence, and the
 # saturation run with its companion. The delta's equivalence needs the routed tile's views,
@@ -152,11 +154,12 @@ CI_METAL_STEPS := truss_pos_120_metal-synth truss_pos_120_metal-equiv truss_pos_
 # and read-pin checks, both levels' synthesis and equivalence, early sign-off of the top, and
 # the saturation run on its RTL
 .PHONY: early-120-lp
-early-120-lp: tile-120-lp-ci-views truss_pos_120_lp-synth
-	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --early $(truss_pos_120_lp_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120_lp
+early-120-lp: tile-120-lp-ci-views truss_pos_120_lp_mend-synth
+	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --early $(truss_pos_120_lp_mend_NETLIST) --out $(BUILD_DIR)/signoff_early/truss_pos_120_lp
 
 CI_LP_STEPS := tile-120-lp-ci check-floorplan-120-lp check-read-pins-fails tile-120-lp-ci-views \
-	truss_pos_120_lp-synth truss_pos_120_lp-equiv early-120-lp check-lp-saturation
+	truss_pos_120_lp-synth truss_pos_120_lp-equiv truss_pos_120_lp_mend-synth truss_pos_120_lp_mend-equiv \
+	mend-delta-equiv mend-delta-equiv-fails early-120-lp check-lp-saturation
 
 CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS) $(CI_METAL_STEPS) $(CI_LP_STEPS)
 
