@@ -183,8 +183,15 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
        falsify it.
      - lesser
      - A toggle synchronizer with both ends on ``rst_n`` alone. ``DROPS``
-       survives the soft reset.
-     - ``+test=soft_reset`` (after an odd and an even number of drops)
+       survives the soft reset. The receiver's frame logic takes the soft
+       reset at an ``ev_clk`` edge, two edges after it, so a frame whose
+       ``ev_frame`` fell before the soft reset is still counted and the
+       toggle's input never changes between edges. The frozen design of
+       release 1.0.1 lacks this and loses a drop that falls in the last two
+       ``ev_clk`` cycles before the soft reset.
+     - ``+test=soft_reset`` (after an odd and an even number of drops, and in
+       every part with the mend, drops whose ``ev_frame`` falls at steps of a
+       third of an ``ev_clk`` cycle up to edge ``S``)
    * - E1
      - The first level-3 read got a stale or late correction. With level-1
        winner (10, 14), bank 0's first level-3 point is at depth 1 or 3
