@@ -399,7 +399,9 @@ crossing has one of the schemes below.
    * - ``clk``
      - ``ev_clk``
      - soft reset of the event receiver and FIFO write side
-     - asynchronous assert, released by an ``ev_clk`` synchronizer
+     - asynchronous assert on the write side and ``ev_ready``, synchronized
+       assert on the frame logic, both released by one ``ev_clk``
+       synchronizer
    * - ``spi_cs_n``
      - SPI frame logic
      - frame reset
@@ -440,11 +442,19 @@ write that caused it. It is self-clearing and stretched by a counter.
        result FIFO and serializer
      - yes
      - yes
-   * - event receiver and FIFO write side (``ev_clk``)
+   * - event FIFO write side, ``ev_ready`` and the receiver's byte registers
+       (``ev_clk``)
      - yes
      - yes, asserted asynchronously and released by an ``ev_clk``
        synchronizer, so both pointers are zero together even with ``ev_clk``
        stopped
+   * - event receiver's frame bits and frame state (``ev_clk``)
+     - yes
+     - yes, asserted at the second ``ev_clk`` edge after the soft reset by a
+       frame stage behind a first stage on ``rst_n`` alone, and released with
+       the write side, so a frame that ended before the soft reset is counted
+       first (the frozen design of release 1.0.1 asserts it with the write
+       side)
    * - register file, ``DROPS`` and both ends of its toggle synchronizer,
        ``clk`` side of the SPI handshakes, table writer, clock gate control,
        reset logic, ``res_clk`` divider and phase flop
