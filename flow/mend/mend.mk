@@ -87,9 +87,20 @@ mend-delta-equiv: truss_pos_120-synth truss_pos_120_lp-synth eco-mend-src lp-men
 	$(call mend_delta_netlist,$(truss_pos_120_lp_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/lp)
 	$(call equiv_netlist,truss_pos_120_lp_mend,$(MEND_DELTA_BUILD)/lp/truss_pos.v,$(MEND_DELTA_BUILD)/lp_equiv)
 
-mend-delta-equiv-fails: truss_pos_120-synth eco-mend-src $(MEND_BAD_DELTA)
+# A delta whose first stage's D is said to be on a tie low, where it is on a tie high, must be
+# refused before any netlist is written.
+MEND_WRONG_TIE = $(MEND_DELTA_BUILD)/wrong_tie.json
+
+$(MEND_WRONG_TIE): $(MEND_DELTA)
+	mkdir -p $(@D)
+	sed 's/"was": "tie:1"/"was": "tie:0"/' $< > $@
+	! cmp -s $< $@
+
+mend-delta-equiv-fails: truss_pos_120-synth eco-mend-src $(MEND_BAD_DELTA) $(MEND_WRONG_TIE)
 	$(call mend_delta_netlist,$(truss_pos_120_NETLIST),$(MEND_BAD_DELTA),$(MEND_DELTA_BUILD)/grade_bad)
 	$(call equiv_netlist_differs,truss_pos_120_mend,$(MEND_DELTA_BUILD)/grade_bad/truss_pos.v,$(MEND_DELTA_BUILD)/grade_bad_equiv)
+	@$(call must_fail,$(APPLY_DELTA) --netlist $(truss_pos_120_NETLIST) --delta $(MEND_WRONG_TIE) \
+	    -o $(MEND_DELTA_BUILD)/wrong_tie.v,not on 1'b0)
 
 # Layout: $(call mend_layout_rules,NAME,BASE,BASE RESULTS,TILE VIEWS,SDC,FLOW)
 # NAME's results and chip GDS follow the flow's layout, so that sign-off and the other checks
