@@ -190,8 +190,8 @@
      .clk            (clk_core),
      .rst_dp_n       (rst_dp_n),
 --- /dev/null	2026-12-22 23:32:28.205483472 +0000
-+++ b/rtl/truss_ev_reset_sync.sv	2026-12-22 23:47:12.826933134 +0000
-@@ -0,0 +1,52 @@
++++ b/rtl/truss_ev_reset_sync.sv	2026-12-23 00:30:55.053338514 +0000
+@@ -0,0 +1,56 @@
 +// Event-side reset synchronizer for the soft reset
 +module truss_ev_reset_sync (
 +  input  logic clk,
@@ -203,13 +203,12 @@
 +);
 +
 +  logic first_stage;
-+  logic second_stage;
 +  logic frame_stage;
++  logic second_stage;
++  logic write_release;
 +
 +  // The first stage samples the soft reset on the chip reset alone, so both of
-+  // its edges reach the frame logic at an ev_clk edge. The second stage is also
-+  // cleared by the soft reset at once, which empties the FIFO's write side even
-+  // with ev_clk stopped. Both outputs are released at the same edge.
++  // its edges reach the frame stage at an ev_clk edge.
 +  always_ff @(posedge clk or negedge rst_chip_n) begin
 +    if (!rst_chip_n) begin
 +      first_stage <= 1'b0;
@@ -220,17 +219,22 @@
 +    end
 +  end
 +
++  // The soft reset clears the second stage at once, which empties the FIFO's
++  // write side even with ev_clk stopped. Its release is masked by the frame
++  // stage, which rises an edge later, so both resets are released together.
 +  always_ff @(posedge clk or negedge rst_soft_n) begin
 +    if (!rst_soft_n) begin
 +      second_stage <= 1'b0;
 +    end else begin
-+      second_stage <= first_stage;
++      second_stage <= 1'b1;
 +    end
 +  end
 +
++  assign write_release = frame_stage & second_stage;
++
 +  // scan bypass
 +  sg13g2_mux2_1 u_bypass (
-+    .A0(second_stage),
++    .A0(write_release),
 +    .A1(rst_soft_n),
 +    .S (test_mode),
 +    .X (rst_n_out)
