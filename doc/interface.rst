@@ -713,10 +713,14 @@ where ``ev_ready`` is still low, is dropped and counted in ``DROPS``. A frame
 that starts before the rising edge at which ``ev_ready`` rises is ignored and
 not counted, after ``rst_n`` and after a soft reset alike.
 
+The event side's frame logic and its FIFO write side are released by
+synchronizers of their own. When the end of a soft reset comes within a
+flip-flop's setup or recovery time of edge 1, they may leave reset one edge
+apart, which only a frame that starts before ``ev_ready`` rises can show.
 When ``ev_clk`` does not run at all from edge ``S`` to the end of the soft
-reset, the event side has no edge to synchronize the soft reset with. The
-write side is still cleared, the frame logic keeps its idle state, and
-``ev_ready`` rises at the second rising edge after ``ev_clk`` starts again.
+reset, the write side is still cleared, the frame logic keeps its idle
+state, and the edges of the window count from the first rising edge of
+``ev_clk``.
 
 In the ``clk`` domain the synchronizer lets go just after edge 2, and the
 ``res_clk`` divider, which runs on the falling edge, is the first flip-flop to

@@ -1,5 +1,5 @@
 --- a/rtl/clock_reset.sv	2026-12-22 23:47:12.820568977 +0000
-+++ b/rtl/clock_reset.sv	2026-12-22 23:47:12.929982780 +0000
++++ b/rtl/clock_reset.sv	2026-12-23 00:35:02.341977425 +0000
 @@ -2,7 +2,7 @@
  // The event and SPI clocks are replaced by clk in test mode, and every reset
  // output then follows rst_n alone. A CTRL.soft_reset pulse is stretched to
@@ -17,32 +17,25 @@
    output logic rst_ev_chip_n,
    output logic rst_spi_n
  );
-@@ -83,13 +84,18 @@
-     .rst_n_out(rst_dp_n)
+@@ -92,6 +93,18 @@
+     .rst_n_out(rst_ev_n)
    );
  
--  // Asserted asynchronously, so the write pointer clears even with ev_clk
--  // stopped. Release waits for two ev_clk edges.
--  truss_reset_sync u_ev_reset_sync (
--    .clk      (clk_ev),
--    .rst_n    (soft_reset_pin_n),
--    .test_mode(test_mode),
--    .rst_n_out(rst_ev_n)
-+  // The write side's reset is asserted at once, so the write pointer clears
-+  // even with ev_clk stopped. The frame logic's reset is asserted two ev_clk
-+  // edges later, so a frame that ended before the soft reset is still counted
-+  // and drop_toggle never sees its input cleared between edges. Both are
-+  // released together, two ev_clk edges after the soft reset ends.
-+  truss_ev_reset_sync u_ev_reset_sync (
-+    .clk            (clk_ev),
-+    .rst_chip_n     (rst_n),
-+    .rst_soft_n     (soft_reset_pin_n),
-+    .test_mode      (test_mode),
-+    .rst_n_out      (rst_ev_n),
-+    .rst_frame_n_out(rst_ev_frame_n)
-   );
- 
++  // The frame logic's reset is asserted two ev_clk edges after the soft reset,
++  // so a frame that ended before it is still counted and drop_toggle never sees
++  // its input cleared between edges. It is released two edges after the soft
++  // reset ends, as the write side is.
++  truss_soft_reset_sync u_ev_frame_reset_sync (
++    .clk       (clk_ev),
++    .rst_chip_n(rst_n),
++    .rst_soft_n(soft_reset_pin_n),
++    .test_mode (test_mode),
++    .rst_n_out (rst_ev_frame_n)
++  );
++
    // SPI frame reset
+   // spi_sck only runs inside a frame, so spi_cs_n releases this reset
+   // directly instead of through a synchronizer that would eat the first bits.
 --- a/rtl/event_receiver.sv	2026-12-22 23:47:12.822799581 +0000
 +++ b/rtl/event_receiver.sv	2026-12-22 23:47:53.500697843 +0000
 @@ -4,11 +4,15 @@
@@ -190,61 +183,36 @@
      .clk            (clk_core),
      .rst_dp_n       (rst_dp_n),
 --- /dev/null	2026-12-22 23:32:28.205483472 +0000
-+++ b/rtl/truss_ev_reset_sync.sv	2026-12-23 00:30:55.053338514 +0000
-@@ -0,0 +1,56 @@
-+// Event-side reset synchronizer for the soft reset
-+module truss_ev_reset_sync (
++++ b/rtl/truss_soft_reset_sync.sv	2026-12-23 00:35:02.241973661 +0000
+@@ -0,0 +1,31 @@
++// Reset synchronizer with synchronous assert: the soft reset taken as data on the chip reset
++module truss_soft_reset_sync (
 +  input  logic clk,
 +  input  logic rst_chip_n,
 +  input  logic rst_soft_n,
 +  input  logic test_mode,
-+  output logic rst_n_out,
-+  output logic rst_frame_n_out
++  output logic rst_n_out
 +);
 +
 +  logic first_stage;
-+  logic frame_stage;
 +  logic second_stage;
-+  logic write_release;
 +
-+  // The first stage samples the soft reset on the chip reset alone, so both of
-+  // its edges reach the frame stage at an ev_clk edge.
 +  always_ff @(posedge clk or negedge rst_chip_n) begin
 +    if (!rst_chip_n) begin
 +      first_stage <= 1'b0;
-+      frame_stage <= 1'b0;
-+    end else begin
-+      first_stage <= rst_soft_n;
-+      frame_stage <= first_stage;
-+    end
-+  end
-+
-+  // The soft reset clears the second stage at once, which empties the FIFO's
-+  // write side even with ev_clk stopped. Its release is masked by the frame
-+  // stage, which rises an edge later, so both resets are released together.
-+  always_ff @(posedge clk or negedge rst_soft_n) begin
-+    if (!rst_soft_n) begin
 +      second_stage <= 1'b0;
 +    end else begin
-+      second_stage <= 1'b1;
++      first_stage <= rst_soft_n;
++      second_stage <= first_stage;
 +    end
 +  end
-+
-+  assign write_release = frame_stage & second_stage;
 +
 +  // scan bypass
 +  sg13g2_mux2_1 u_bypass (
-+    .A0(write_release),
++    .A0(second_stage),
 +    .A1(rst_soft_n),
 +    .S (test_mode),
 +    .X (rst_n_out)
-+  );
-+
-+  sg13g2_mux2_1 u_frame_bypass (
-+    .A0(frame_stage),
-+    .A1(rst_soft_n),
-+    .S (test_mode),
-+    .X (rst_frame_n_out)
 +  );
 +
 +endmodule

@@ -63,15 +63,15 @@ mend-no-flow:
 	@echo "the mended tops are laid out from their bases' routed databases, not by the flow"; exit 1
 
 # Delta equivalence
-# The delta on each base's synthesized netlist must equal the mended RTL. The companion takes
-# the frame stage's input from the second stage of u_ev_reset_sync, which the soft reset
-# clears at once, and must end with a difference.
+# The delta on each base's synthesized netlist must equal the mended RTL. The companion ties
+# the frame synchronizer's input high, so that the soft reset never reaches the frame logic,
+# and must end with a difference.
 MEND_DELTA_BUILD = $(BUILD_DIR)/mend_delta
-MEND_BAD_DELTA = $(MEND_DELTA_BUILD)/second_stage.json
+MEND_BAD_DELTA = $(MEND_DELTA_BUILD)/tied_input.json
 
 $(MEND_BAD_DELTA): $(MEND_DELTA)
 	mkdir -p $(@D)
-	sed 's/first_stage\$$_DFF_PN0_\/Q"/second_stage$$_DFF_PN0_\/Q"/' $< > $@
+	sed 's/"D": "netof:[^"]*first_stage$$_DFF_PN0_\/RESET_B"/"D": "tie:1"/' $< > $@
 	! cmp -s $< $@
 
 # $(call mend_delta_netlist,BASE NETLIST,DELTAS,FOLDER) applies the deltas in turn.
@@ -87,20 +87,20 @@ mend-delta-equiv: truss_pos_120-synth truss_pos_120_lp-synth eco-mend-src lp-men
 	$(call mend_delta_netlist,$(truss_pos_120_lp_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/lp)
 	$(call equiv_netlist,truss_pos_120_lp_mend,$(MEND_DELTA_BUILD)/lp/truss_pos.v,$(MEND_DELTA_BUILD)/lp_equiv)
 
-# A delta whose first stage's D is said to be on a tie low, where it is on a tie high, must be
-# refused before any netlist is written.
-MEND_WRONG_TIE = $(MEND_DELTA_BUILD)/wrong_tie.json
+# A delta that names the wrong reset tree for the frame flops' present reset must be refused
+# before any netlist is written.
+MEND_WRONG_TREE = $(MEND_DELTA_BUILD)/wrong_tree.json
 
-$(MEND_WRONG_TIE): $(MEND_DELTA)
+$(MEND_WRONG_TREE): $(MEND_DELTA)
 	mkdir -p $(@D)
-	sed 's/"was": "tie:1"/"was": "tie:0"/' $< > $@
+	sed '0,/"was": "tree:[^"]*"/s//"was": "tree:\\\\u_clock_reset.u_ev_chip_reset_sync.u_bypass\/X"/' $< > $@
 	! cmp -s $< $@
 
-mend-delta-equiv-fails: truss_pos_120-synth eco-mend-src $(MEND_BAD_DELTA) $(MEND_WRONG_TIE)
+mend-delta-equiv-fails: truss_pos_120-synth eco-mend-src $(MEND_BAD_DELTA) $(MEND_WRONG_TREE)
 	$(call mend_delta_netlist,$(truss_pos_120_NETLIST),$(MEND_BAD_DELTA),$(MEND_DELTA_BUILD)/grade_bad)
 	$(call equiv_netlist_differs,truss_pos_120_mend,$(MEND_DELTA_BUILD)/grade_bad/truss_pos.v,$(MEND_DELTA_BUILD)/grade_bad_equiv)
-	@$(call must_fail,$(APPLY_DELTA) --netlist $(truss_pos_120_NETLIST) --delta $(MEND_WRONG_TIE) \
-	    -o $(MEND_DELTA_BUILD)/wrong_tie.v,not on 1'b0)
+	@$(call must_fail,$(APPLY_DELTA) --netlist $(truss_pos_120_NETLIST) --delta $(MEND_WRONG_TREE) \
+	    -o $(MEND_DELTA_BUILD)/wrong_tree.v,not from)
 
 # Layout: $(call mend_layout_rules,NAME,BASE,BASE RESULTS,TILE VIEWS,SDC,FLOW)
 # NAME's results and chip GDS follow the flow's layout, so that sign-off and the other checks

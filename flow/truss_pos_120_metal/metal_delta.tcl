@@ -1,7 +1,9 @@
 # Metal-only change of the grade's routed top: the hand-written delta on spare cells
 # Each gate of the delta takes a free spare of its kind, the nearest to the pins that it
 # joins, from the clusters within reach of the delta's anchor (the cells that METAL_ANCHOR
-# matches). A flop takes a spare on the clock tree of its clock: input. No cell is added, removed,
+# matches). A flop takes a spare on the clock tree of its clock: input where one is free, and
+# otherwise the nearest spare flop, whose clock pin then moves to the nearest leaf of that tree
+# with room for one more sink. No cell is added, removed,
 # moved or resized. The spare's inputs leave their tie nets, and every net whose pins
 # change is marked, so that the routing stage rewires those nets alone.
 source [file join [file dirname [info script]] .. eco eco_lib.tcl]
@@ -113,6 +115,39 @@ proc tree_root {net} {
     }
 }
 
+# The leaf net of a clock tree nearest to an instance, among those with fewer than
+# METAL_LEAF_FANOUT clock pins
+proc nearest_leaf {root inst} {
+    set limit [eco_env METAL_LEAF_FANOUT 8]
+    set place [eco_centre $inst]
+    set best ""
+    set best_distance inf
+    foreach net [[eco_block] getNets] {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set loads [eco_loads $net]
+        if {![llength $loads] || [llength $loads] >= $limit} continue
+        set leaf 1
+        foreach load $loads {
+            if {![$load isClocked]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf || [tree_root $net] ne $root} continue
+        set distance [eco_distance [eco_centre [$driver getInst]] $place]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "delta: no leaf of $root with room for a sink"
+    }
+    return $best
+}
+
 # A tie of the spares or of the logic, of value 0 or 1
 proc is_tie {net value} {
     set name [$net getName]
@@ -134,6 +169,7 @@ proc pin_place {iterm} {
 set new_nets {}
 set used {}
 set report {}
+set clock_moves {}
 set gates [dict get $delta gates]
 foreach gate $gates {
     set output_net [dict get $gate output net]
@@ -173,10 +209,13 @@ foreach gate $gates {
     foreach inst [$block getInsts] {
         if {![string match spare_*_$kind [$inst getName]] || [dict exists $used [$inst getName]]} continue
         if {[[$inst getMaster] getName] ne [dict get $masters $kind] || ![spare_is_free $inst]} continue
-        if {$clock_root ne "" && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
         set place [eco_centre $inst]
         if {[eco_distance $place $anchor] > $reach} continue
         set distance [eco_distance $place $target]
+        # a spare on another clock's tree comes after every spare on the right one
+        if {$clock_root ne "" && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} {
+            set distance [expr {$distance + 100 * $reach}]
+        }
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -184,6 +223,9 @@ foreach gate $gates {
     }
     if {$best eq ""} {
         error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of $anchor_pattern for $name"
+    }
+    if {$best_distance >= 100 * $reach} {
+        set best_distance [expr {$best_distance - 100 * $reach}]
     }
     dict set used [$best getName] $name
 
@@ -201,6 +243,14 @@ foreach gate $gates {
         if {[string match clock:* $reference]} {
             if {[$iterm getNet] eq "NULL"} {
                 error "delta: clock pin $pin of $name ([$best getName]) is not connected"
+            }
+            set root [tree_root [delta_net $reference $new_nets]]
+            if {[tree_root [$iterm getNet]] ne $root} {
+                set old [$iterm getNet]
+                set leaf [nearest_leaf $root $best]
+                eco_flag $old metal_cut
+                eco_connect $best $pin $leaf
+                lappend clock_moves "  $name ([$best getName]) from [$old getName] to [$leaf getName]"
             }
             continue
         }
@@ -271,6 +321,12 @@ set file [open $::env(METAL_REPORT) w]
 puts $file "Spares used ([llength $report])"
 foreach line $report {
     puts $file "  $line"
+}
+if {[llength $clock_moves]} {
+    puts $file "Clock pins moved to another tree ([llength $clock_moves])"
+    foreach line $clock_moves {
+        puts $file $line
+    }
 }
 puts $file "Nets changed"
 foreach net [eco_touched_nets] {
