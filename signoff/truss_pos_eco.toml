@@ -151,14 +151,7 @@ reason = "the chip reset asserts asynchronously and is released through a reset 
 scheme = "reset"
 from = ["u_clock_reset.soft_reset_active"]
 modes = ["func"]
-reason = "the soft reset asserts the datapath reset, the event FIFO's write-side reset and ev_ready asynchronously and is released through their synchronizers; the event frame logic's reset asserts and releases at ev_clk edges from the frame stage behind u_ev_reset_sync's first stage, so drop_toggle, on the chip reset, takes no input that the soft reset changes between ev_clk edges"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.soft_reset_active"]
-to = ["u_clock_reset.u_ev_reset_sync.first_stage"]
-modes = ["func"]
-reason = "the soft reset enters the event side's first stage, on the chip reset alone, as data; the second stage and the frame stage sample it at the next ev_clk edge"
+reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers; the event frame logic's synchronizer, on the chip reset, takes it as data, so the frame logic's reset asserts and releases at ev_clk edges and drop_toggle takes no input that the soft reset changes between edges"
 
 [[crossing]]
 scheme = "qualified"
