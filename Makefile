@@ -200,8 +200,8 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_eco CHECK_TILE_RESULTS=$(TILE_
 eco-checks: signoff-top-eco signoff-idle-eco
 	$(MAKE) eco-own-checks
 
-# The four-state check takes the patched copy's file list, which holds the ECO's new module.
-eco-own-checks:
+# The four-state check takes the mended copy's file list, which holds the ECO's new modules.
+eco-own-checks: eco-mend-src
 	mkdir -p $(BUILD_DIR)/checks_eco/four_state
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_eco/four_state,--design designs/truss_pos_eco.json)
 	$(MAKE) check-four-state-netlist check-power-ratio check-em check-utilization check-flat-timing $(ECO_CHECK_VARS)
