@@ -28,6 +28,7 @@ include scripts/kit_decks.mk
 include scripts/clock_gates.mk
 include scripts/read_pins.mk
 -include eco/metal_bench.mk
+-include eco/mend_bench.mk
 
 SHELL := /bin/bash
 

@@ -1,3 +1,20 @@
+diff -ruN a/tb/event_sender.sv b/tb/event_sender.sv
+--- a/tb/event_sender.sv
++++ b/tb/event_sender.sv
+@@ -242,6 +242,13 @@
+     frames[frames.size() - 1].start_at = first_edge;
+   endfunction
+ 
++  // The same for a frame of any length without a result
++  function automatic void queue_bytes_at(event_word_t value, event_word_t next_value, int length,
++                                         realtime first_edge);
++    queue_bytes(value, next_value, length, ANY_TIME, 1, 0);
++    frames[frames.size() - 1].start_at = first_edge;
++  endfunction
++
+   function automatic void move_last_to_front();
+     frame_t frame;
+     frame = frames.pop_back();
 diff -ruN a/tb/spi_host.sv b/tb/spi_host.sv
 --- a/tb/spi_host.sv
 +++ b/tb/spi_host.sv
@@ -73,7 +90,209 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
  
    task automatic run_spi();
      logic [15:0] data;
-@@ -1183,6 +1186,386 @@
+@@ -1010,6 +1013,193 @@
+     finish_run();
+   endtask
+ 
++  // dropped frames before a soft reset
++  // Each point places a dropped frame whose ev_frame falls a set time before
++  // edge S and expects it in DROPS and IRQ_STATUS after the soft reset. The
++  // fall is the capture edge of the frame's first low byte. The offsets step
++  // by a third of an ev_clk cycle from a twelfth, so no edge S meets an
++  // ev_clk edge.
++  localparam int SWEEP_POINTS = 13;
++  localparam realtime SWEEP_STEP = EV_PERIOD / 3;
++  localparam realtime SWEEP_FIRST = EV_PERIOD / 12;
++  localparam realtime SOFT_EDGE_CLEARANCE = 0.5;
++  localparam int FULL_LOW_SAMPLES = 80;
++
++  realtime fall_time = 0;
++  bit framed_at_edge = 0;
++  realtime clk_edge = 0;
++  realtime clk_period = 0;
++  int fill_next = 0;
++
++  always @(ev_clk) begin
++    if (framed_at_edge && ev_frame !== 1'b1)
++      fall_time = $realtime;
++    framed_at_edge = (ev_frame === 1'b1);
++  end
++
++  // Edge S is the clk edge, among the 48 from earliest plus 3.5 periods on,
++  // that puts an ev_clk edge of the given kind nearest to offset before it,
++  // and stays clear of every ev_clk edge.
++  function automatic void place_drop(realtime earliest, realtime offset, bit rising_fall,
++                                     output realtime edge_s, output realtime fall);
++    realtime candidate;
++    realtime grid;
++    realtime best;
++    candidate = clk_edge + clk_period * $ceil((earliest + 3.5 * clk_period - clk_edge) / clk_period);
++    grid = u_sender.last_rising_time + (rising_fall ? 0.0 : EV_PERIOD / 2);
++    best = EV_PERIOD;
++    edge_s = 0;
++    fall = 0;
++    for (int n = 0; n < 48; n++) begin
++      realtime nearest;
++      realtime error;
++      realtime phase;
++      nearest = grid + EV_PERIOD * $floor((candidate - offset - grid) / EV_PERIOD + 0.5);
++      error = candidate - nearest - offset;
++      if (error < 0)
++        error = -error;
++      phase = candidate - grid - EV_PERIOD / 2 * $floor((candidate - grid) / (EV_PERIOD / 2));
++      if (error < best - 0.01 && phase >= SOFT_EDGE_CLEARANCE
++          && phase <= EV_PERIOD / 2 - SOFT_EDGE_CLEARANCE) begin
++        best = error;
++        edge_s = candidate;
++        fall = nearest;
++      end
++      candidate += clk_period;
++    end
++  endfunction
++
++  // Results held back by res_stall fill the chip until ev_ready has stayed
++  // low for longer than a search takes, after which it stays low.
++  task automatic fill_chip();
++    int low_samples;
++    low_samples = 0;
++    while (low_samples < FULL_LOW_SAMPLES) begin
++      @(posedge ev_clk);
++      #(1.0);
++      if (u_sender.busy) begin
++        low_samples = 0;
++      end else if (u_sender.ready_history[0]) begin
++        u_sender.queue_event(events[fill_next], SOONEST, 1, 0, 0);
++        fill_next = (fill_next + 1) % events.size();
++        low_samples = 0;
++      end else begin
++        low_samples++;
++      end
++    end
++  endtask
++
++  // One point. The CTRL write stops before its edge 24, which the bench
++  // releases 3.5 clk periods before the planned edge S. Where ev_ready is high
++  // before S, its fall measures S as well.
++  task automatic drop_point(int length, string kind, realtime offset, bit rising_fall, bit refill);
++    realtime edge_s;
++    realtime fall;
++    realtime edge_24;
++    real cycles;
++    bit ready_before;
++    int refused;
++    logic [15:0] data;
++
++    place_drop($realtime + SPI_EDGE_24 + 5.0, offset, rising_fall, edge_s, fall);
++    if (edge_s == 0 || fall - length * EV_PERIOD / 2 < $realtime + EV_PERIOD) begin
++      fail($sformatf("bench: no place for a %s %0.2f ev_clk cycles before S", kind, offset / EV_PERIOD));
++      return;
++    end
++    u_sender.queue_bytes_at(events[186], events[187], length, fall - length * EV_PERIOD / 2 - 1.0);
++    edge_24 = edge_s - 3.5 * clk_period;
++    refused = u_sender.frames_refused;
++    u_spi.hold = 1;
++    fork
++      u_spi.write_register_held(CTRL, 16'h0001);
++      begin
++        #(edge_24 - $realtime);
++        if (!u_spi.holding)
++          fail("bench: the CTRL write passed edge 24 before its release");
++        ready_before = (ev_ready === 1'b1);
++        u_spi.hold = 0;
++        if (ready_before) begin
++          while (ev_ready === 1'b1 && $realtime < edge_s + clk_period)
++            @(ev_ready or clk);
++          if ($realtime < edge_s - 0.01 || $realtime > edge_s + 0.01)
++            fail($sformatf("bench: edge S at %0.3f ns, placed at %0.3f ns", $realtime, edge_s));
++        end else begin
++          if (length != 22)
++            fail($sformatf("ev_ready low before edge S with a %s", kind));
++          #(edge_s + 0.5 - $realtime);
++        end
++      end
++    join
++
++    if (fall_time < fall - 0.01 || fall_time > fall + 0.01)
++      fail($sformatf("bench: ev_frame fell at %0.3f ns, placed at %0.3f ns", fall_time, fall));
++    if (length == 22 && u_sender.frames_refused != refused + 1)
++      fail("bench: the 22-byte frame did not start against ev_ready low");
++    cycles = (edge_s - fall_time) / EV_PERIOD;
++    note($sformatf("%s falling %0.2f ev_clk cycles before S at %0.3f ns, on a %s edge", kind, cycles, edge_s,
++                   rising_fall ? "rising" : "falling"));
++
++    fork
++      begin
++        u_spi.read_register(DROPS, data);
++        if (data !== 16'(expected_drops)) begin
++          fail($sformatf("%s falling %0.2f ev_clk cycles before S %s: DROPS %04h, expected %04h",
++                         kind, cycles, data === 16'(expected_drops - 1) ? "not counted" : "miscounted",
++                         data, 16'(expected_drops)));
++          // The count is taken as read, so that every later point is judged on its own drop.
++          expected_drops = int'(data);
++        end
++        u_spi.read_register(IRQ_STATUS, data);
++        if (data !== 16'h0001 || stat_irq !== 1'b1)
++          fail($sformatf("%s falling %0.2f ev_clk cycles before S gave no interrupt: IRQ_STATUS %04h, stat_irq %b",
++                         kind, cycles, data, stat_irq));
++        u_spi.write_register(IRQ_STATUS, 16'h0001);
++        repeat (4) @(posedge clk);
++        if (stat_irq !== 1'b0)
++          fail($sformatf("stat_irq still high after IRQ_STATUS.drop was cleared (%s, %0.2f cycles)",
++                         kind, cycles));
++      end
++      begin
++        check_ready_by(edge_24 + 24 * clk_period + 4 * EV_PERIOD, "the soft reset");
++        if (refill)
++          fill_chip();
++      end
++    join
++  endtask
++
++  // Three groups of points from about four cycles before S up to S: 5-byte
++  // and 30-byte frames with ev_ready high, and 22-byte frames started while
++  // it is low, which needs results held back and the chip filled anew after
++  // every soft reset. The edge kind of the fall alternates.
++  task automatic drop_sweep();
++    int lengths [0:2] = '{5, 30, 22};
++    string kinds [0:2] = '{"5-byte frame", "30-byte frame", "refused 22-byte frame"};
++
++    @(posedge clk);
++    clk_edge = $realtime;
++    @(posedge clk);
++    clk_period = $realtime - clk_edge;
++    u_spi.write_register(IRQ_ENABLE, 16'h0001);
++    u_spi.write_register(IRQ_STATUS, 16'h0001);
++    expect_register(IRQ_STATUS, 16'h0000);
++    expect_register(DROPS, 16'(expected_drops));
++    if (stat_irq !== 1'b0)
++      fail("stat_irq high before the drop sweep");
++
++    foreach (lengths[group]) begin
++      if (lengths[group] == 22) begin
++        busy_checks = 0;
++        res_stall = 1;
++        fill_chip();
++      end
++      for (int point = SWEEP_POINTS - 1; point >= 0; point--)
++        drop_point(lengths[group], kinds[group], SWEEP_FIRST + point * SWEEP_STEP, (point + group) % 2 == 0,
++                   lengths[group] == 22 && point > 0);
++    end
++    res_stall = 0;
++    busy_checks = 1;
++  endtask
++
+   task automatic run_soft_reset();
+     realtime baseline;
+     realtime reset_start;
+@@ -1141,6 +1331,7 @@
+       end
+     join
+     busy_checks = 1;
++    drop_sweep();
+     finish_run();
+   endtask
+ 
+@@ -1183,6 +1374,386 @@
      finish_run();
    endtask
  
@@ -460,7 +679,7 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
    // run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1199,6 +1582,8 @@
+@@ -1199,6 +1770,8 @@
        "reset_pin": run_reset_pin();
        "soft_reset": run_soft_reset();
        "test_mode": run_test_mode();
