@@ -242,6 +242,50 @@ of both ``ev_clk`` synchronizers never reset fails both runs, and a third
 synchronizer stage on ``clk`` or ``ev_clk`` fails the runs that see it. Those
 copies are not kept in the repository.
 
+Drops before a soft reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's bench patch (eco/bench.patch), which every bench built on the ECO's
+sources carries, ends the ``soft_reset`` run with a sweep of 39 soft resets,
+each with one dropped frame whose ``ev_frame`` falls a set time before edge
+``S``. The fall is the capture edge of the frame's first low byte. Its offset
+runs from 4.08 down to 0.08 ``ev_clk`` cycles before ``S`` in steps of a third
+of a cycle. The extra twelfth of a cycle keeps every ``S`` off the ``ev_clk``
+edges, where a simulation without delays would order the two edges at will.
+The fall comes on rising and falling edges in turn. The 13 steps are run with
+5-byte frames, with 30-byte frames and with 22-byte frames started while
+``ev_ready`` is low. For the last group ``res_stall`` holds the results back,
+and after each soft reset the bench fills the chip again until ``ev_ready``
+has stayed low for 80 ``ev_clk`` cycles. The ``CTRL`` write waits before its
+edge 24, which the bench sends 3.5 ``clk`` periods before the ``S`` that it
+chose among the next 48 ``clk`` edges, and every step is met within 0.9 ns.
+The bench checks ``S`` against the fall of ``ev_ready`` wherever ``ev_ready``
+is high before it (all but the refused frames), and the fall at the pins.
+After each soft reset ``DROPS`` must read the exact count, ``IRQ_STATUS`` must
+read 0x0001 and ``stat_irq`` must be high with ``IRQ_ENABLE.drop`` set. A
+write of one then clears the bit, and ``stat_irq`` must be low again before
+the next point. A miss names its step, as in ``5-byte frame falling 1.44
+ev_clk cycles before S not counted: DROPS 000c, expected 000d``.
+
+The sweep takes the run from 71 us to 271 us of simulated time at 105 MHz and
+from 68 us to 266 us at 120 MHz, and its wall time from about 0.06 s to 0.2 s
+in Verilator (0.36 s on the low-power revision) and from about 0.3 s to 0.5 s
+in the simulator. It passed in sign-off's bench check of the ECO top, the
+120 MHz grade's top, the metal revision and the low-power revision, and in
+``make bench-mend-soft-reset``, which runs it in the simulator on the three
+mended copies, the ECO's at both clock periods. ``make bench-mend-fails`` runs
+the mended bench on the ECO's unmended RTL at both periods and passes only when
+the run fails with ``ev_clk cycles before S not counted``. There 16 of the 39
+drops were lost at each period, every one that fell on a rising edge up to
+1.73 cycles before ``S`` or on a falling edge up to 1.43 cycles (1.72 and 1.40
+at 120 MHz), and Verilator gave the same. Neither target is in CI. The sweep
+has not been run on netlists, which are still synthesized from the unmended
+copies, nor in the mutant and coverage checks. The tile configurations run the
+chip's bench on the unmended copies as their main bench, so the ECO tile's
+bench check now fails the ``soft_reset`` run with the message above. The
+grade's and the low-power revision's tiles read the same copies and were not
+run.
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 
