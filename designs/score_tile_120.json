@@ -1,11 +1,11 @@
 {
  "top": "score_tile",
  "files": [
-  "build/eco/src/rtl/truss_pkg.sv",
-  "build/eco/src/rtl/truss_sram.sv",
-  "build/eco/src/rtl/tile_bank.sv",
-  "build/eco/src/rtl/tile_lane.sv",
-  "build/eco/src/rtl/score_tile.sv"
+  "build/eco_mend/src/rtl/truss_pkg.sv",
+  "build/eco_mend/src/rtl/truss_sram.sv",
+  "build/eco_mend/src/rtl/tile_bank.sv",
+  "build/eco_mend/src/rtl/tile_lane.sv",
+  "build/eco_mend/src/rtl/score_tile.sv"
  ],
  "inc": [],
  "clocks": [
@@ -23,40 +23,41 @@
  "bench": {
   "top": "truss_pos_tb",
   "files": [
-   "build/eco/src/rtl/truss_sync.sv",
-   "build/eco/src/rtl/truss_reset_sync.sv",
-   "build/eco/src/rtl/truss_clock_gate.sv",
-   "build/eco/src/rtl/truss_clock_mux.sv",
-   "build/eco/src/rtl/truss_pad_in.sv",
-   "build/eco/src/rtl/truss_pad_out.sv",
-   "build/eco/src/rtl/clock_reset.sv",
-   "build/eco/src/rtl/event_receiver.sv",
-   "build/eco/src/rtl/event_fifo.sv",
-   "build/eco/src/rtl/event_buffer.sv",
-   "build/eco/src/rtl/search_address.sv",
-   "build/eco/src/rtl/search_walker.sv",
-   "build/eco/src/rtl/search_correction.sv",
-   "build/eco/src/rtl/search_sequencer.sv",
-   "build/eco/src/rtl/compare_tree.sv",
-   "build/eco/src/rtl/gate_control.sv",
-   "build/eco/src/rtl/result_fifo.sv",
-   "build/eco/src/rtl/result_serializer.sv",
-   "build/eco/src/rtl/result_path.sv",
-   "build/eco/src/rtl/spi_slave.sv",
-   "build/eco/src/rtl/spi_registers.sv",
-   "build/eco/src/rtl/register_file.sv",
-   "build/eco/src/rtl/table_writer.sv",
-   "build/eco/src/rtl/truss_pos.sv",
-   "build/eco/src/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-   "build/eco/src/tb/truss_tb_pkg.sv",
-   "build/eco/src/tb/event_sender.sv",
-   "build/eco/src/tb/spi_host.sv",
-   "build/eco/src/tb/result_receiver.sv",
-   "build/eco/src/tb/truss_pos_tb.sv"
+   "build/eco_mend/src/rtl/truss_sync.sv",
+   "build/eco_mend/src/rtl/truss_reset_sync.sv",
+   "build/eco_mend/src/rtl/truss_soft_reset_sync.sv",
+   "build/eco_mend/src/rtl/truss_clock_gate.sv",
+   "build/eco_mend/src/rtl/truss_clock_mux.sv",
+   "build/eco_mend/src/rtl/truss_pad_in.sv",
+   "build/eco_mend/src/rtl/truss_pad_out.sv",
+   "build/eco_mend/src/rtl/clock_reset.sv",
+   "build/eco_mend/src/rtl/event_receiver.sv",
+   "build/eco_mend/src/rtl/event_fifo.sv",
+   "build/eco_mend/src/rtl/event_buffer.sv",
+   "build/eco_mend/src/rtl/search_address.sv",
+   "build/eco_mend/src/rtl/search_walker.sv",
+   "build/eco_mend/src/rtl/search_correction.sv",
+   "build/eco_mend/src/rtl/search_sequencer.sv",
+   "build/eco_mend/src/rtl/compare_tree.sv",
+   "build/eco_mend/src/rtl/gate_control.sv",
+   "build/eco_mend/src/rtl/result_fifo.sv",
+   "build/eco_mend/src/rtl/result_serializer.sv",
+   "build/eco_mend/src/rtl/result_path.sv",
+   "build/eco_mend/src/rtl/spi_slave.sv",
+   "build/eco_mend/src/rtl/spi_registers.sv",
+   "build/eco_mend/src/rtl/register_file.sv",
+   "build/eco_mend/src/rtl/table_writer.sv",
+   "build/eco_mend/src/rtl/truss_pos.sv",
+   "build/eco_mend/src/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+   "build/eco_mend/src/tb/truss_tb_pkg.sv",
+   "build/eco_mend/src/tb/event_sender.sv",
+   "build/eco_mend/src/tb/spi_host.sv",
+   "build/eco_mend/src/tb/result_receiver.sv",
+   "build/eco_mend/src/tb/truss_pos_tb.sv"
   ],
   "inc": [],
   "data": [
-   "build/eco/src/tests/cases"
+   "build/eco_mend/src/tests/cases"
   ],
   "seconds": 40,
   "plusargs": [

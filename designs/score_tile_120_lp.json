@@ -1,12 +1,12 @@
 {
  "top": "score_tile",
  "files": [
-  "build/lp/src/rtl/truss_pkg.sv",
-  "build/lp/src/rtl/truss_sram.sv",
-  "build/lp/src/rtl/truss_clock_gate_row.sv",
-  "build/lp/src/rtl/tile_bank.sv",
-  "build/lp/src/rtl/tile_lane.sv",
-  "build/lp/src/rtl/score_tile.sv"
+  "build/lp_mend/src/rtl/truss_pkg.sv",
+  "build/lp_mend/src/rtl/truss_sram.sv",
+  "build/lp_mend/src/rtl/truss_clock_gate_row.sv",
+  "build/lp_mend/src/rtl/tile_bank.sv",
+  "build/lp_mend/src/rtl/tile_lane.sv",
+  "build/lp_mend/src/rtl/score_tile.sv"
  ],
  "inc": [],
  "clocks": [
@@ -24,40 +24,41 @@
  "bench": {
   "top": "truss_pos_tb",
   "files": [
-   "build/lp/src/rtl/truss_sync.sv",
-   "build/lp/src/rtl/truss_reset_sync.sv",
-   "build/lp/src/rtl/truss_clock_gate.sv",
-   "build/lp/src/rtl/truss_clock_mux.sv",
-   "build/lp/src/rtl/truss_pad_in.sv",
-   "build/lp/src/rtl/truss_pad_out.sv",
-   "build/lp/src/rtl/clock_reset.sv",
-   "build/lp/src/rtl/event_receiver.sv",
-   "build/lp/src/rtl/event_fifo.sv",
-   "build/lp/src/rtl/event_buffer.sv",
-   "build/lp/src/rtl/search_address.sv",
-   "build/lp/src/rtl/search_walker.sv",
-   "build/lp/src/rtl/search_correction.sv",
-   "build/lp/src/rtl/search_sequencer.sv",
-   "build/lp/src/rtl/compare_tree.sv",
-   "build/lp/src/rtl/gate_control.sv",
-   "build/lp/src/rtl/result_fifo.sv",
-   "build/lp/src/rtl/result_serializer.sv",
-   "build/lp/src/rtl/result_path.sv",
-   "build/lp/src/rtl/spi_slave.sv",
-   "build/lp/src/rtl/spi_registers.sv",
-   "build/lp/src/rtl/register_file.sv",
-   "build/lp/src/rtl/table_writer.sv",
-   "build/lp/src/rtl/truss_pos.sv",
-   "build/lp/src/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-   "build/lp/src/tb/truss_tb_pkg.sv",
-   "build/lp/src/tb/event_sender.sv",
-   "build/lp/src/tb/spi_host.sv",
-   "build/lp/src/tb/result_receiver.sv",
-   "build/lp/src/tb/truss_pos_tb.sv"
+   "build/lp_mend/src/rtl/truss_sync.sv",
+   "build/lp_mend/src/rtl/truss_reset_sync.sv",
+   "build/lp_mend/src/rtl/truss_soft_reset_sync.sv",
+   "build/lp_mend/src/rtl/truss_clock_gate.sv",
+   "build/lp_mend/src/rtl/truss_clock_mux.sv",
+   "build/lp_mend/src/rtl/truss_pad_in.sv",
+   "build/lp_mend/src/rtl/truss_pad_out.sv",
+   "build/lp_mend/src/rtl/clock_reset.sv",
+   "build/lp_mend/src/rtl/event_receiver.sv",
+   "build/lp_mend/src/rtl/event_fifo.sv",
+   "build/lp_mend/src/rtl/event_buffer.sv",
+   "build/lp_mend/src/rtl/search_address.sv",
+   "build/lp_mend/src/rtl/search_walker.sv",
+   "build/lp_mend/src/rtl/search_correction.sv",
+   "build/lp_mend/src/rtl/search_sequencer.sv",
+   "build/lp_mend/src/rtl/compare_tree.sv",
+   "build/lp_mend/src/rtl/gate_control.sv",
+   "build/lp_mend/src/rtl/result_fifo.sv",
+   "build/lp_mend/src/rtl/result_serializer.sv",
+   "build/lp_mend/src/rtl/result_path.sv",
+   "build/lp_mend/src/rtl/spi_slave.sv",
+   "build/lp_mend/src/rtl/spi_registers.sv",
+   "build/lp_mend/src/rtl/register_file.sv",
+   "build/lp_mend/src/rtl/table_writer.sv",
+   "build/lp_mend/src/rtl/truss_pos.sv",
+   "build/lp_mend/src/tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+   "build/lp_mend/src/tb/truss_tb_pkg.sv",
+   "build/lp_mend/src/tb/event_sender.sv",
+   "build/lp_mend/src/tb/spi_host.sv",
+   "build/lp_mend/src/tb/result_receiver.sv",
+   "build/lp_mend/src/tb/truss_pos_tb.sv"
   ],
   "inc": [],
   "data": [
-   "build/lp/src/tests/cases"
+   "build/lp_mend/src/tests/cases"
   ],
   "seconds": 40,
   "plusargs": [

@@ -36,8 +36,8 @@ $(eval $(call mend_src_rules,lp,$(LP_PATCHES)))
 # companion that sees the bench fail is the metal revision's, on the grade's RTL.
 .PHONY: check-lp-saturation check-lp-saturation-full
 check-lp-saturation check-lp-saturation-full: METAL_SATURATION_DESIGN = designs/truss_pos_120_lp.json
-check-lp-saturation: lp-src metal-src
-	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/lp,$(LP_RTL),saturation,$(METAL_SATURATION_TIMEOUT))
+check-lp-saturation: lp-src lp-mend-src metal-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/lp,$(lp_MEND_RTL),saturation,$(METAL_SATURATION_TIMEOUT))
 
-check-lp-saturation-full: lp-src metal-src
-	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/lp_full,$(LP_RTL),full,$(METAL_SATURATION_FULL_TIMEOUT))
+check-lp-saturation-full: lp-src lp-mend-src metal-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/lp_full,$(lp_MEND_RTL),full,$(METAL_SATURATION_FULL_TIMEOUT))

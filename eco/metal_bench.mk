@@ -29,15 +29,15 @@ METAL_SATURATION_RUN = { rm -rf $(1) && mkdir -p $(1) && $(call METAL_SATURATION
 
 .PHONY: check-metal-saturation check-metal-saturation-fails check-metal-saturation-full
 
-check-metal-saturation: metal-src
-	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/saturation,$(METAL_SRC)/rtl,saturation,$(METAL_SATURATION_TIMEOUT))
+check-metal-saturation: metal-src metal-mend-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/saturation,$(metal_MEND_RTL),saturation,$(METAL_SATURATION_TIMEOUT))
 
-# Damage: the grade's RTL, without the metal change, where DROPS wraps to 0x0004 after the
-# burst of 20 drops from 0xFFF0.
-check-metal-saturation-fails: metal-src eco-src
-	diff -rq $(ECO_RTL) $(METAL_SRC)/rtl > /dev/null; test $$? -eq 1
-	@$(call must_fail,$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/grade,$(ECO_RTL),saturation,$(METAL_SATURATION_TIMEOUT)),DROPS reads 0004 after the burst)
+# Damage: the grade's mended RTL, without the metal change, where DROPS wraps to 0x0004 after
+# the burst of 20 drops from 0xFFF0.
+check-metal-saturation-fails: metal-src metal-mend-src eco-mend-src
+	diff -rq $(eco_MEND_RTL) $(metal_MEND_RTL) > /dev/null; test $$? -eq 1
+	@$(call must_fail,$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/grade,$(eco_MEND_RTL),saturation,$(METAL_SATURATION_TIMEOUT)),DROPS reads 0004 after the burst)
 
 # 65,541 drops from rst_n at one per ev_clk period, 1.33 ms of simulated time. Outside CI.
-check-metal-saturation-full: metal-src
-	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/full,$(METAL_SRC)/rtl,full,$(METAL_SATURATION_FULL_TIMEOUT))
+check-metal-saturation-full: metal-src metal-mend-src
+	@$(call METAL_SATURATION_RUN,$(METAL_SATURATION_BUILD)/full,$(metal_MEND_RTL),full,$(METAL_SATURATION_FULL_TIMEOUT))

@@ -291,13 +291,13 @@ GATE_WINDOW_BAD = $(CHECKS_BUILD)/gate_window_bad
 check-gate-rule:
 	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule,rtl,designs/truss_pos.json)
 
-# The ECO's copy of the sources, with its own bench runs
-check-gate-rule-eco: eco-src
-	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_eco,$(BUILD_DIR)/eco/src/rtl,designs/truss_pos_eco.json)
+# The ECO's mended copy of the sources, with its own bench runs
+check-gate-rule-eco: eco-mend-src
+	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_eco,$(eco_MEND_RTL),designs/truss_pos_eco.json)
 
 # The 120 MHz grade's bench runs, at its clock period
-check-gate-rule-120: eco-src
-	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_120,$(BUILD_DIR)/eco/src/rtl,designs/truss_pos_120.json)
+check-gate-rule-120: eco-mend-src
+	@$(call GATE_RULE_RUN,$(CHECKS_BUILD)/gate_rule_120,$(eco_MEND_RTL),designs/truss_pos_120.json)
 
 # Damage: the test enable of tile 3's gate is inverted, which holds the gate open in func mode.
 check-gate-rule-fails:
