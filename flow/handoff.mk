@@ -73,10 +73,10 @@ HANDOFF_eco_SIGNOFF_TOP_IDLE = $(ECO_SIGNOFF_TOP_IDLE)
 HANDOFF_eco_SIGNOFF_TILE = $(ECO_SIGNOFF_TILE)
 HANDOFF_eco_SIGNOFF_TILE_IDLE = $(ECO_SIGNOFF_TILE_IDLE)
 
-# 120 MHz grade: the grade's own flows and sign-off runs. Its top constraints are the joined
-# file that its flow read.
-HANDOFF_g120_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120/orfs/results/$(PLATFORM)/truss_pos/base
-HANDOFF_g120_TOP_GDS := $(BUILD_DIR)/truss_pos_120/final/truss_pos.gds
+# 120 MHz grade: the grade's own flows with the receiver mend on its top, and its sign-off
+# runs. Its top constraints are the joined file that its flow read.
+HANDOFF_g120_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120_mend/orfs/results/$(PLATFORM)/truss_pos/base
+HANDOFF_g120_TOP_GDS := $(BUILD_DIR)/truss_pos_120_mend/final/truss_pos.gds
 HANDOFF_g120_TOP_DEF := $(HANDOFF_g120_TOP_RESULTS)/6_final.def
 HANDOFF_g120_TOP_ODB := $(HANDOFF_g120_TOP_RESULTS)/6_final.odb
 HANDOFF_g120_TOP_NETLIST := $(HANDOFF_g120_TOP_RESULTS)/6_final.v
@@ -117,8 +117,8 @@ HANDOFF_metal_SIGNOFF_TILE_IDLE := $(HANDOFF_g120_SIGNOFF_TILE_IDLE)
 
 # Low-power revision of the grade: its own top on its own tiles, with the grade's
 # constraints
-HANDOFF_lp_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120_lp/orfs/results/$(PLATFORM)/truss_pos/base
-HANDOFF_lp_TOP_GDS := $(BUILD_DIR)/truss_pos_120_lp/final/truss_pos.gds
+HANDOFF_lp_TOP_RESULTS := $(BUILD_DIR)/truss_pos_120_lp_mend/orfs/results/$(PLATFORM)/truss_pos/base
+HANDOFF_lp_TOP_GDS := $(BUILD_DIR)/truss_pos_120_lp_mend/final/truss_pos.gds
 HANDOFF_lp_TOP_DEF := $(HANDOFF_lp_TOP_RESULTS)/6_final.def
 HANDOFF_lp_TOP_ODB := $(HANDOFF_lp_TOP_RESULTS)/6_final.odb
 HANDOFF_lp_TOP_NETLIST := $(HANDOFF_lp_TOP_RESULTS)/6_final.v
