@@ -7,9 +7,8 @@ MEND_LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MEND_DELTA := $(PROJECT_ROOT)/eco/receiver_delta.json
 MEND_ANCHOR := u_event_receiver.*
 MEND_NEW_NETS := mend_* metal_hold_*
-# Three of the reset nets that lose a frame flop (the soft reset's and two of rst_ev_n's
-# tree) run on Metal5, so those nets are routed anew up to Metal5 and the mend changes Via4
-# and Metal5 as well.
+# Some of rst_ev_n's tree nets that lose a frame flop run on Metal5, so those nets are routed
+# anew up to Metal5 and the mend changes Via4 and Metal5 as well.
 MEND_REROUTE_TOP_LAYER := Metal5
 # The router may move a few other nets up to Metal5 to make way for them.
 MEND_LET_MOVE := 1
