@@ -278,13 +278,18 @@ the mended bench on the ECO's unmended RTL at both periods and passes only when
 the run fails with ``ev_clk cycles before S not counted``. There 16 of the 39
 drops were lost at each period, every one that fell on a rising edge up to
 1.73 cycles before ``S`` or on a falling edge up to 1.43 cycles (1.72 and 1.40
-at 120 MHz), and Verilator gave the same. Neither target is in CI. The sweep
-has not been run on netlists, which are still synthesized from the unmended
-copies, nor in the mutant and coverage checks. The tile configurations run the
-chip's bench on the unmended copies as their main bench, so the ECO tile's
-bench check now fails the ``soft_reset`` run with the message above. The
-grade's and the low-power revision's tiles read the same copies and were not
-run.
+at 120 MHz), and Verilator gave the same. Both targets are in CI. The tile
+configurations run the chip's bench on the mended copies too, since the tile
+is tested through the chip, and sign-off's gate-level check runs the sweep on
+each mended top's netlist. The mutant and coverage checks do not take it.
+
+The sweep does not reach two cases of the mended event side. Its frame logic
+and its FIFO write side leave a soft reset through synchronizers of their own,
+and when the end of the soft reset meets a flip-flop's setup or recovery time
+at an ``ev_clk`` edge they may leave it one edge apart. A simulation without
+delays cannot show that, and only a frame that starts before ``ev_ready``
+rises would see it. The bench's soft reset with ``ev_clk`` stopped checks the
+write side but sends no drop near ``S``.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
