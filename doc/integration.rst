@@ -520,7 +520,8 @@ The chip starts as follows:
 logic leaves reset only when ``spi_cs_n`` falls. Raising ``spi_cs_n`` ends any
 frame and discards a partial command. A soft reset through ``CTRL`` clears the
 datapath and keeps the table, the registers and the SPI link, and ``res_clk``
-keeps running through it.
+keeps running through it. In every part but the frozen design, a frame that
+was dropped just before the soft reset is still counted in ``DROPS``.
 
 ``test_mode`` and ``scan_en`` must be tied low on a board. In production test
 the four scan chains shift in at ``ev_data[3:0]`` and out at
@@ -665,8 +666,9 @@ them, not the ECO script, so their exact places may differ from the ECO
 tile's and are taken from the grade's tile LEF.
 
 The grade has its own views, under the same file names as the ECO revision's,
-built from its own folders build/score_tile_120/ and build/truss_pos_120/ and
-from its own sign-off runs.
+built from its own folders build/score_tile_120/ and build/truss_pos_120_mend/
+(the grade's routed top with the receiver mend on its spares) and from its own
+sign-off runs.
 
 From release 1.2 the grade's base carries spare cells at both levels (41
 clusters at the top, 8 in each tile). They are placed, powered and tied, and
@@ -677,8 +679,9 @@ Metal revision
 --------------
 
 The metal revision is the grade after a change in Metal1 to Metal4 and Via1 to
-Via3 alone. Its package, pads, pad assignment, die, base layers, tiles and
-every layer from Via4 up are the grade's, so the pad tables, bond pads,
+Via3 alone, and the receiver mend after it in Metal1 to Metal5 and Via1 to
+Via4. Its package, pads, pad assignment, die, base layers, tiles and every
+layer from TopVia1 up are the grade's, so the pad tables, bond pads,
 supplies, start-up and port budgets of the grade hold for it unchanged. Two
 registers differ, as the interface specification gives them in its section
 Metal revision. ``DROPS`` saturates at 0xFFFF instead of wrapping, and ``ID``
@@ -699,7 +702,8 @@ die, tile places and constraints are the grade's, and its ports, registers and
 ``ID`` (0x7107) are the metal revision's, so the pad tables, supplies,
 start-up, port budgets and software of the metal revision hold for it
 unchanged. The tile's and the top's netlists, layouts and timing views are its
-own.
+own, and its top carries the receiver mend on its spares
+(build/truss_pos_120_lp_mend/).
 
 ``make handoff-lp`` writes its views, under the same file names as the
 grade's, to build/handoff/lp/: the chip GDS and LEF, the tile's GDS, LEF and
