@@ -61,8 +61,8 @@ BENCH_RUNS = mkdir -p $(BUILD_DIR)/signoff_bench && pids="" && \
 bench:
 	@$(call BENCH_RUNS,score_tile truss_pos)
 
-# Testbench on the patched copies: both ECO levels and the grade's metal revision
-bench-eco: eco-src metal-src
+# Testbench on the mended copies: both ECO levels and the grade's metal revision
+bench-eco: eco-src metal-src eco-mend-src metal-mend-src
 	@$(call BENCH_RUNS,score_tile_eco truss_pos_eco truss_pos_120_metal)
 
 # The tile's own testbench at both revisions, every run of the [[extra_bench]] in each
@@ -88,7 +88,7 @@ TILE_BENCH_RUN = rm -rf $(2) && mkdir -p $(2) && $(call TILE_BENCH_PREPARE,$(1),
 	if [ $$count -eq 0 ]; then echo "no runs in $(1)"; exit 1; fi; exit $$status
 TILE_BENCH_BAD := $(TILE_BENCH_BUILD)/stuck_slot
 
-bench-tile: eco-src
+bench-tile: eco-src eco-mend-src
 	rm -rf $(TILE_BENCH_BUILD)/cases
 	$(PYTHON) model/make_tile_cases.py --output $(TILE_BENCH_BUILD)/cases > /dev/null
 	diff -r tests/cases/tile $(TILE_BENCH_BUILD)/cases
