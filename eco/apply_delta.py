@@ -153,7 +153,15 @@ def read_delta(path):
         delta = json.load(open(path))
     except (OSError, ValueError) as error:
         raise DeltaError("cannot read %s: %s" % (path, error))
-    expect_keys(delta, {"comment", "gates", "loads"}, "the delta")
+    keys = {"comment", "gates", "loads"} | ({"scan"} if isinstance(delta, dict) and "scan" in delta else set())
+    expect_keys(delta, keys, "the delta")
+    # Scan links join spare flops to a chain in the layout; the synthesized netlist has no
+    # scan, so they are only checked for their form here.
+    for link in delta.get("scan", []):
+        expect_keys(link, {"gate", "after"}, "scan link %s" % link)
+        expect_text(link.values())
+        if link["gate"] not in {gate["name"] for gate in delta["gates"]}:
+            raise DeltaError("scan link: %s is no gate of the delta" % link["gate"])
     if not isinstance(delta["gates"], list) or not isinstance(delta["loads"], list):
         raise DeltaError("gates and loads must be lists")
     for gate in delta["gates"]:

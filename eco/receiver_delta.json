@@ -1,4 +1,4 @@
-{"comment": "Receiver mend on the spare cells: a synchronizer of two spare flops on ev_clk and the chip reset, which takes the soft reset as data, resets the frame bits and the frame state of u_event_receiver through a test-mode bypass and two buffers, in place of rst_ev_n. The frame logic's reset is then asserted two ev_clk edges after the soft reset and released two edges after it ends.",
+{"comment": "Receiver mend on the spare cells: a synchronizer of two spare flops on ev_clk and the chip reset, which takes the soft reset as data, resets the frame bits and the frame state of u_event_receiver through a test-mode bypass and two buffers, in place of rst_ev_n. The frame logic's reset is then asserted two ev_clk edges after the soft reset and released two edges after it ends. In the layout both spare flops join the scan chain of u_ev_reset_sync, between its first and second stage.",
  "gates": [
   {"name": "mend_frame_first", "kind": "flop",
    "inputs": {"D": "netof:\\u_clock_reset.u_ev_reset_sync.first_stage$_DFF_PN0_/RESET_B", "RESET_B": "netof:\\u_clock_reset.u_ev_chip_reset_sync.first_stage$_DFF_PN0_/RESET_B", "CLK": "clock:\\u_clock_reset.u_ev_reset_sync.first_stage$_DFF_PN0_/CLK", "SCD": "tie:0", "SCE": "tie:0"},
@@ -41,4 +41,8 @@
    "was": "tree:\\u_clock_reset.u_ev_reset_sync.u_bypass/X"},
   {"pin": "\\u_event_receiver.byte_count[4]$_DFF_PN0_/RESET_B", "net": "net:mend_frame_reset_b_n",
    "was": "tree:\\u_clock_reset.u_ev_reset_sync.u_bypass/X"}
+ ],
+ "scan": [
+  {"gate": "mend_frame_first", "after": "\\u_clock_reset.u_ev_reset_sync.first_stage$_DFF_PN0_"},
+  {"gate": "mend_frame_second", "after": "mend_frame_first"}
  ]}

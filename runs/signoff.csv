@@ -89,17 +89,17 @@ truss_pos_120,cell_area_um2,281036
 truss_pos_120,core_area_um2,4.79045e+06
 truss_pos_120,die_area_um2,8.8209e+06
 truss_pos_120,event_rate_meps,2.07612
-truss_pos_120,excepted_endpoints,2106
+truss_pos_120,excepted_endpoints,2120
 truss_pos_120,exceptions,20
-truss_pos_120,hold_slack_ns,0.098065
+truss_pos_120,hold_slack_ns,0.098071
 truss_pos_120,max_delays_ns,8.333
 truss_pos_120,multicycles,3
 truss_pos_120,period_ns,8.333
-truss_pos_120,power_mw,82.7813
-truss_pos_120,setup_slack_ns,0.618295
-truss_pos_120,synth_cells,9452
-truss_pos_120,timed_endpoints,17298
-truss_pos_120,wire_length_um,1.35157e+06
+truss_pos_120,power_mw,82.779
+truss_pos_120,setup_slack_ns,0.617542
+truss_pos_120,synth_cells,9468
+truss_pos_120,timed_endpoints,17307
+truss_pos_120,wire_length_um,1.35589e+06
 truss_pos_120_lp,bench_event_interval_cycles,57.8
 truss_pos_120_lp,bench_idle_end_ns,25231
 truss_pos_120_lp,bench_idle_start_ns,231
@@ -108,17 +108,17 @@ truss_pos_120_lp,cell_area_um2,264931
 truss_pos_120_lp,core_area_um2,4.79045e+06
 truss_pos_120_lp,die_area_um2,8.8209e+06
 truss_pos_120_lp,event_rate_meps,2.07612
-truss_pos_120_lp,excepted_endpoints,2106
+truss_pos_120_lp,excepted_endpoints,2120
 truss_pos_120_lp,exceptions,20
 truss_pos_120_lp,hold_slack_ns,0.076163
 truss_pos_120_lp,max_delays_ns,8.333
 truss_pos_120_lp,multicycles,3
 truss_pos_120_lp,period_ns,8.333
-truss_pos_120_lp,power_mw,71.9654
-truss_pos_120_lp,setup_slack_ns,0.524498
-truss_pos_120_lp,synth_cells,7360
-truss_pos_120_lp,timed_endpoints,17757
-truss_pos_120_lp,wire_length_um,1.29396e+06
+truss_pos_120_lp,power_mw,71.964
+truss_pos_120_lp,setup_slack_ns,0.52432
+truss_pos_120_lp,synth_cells,7389
+truss_pos_120_lp,timed_endpoints,17766
+truss_pos_120_lp,wire_length_um,1.29833e+06
 truss_pos_120_metal,bench_event_interval_cycles,57.8
 truss_pos_120_metal,bench_idle_end_ns,25231
 truss_pos_120_metal,bench_idle_start_ns,231
@@ -127,32 +127,32 @@ truss_pos_120_metal,cell_area_um2,281036
 truss_pos_120_metal,core_area_um2,4.79045e+06
 truss_pos_120_metal,die_area_um2,8.8209e+06
 truss_pos_120_metal,event_rate_meps,2.07612
-truss_pos_120_metal,excepted_endpoints,2106
+truss_pos_120_metal,excepted_endpoints,2120
 truss_pos_120_metal,exceptions,20
-truss_pos_120_metal,hold_slack_ns,0.098065
+truss_pos_120_metal,hold_slack_ns,0.098071
 truss_pos_120_metal,max_delays_ns,8.333
 truss_pos_120_metal,multicycles,3
 truss_pos_120_metal,period_ns,8.333
-truss_pos_120_metal,power_mw,82.7822
-truss_pos_120_metal,setup_slack_ns,0.618295
-truss_pos_120_metal,synth_cells,9479
-truss_pos_120_metal,timed_endpoints,17298
-truss_pos_120_metal,wire_length_um,1.35591e+06
+truss_pos_120_metal,power_mw,82.78
+truss_pos_120_metal,setup_slack_ns,0.617542
+truss_pos_120_metal,synth_cells,9446
+truss_pos_120_metal,timed_endpoints,17307
+truss_pos_120_metal,wire_length_um,1.36023e+06
 truss_pos_eco,bench_event_interval_cycles,57.8
 truss_pos_eco,bench_idle_end_ns,28815
 truss_pos_eco,bench_idle_start_ns,251
 truss_pos_eco,bench_lone_event_latency_cycles,101.3
-truss_pos_eco,cell_area_um2,270794
+truss_pos_eco,cell_area_um2,271449
 truss_pos_eco,core_area_um2,4.79045e+06
 truss_pos_eco,die_area_um2,8.8209e+06
-truss_pos_eco,excepted_endpoints,2110
+truss_pos_eco,excepted_endpoints,2128
 truss_pos_eco,exceptions,20
-truss_pos_eco,hold_slack_ns,0.11237
+truss_pos_eco,hold_slack_ns,0.100215
 truss_pos_eco,max_delays_ns,9.523
 truss_pos_eco,multicycles,3
 truss_pos_eco,period_ns,9.523
-truss_pos_eco,power_mw,74.0966
-truss_pos_eco,setup_slack_ns,0.194689
-truss_pos_eco,synth_cells,9453
-truss_pos_eco,timed_endpoints,17300
-truss_pos_eco,wire_length_um,1.36768e+06
+truss_pos_eco,power_mw,74.1163
+truss_pos_eco,setup_slack_ns,0.203503
+truss_pos_eco,synth_cells,9499
+truss_pos_eco,timed_endpoints,17315
+truss_pos_eco,wire_length_um,1.37045e+06

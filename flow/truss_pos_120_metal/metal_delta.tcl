@@ -3,7 +3,8 @@
 # joins, from the clusters within reach of the delta's anchor (the cells that METAL_ANCHOR
 # matches). A flop takes a spare on the clock tree of its clock: input where one is free, and
 # otherwise the nearest spare flop, whose clock pin then moves to the nearest leaf of that tree
-# with room for one more sink. No cell is added, removed,
+# with room for one more sink, and the delta's scan links put spare flops into a chain. No
+# cell is added, removed,
 # moved or resized. The spare's inputs leave their tie nets, and every net whose pins
 # change is marked, so that the routing stage rewires those nets alone.
 source [file join [file dirname [info script]] .. eco eco_lib.tcl]
@@ -170,6 +171,7 @@ set new_nets {}
 set used {}
 set report {}
 set clock_moves {}
+set placed {}
 set gates [dict get $delta gates]
 foreach gate $gates {
     set output_net [dict get $gate output net]
@@ -228,6 +230,7 @@ foreach gate $gates {
         set best_distance [expr {$best_distance - 100 * $reach}]
     }
     dict set used [$best getName] $name
+    dict set placed $name $best
 
     # Off the ties and onto the delta's nets
     $best setDoNotTouch 0
@@ -309,6 +312,50 @@ foreach load [dict get $delta loads] {
     eco_connect $inst $pin $target
 }
 
+# Scan links: each spare flop goes into a chain right after the named flop (or gate of the
+# delta), taking that flop's scan enable, and the flop that followed it now follows the spare.
+set scan_report {}
+if {[dict exists $delta scan]} {
+    foreach link [dict get $delta scan] {
+        set gate [dict get $link gate]
+        if {![dict exists $placed $gate]} {
+            error "delta: scan link of $gate, which is no gate of the delta"
+        }
+        set spare [dict get $placed $gate]
+        set after [dict get $link after]
+        if {[dict exists $placed $after]} {
+            set before [dict get $placed $after]
+        } else {
+            set before [eco_find_inst [string trimleft $after \\]]
+        }
+        set chain_net [[$before findITerm Q] getNet]
+        set enable_net [[$before findITerm SCE] getNet]
+        if {$chain_net eq "NULL" || $enable_net eq "NULL" || [string match spare_* [$enable_net getName]]} {
+            error "delta: [$before getName] is not a flop of a scan chain"
+        }
+        set next {}
+        foreach iterm [$chain_net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $spare} {
+                lappend next $iterm
+            }
+        }
+        if {[llength $next] != 1} {
+            error "delta: [$before getName] feeds [llength $next] scan inputs, not one"
+        }
+        set next [lindex $next 0]
+        set spare_q [[$spare findITerm Q] getNet]
+        foreach pin {SCD SCE} net [list $chain_net $enable_net] {
+            eco_flag [[$spare findITerm $pin] getNet] metal_cut
+            $spare setDoNotTouch 0
+            eco_connect $spare $pin $net
+            $spare setDoNotTouch 1
+        }
+        eco_flag $chain_net metal_cut
+        eco_connect [$next getInst] SCD $spare_q
+        lappend scan_report "  $gate ([$spare getName]) after [$before getName], before [[$next getInst] getName]"
+    }
+}
+
 # Every new net drives something
 dict for {name net} $new_nets {
     if {[eco_load_count $net] == 0} {
@@ -325,6 +372,12 @@ foreach line $report {
 if {[llength $clock_moves]} {
     puts $file "Clock pins moved to another tree ([llength $clock_moves])"
     foreach line $clock_moves {
+        puts $file $line
+    }
+}
+if {[llength $scan_report]} {
+    puts $file "Spare flops put into scan chains ([llength $scan_report])"
+    foreach line $scan_report {
         puts $file $line
     }
 }
