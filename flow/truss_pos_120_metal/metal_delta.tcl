@@ -116,9 +116,10 @@ proc tree_root {net} {
     }
 }
 
-# The leaf net of a clock tree nearest to an instance, among those with fewer than
-# METAL_LEAF_FANOUT clock pins
-proc nearest_leaf {root inst} {
+# The buffered net of a tree nearest to an instance, among those with fewer than
+# METAL_LEAF_FANOUT loads: a clock tree's leaves, whose every load is a clock pin, or any
+# net of a buffer tree such as the scan enable's
+proc nearest_leaf {root inst {clocked 1}} {
     set limit [eco_env METAL_LEAF_FANOUT 8]
     set place [eco_centre $inst]
     set best ""
@@ -131,7 +132,7 @@ proc nearest_leaf {root inst} {
         if {![llength $loads] || [llength $loads] >= $limit} continue
         set leaf 1
         foreach load $loads {
-            if {![$load isClocked]} {
+            if {$clocked && ![$load isClocked]} {
                 set leaf 0
                 break
             }
@@ -313,7 +314,8 @@ foreach load [dict get $delta loads] {
 }
 
 # Scan links: each spare flop goes into a chain right after the named flop (or gate of the
-# delta), taking that flop's scan enable, and the flop that followed it now follows the spare.
+# delta), with the scan enable of that flop's tree, and the flop that followed it now follows
+# the spare.
 set scan_report {}
 if {[dict exists $delta scan]} {
     foreach link [dict get $delta scan] {
@@ -333,6 +335,8 @@ if {[dict exists $delta scan]} {
         if {$chain_net eq "NULL" || $enable_net eq "NULL" || [string match spare_* [$enable_net getName]]} {
             error "delta: [$before getName] is not a flop of a scan chain"
         }
+        # the scan enable from the nearest net of its tree with room for a load
+        set enable_net [nearest_leaf [tree_root $enable_net] $spare 0]
         set next {}
         foreach iterm [$chain_net getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $spare} {
@@ -352,7 +356,7 @@ if {[dict exists $delta scan]} {
         }
         eco_flag $chain_net metal_cut
         eco_connect [$next getInst] SCD $spare_q
-        lappend scan_report "  $gate ([$spare getName]) after [$before getName], before [[$next getInst] getName]"
+        lappend scan_report "  $gate ([$spare getName]) after [$before getName], before [[$next getInst] getName], scan enable from [$enable_net getName]"
     }
 }
 
