@@ -68,6 +68,16 @@ The low-power revision took the same spares, with its first flop 434.8 um from
 its pins and the clock pin moved from ``clknet_leaf_44__00178_`` to
 ``clknet_leaf_19__00177_``.
 
+The delta's scan links put both spare flops into the chain of
+``u_ev_reset_sync``, between its first and second stage, since the project's
+scan check refused the first layouts (``spare flop
+truss_pos/spare_spine_r04c0_flop is used (Q drives spare_spine_r05c0_flop/D,
+D on net4253) but in no scan chain``). Taking the scan enable from the flop
+before them put ten loads on ``rebuffer3214`` (at most 8, sign-off's electrical
+check in shift mode), so each spare now takes the nearest net of the scan
+enable's tree with room for a load (``net3884`` and ``net5412`` in the
+grade).
+
 Two of the ``rst_ev_n`` tree nets that lose a frame flop run on Metal5
 (``net3849`` and ``net4747`` in the grade, ``net3978`` and the old clock leaf
 in the low-power revision). The routing stage stopped on them at first
