@@ -361,3 +361,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `mend-1 <receiver_mend/mend-1.rst>`_
+     - truss_pos_eco, truss_pos_120, truss_pos_120_metal, truss_pos_120_lp
+     - receiver mend: ECO on the frozen databases again, delta on spares of the three routed tops (two shapes dropped on sign-off's crossings check, scan links added after the scan check); three tiles and four tops whole sign-off PASS (recorded), own checks pass, every companion fails
+     - +0.204 (ECO top; grade and metal +0.618, LP +0.524)
+     - 0
+     - +0.076 (LP top; ECO +0.100, grade and metal +0.098)
+     - 0
+     - 0
+     - 8.821

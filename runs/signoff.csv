@@ -91,15 +91,15 @@ truss_pos_120,die_area_um2,8.8209e+06
 truss_pos_120,event_rate_meps,2.07612
 truss_pos_120,excepted_endpoints,2120
 truss_pos_120,exceptions,20
-truss_pos_120,hold_slack_ns,0.098071
+truss_pos_120,hold_slack_ns,0.09809
 truss_pos_120,max_delays_ns,8.333
 truss_pos_120,multicycles,3
 truss_pos_120,period_ns,8.333
-truss_pos_120,power_mw,82.779
-truss_pos_120,setup_slack_ns,0.617542
+truss_pos_120,power_mw,82.7792
+truss_pos_120,setup_slack_ns,0.617533
 truss_pos_120,synth_cells,9468
-truss_pos_120,timed_endpoints,17307
-truss_pos_120,wire_length_um,1.35589e+06
+truss_pos_120,timed_endpoints,17313
+truss_pos_120,wire_length_um,1.35631e+06
 truss_pos_120_lp,bench_event_interval_cycles,57.8
 truss_pos_120_lp,bench_idle_end_ns,25231
 truss_pos_120_lp,bench_idle_start_ns,231
@@ -114,11 +114,11 @@ truss_pos_120_lp,hold_slack_ns,0.076163
 truss_pos_120_lp,max_delays_ns,8.333
 truss_pos_120_lp,multicycles,3
 truss_pos_120_lp,period_ns,8.333
-truss_pos_120_lp,power_mw,71.964
-truss_pos_120_lp,setup_slack_ns,0.52432
+truss_pos_120_lp,power_mw,71.9641
+truss_pos_120_lp,setup_slack_ns,0.524345
 truss_pos_120_lp,synth_cells,7389
-truss_pos_120_lp,timed_endpoints,17766
-truss_pos_120_lp,wire_length_um,1.29833e+06
+truss_pos_120_lp,timed_endpoints,17772
+truss_pos_120_lp,wire_length_um,1.29889e+06
 truss_pos_120_metal,bench_event_interval_cycles,57.8
 truss_pos_120_metal,bench_idle_end_ns,25231
 truss_pos_120_metal,bench_idle_start_ns,231
@@ -129,15 +129,15 @@ truss_pos_120_metal,die_area_um2,8.8209e+06
 truss_pos_120_metal,event_rate_meps,2.07612
 truss_pos_120_metal,excepted_endpoints,2120
 truss_pos_120_metal,exceptions,20
-truss_pos_120_metal,hold_slack_ns,0.098071
+truss_pos_120_metal,hold_slack_ns,0.09809
 truss_pos_120_metal,max_delays_ns,8.333
 truss_pos_120_metal,multicycles,3
 truss_pos_120_metal,period_ns,8.333
-truss_pos_120_metal,power_mw,82.78
-truss_pos_120_metal,setup_slack_ns,0.617542
+truss_pos_120_metal,power_mw,82.7801
+truss_pos_120_metal,setup_slack_ns,0.617533
 truss_pos_120_metal,synth_cells,9446
-truss_pos_120_metal,timed_endpoints,17307
-truss_pos_120_metal,wire_length_um,1.36023e+06
+truss_pos_120_metal,timed_endpoints,17313
+truss_pos_120_metal,wire_length_um,1.36064e+06
 truss_pos_eco,bench_event_interval_cycles,57.8
 truss_pos_eco,bench_idle_end_ns,28815
 truss_pos_eco,bench_idle_start_ns,251

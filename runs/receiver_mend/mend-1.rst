@@ -89,13 +89,14 @@ TopVia1 (``METAL_LET_MOVE``), and still stops on any change above Metal5. The
 mend therefore changes Metal1 to Metal5 and Via1 to Via4; the metal
 revision's own change stays in Metal1 to Metal4. From the stages' logs::
 
-    grade:     18 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 3952.1 um of wire, 4 nets with a branch added, 0 nets moved to make way; 13981 other nets and every cell held
-    metal:     36 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 5740.6 um of wire, 24 nets with a branch added, 0 nets moved to make way; 13952 other nets and every cell held
-    low-power: 16 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 4008.1 um of wire, 4 nets with a branch added, 1 nets moved to make way; 11770 other nets and every cell held
+    grade:     19 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 4227.5 um of wire, 6 nets with a branch added, 0 nets moved to make way; 13978 other nets and every cell held
+    metal:     37 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 6015.1 um of wire, 26 nets with a branch added, 0 nets moved to make way; 13949 other nets and every cell held
+    low-power: 17 nets routed anew on Metal2 to Metal4 (2 of them up to Metal5), 4311.4 um of wire, 6 nets with a branch added, 1 nets moved to make way; 11767 other nets and every cell held
 
-Timing through the new nets, extracted, in the grade: setup +8.945 ns at slow
-and +9.749 ns at fast, hold +0.405 and +0.138 ns; no spare delay gate was
-needed in any of the three. ``make mask-list-120`` on the metal revision's chip
+(The metal revision's line counts its own nine gates' nets too.) Timing
+through the new nets, extracted, in the grade: setup +8.922 ns at slow and
++9.739 ns at fast, hold +0.419 and +0.143 ns (low-power revision +0.485 and
++0.170 ns); no spare delay gate was needed in any of the three. ``make mask-list-120`` on the metal revision's chip
 GDS against the base's committed digests: 13 of 57 layers differ (Metal1 to
 Metal5, Via1 to Via4, with their fill), and the base layers equal the base's.
 
@@ -141,7 +142,9 @@ Whole runs in one clone of the commit that this record lands with, each with
     SIGNOFF PASS truss_pos_120_lp: 31 passed; not applicable: rebuilt, faults, record
 
 The tiles did not change and their figures equal the committed ones. The
-tops' figures, before (release 1.3) and after:
+three spare-cell tops were signed off again after the scan links, and the
+lines and figures here are those runs'. The tops' figures, before (release
+1.3) and after:
 
 .. list-table::
    :header-rows: 1
@@ -160,24 +163,25 @@ tops' figures, before (release 1.3) and after:
      - +0.618 / +0.618
      - +0.098 / +0.098
      - 82.781 / 82.779
-     - 9,452 / 9,468
+     - 9,452 / 9,468 (the layout keeps the base's cells and uses 5 spares)
    * - truss_pos_120_metal
      - +0.618 / +0.618
      - +0.098 / +0.098
      - 82.782 / 82.780
-     - 9,479 / 9,446
+     - 9,479 / 9,446 (the mended metal RTL's synthesis; the layout is the base's)
    * - truss_pos_120_lp
      - +0.525 / +0.524
      - +0.076 / +0.076
      - 71.965 / 71.964 (goal 75.72)
-     - 7,360 / 7,389
+     - 7,360 / 7,389 (the layout keeps the base's cells and uses 5 spares)
 
 The frozen check of the three spare-cell changes holds the base layers,
 ports, pins, outline and clock tree of each base and every layer from TopVia1
 up, and adds, removes, moves and resizes no cell; its except list names the
 one spare flop whose clock pin moves trees. Each top has 14 (ECO 18) more
-endpoints under the constraints' existing exceptions, which sign-off's
-exceptions check passed; they were not listed one by one.
+endpoints under the constraints' existing exceptions (excepted_endpoints in
+runs/signoff.csv), which sign-off's exceptions check passed; they were not
+listed one by one.
 
 Not run
 -------
