@@ -183,6 +183,43 @@ endpoints under the constraints' existing exceptions (excepted_endpoints in
 runs/signoff.csv), which sign-off's exceptions check passed; they were not
 listed one by one.
 
+Own checks
+----------
+
+After the whole runs and the idle power runs, ``make eco-own-checks``,
+``grade-own-checks``, ``metal-own-checks`` and ``lp-own-checks`` passed, and
+every companion of ``grade-own-checks-fail``, ``metal-own-checks-fail`` and
+``lp-own-checks-fail`` failed on its damaged input. Among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO
+     - Grade
+     - Metal revision
+     - Low-power revision
+   * - scan shift, four chains
+     - 1,455, 1,455, 1,455, 1,452
+     - 1,454, 1,454, 1,456, 1,453
+     - 1,454, 1,454, 1,456, 1,453
+     - 1,455, 1,455, 1,457, 1,454
+   * - flat timing, setup and hold
+     - +0.203, +0.100
+     - +0.287, +0.098
+     - +0.287, +0.098
+     - +0.260, +0.076
+   * - idle power ratio
+     - 5.6%
+     - 7.2%
+     - 7.2%
+     - 8.7%
+   * - DC EM, tile and top
+     - 0.069, 0.161
+     - 0.074, 0.179
+     - 0.074, 0.179
+     - 0.075, 0.150
+
 Not run
 -------
 
