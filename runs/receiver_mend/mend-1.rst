@@ -130,8 +130,10 @@ top's netlist (39 points in each ``soft_reset`` log).
 Sign-off
 --------
 
-Whole runs in one clone of the commit that this record lands with, each with
-``--record``, tiles first, then the tops two at a time::
+Whole runs in one clone, each with ``--record``: the tiles (side by side) and
+the ECO top at commit 98ea2ad, the three spare-cell tops (side by side) at
+commit 0aedf21, whose changes after 98ea2ad are the scan links, CI and
+documents::
 
     SIGNOFF PASS score_tile_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS score_tile_120: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
