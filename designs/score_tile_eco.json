@@ -26,6 +26,7 @@
    "build/eco_mend/src/rtl/truss_sync.sv",
    "build/eco_mend/src/rtl/truss_reset_sync.sv",
    "build/eco_mend/src/rtl/truss_soft_reset_sync.sv",
+   "build/eco_mend/src/rtl/truss_chip_reset_hold.sv",
    "build/eco_mend/src/rtl/truss_clock_gate.sv",
    "build/eco_mend/src/rtl/truss_clock_mux.sv",
    "build/eco_mend/src/rtl/truss_pad_in.sv",

@@ -10,6 +10,7 @@
   "build/lp_mend/src/rtl/truss_sync.sv",
   "build/lp_mend/src/rtl/truss_reset_sync.sv",
   "build/lp_mend/src/rtl/truss_soft_reset_sync.sv",
+  "build/lp_mend/src/rtl/truss_chip_reset_hold.sv",
   "build/lp_mend/src/rtl/truss_clock_gate.sv",
   "build/lp_mend/src/rtl/truss_clock_mux.sv",
   "build/lp_mend/src/rtl/truss_pad_in.sv",

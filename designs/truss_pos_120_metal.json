@@ -9,6 +9,7 @@
   "build/metal_mend/src/rtl/truss_sync.sv",
   "build/metal_mend/src/rtl/truss_reset_sync.sv",
   "build/metal_mend/src/rtl/truss_soft_reset_sync.sv",
+  "build/metal_mend/src/rtl/truss_chip_reset_hold.sv",
   "build/metal_mend/src/rtl/truss_clock_gate.sv",
   "build/metal_mend/src/rtl/truss_clock_mux.sv",
   "build/metal_mend/src/rtl/truss_pad_in.sv",

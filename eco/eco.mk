@@ -39,6 +39,11 @@ eco-src: $(ECO_SRC_DONE)
 
 $(eval $(call mend_src_rules,eco,$(ECO_PATCHES)))
 
+# The copy with the frame logic's reset on a release synchronizer of its own, as it was
+# before every ev_clk reset left reset from one first stage. The release test's companion
+# runs on it.
+$(eval $(call mend_src_rules,eco_split,$(ECO_PATCHES),$(MEND_SPLIT_PATCH)))
+
 # Tile synthesis, with the frozen tile's constraints and settings
 score_tile_eco_TOP := score_tile
 score_tile_eco_RTL = $(ECO_RTL)/truss_pkg.sv $(ECO_RTL)/truss_sram.sv \
