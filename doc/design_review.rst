@@ -184,11 +184,14 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
      - lesser
      - A toggle synchronizer with both ends on ``rst_n`` alone. ``DROPS``
        survives the soft reset. The receiver's frame logic takes the soft
-       reset at an ``ev_clk`` edge, two edges after it, so a frame whose
+       reset at the second or third ``ev_clk`` edge after it, so a frame whose
        ``ev_frame`` fell before the soft reset is still counted and the
-       toggle's input never changes between edges. The frozen design of
-       release 1.0.1 lacks this and loses a drop that falls in the last two
-       ``ev_clk`` cycles before the soft reset.
+       toggle's input never changes between edges. The frame logic, the FIFO
+       write side and ``ev_ready`` leave every reset at the same ``ev_clk``
+       edge, from the first stage of one synchronizer. The frozen design of
+       release 1.0.1 takes the soft reset on its frame logic at once and
+       loses a drop that falls in the last two ``ev_clk`` cycles before the
+       soft reset.
      - ``+test=soft_reset`` (after an odd and an even number of drops, and in
        every part with the mend, drops whose ``ev_frame`` falls at steps of a
        third of an ``ev_clk`` cycle up to edge ``S``)

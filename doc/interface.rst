@@ -300,10 +300,11 @@ A frame is dropped whole and counted in ``DROPS`` when
 Every dropped frame is counted once, at the byte at which ``ev_frame`` falls.
 ``DROPS`` and ``IRQ_STATUS.drop`` show it within 10 ``clk`` cycles after that
 byte, and ``stat_irq`` one cycle later. A frame whose ``ev_frame`` falls before
-a soft reset takes effect is counted in the same way. The frozen design of
-release 1.0.1 is the exception: there a dropped frame whose ``ev_frame`` falls
-in the last two ``ev_clk`` cycles before a soft reset takes effect is not
-counted.
+a soft reset takes effect is counted in the same way. One whose ``ev_frame``
+falls less than one ``ev_clk`` cycle after it may or may not be counted, and
+one that falls later is not. The frozen design of release 1.0.1 is the
+exception: there a dropped frame whose ``ev_frame`` falls in the last two
+``ev_clk`` cycles before a soft reset takes effect is not counted.
 
 Every dropped frame also sets ``IRQ_STATUS.drop``. Bytes with ``ev_frame``
 high that follow a reset without a rising ``ev_frame`` are ignored and not
@@ -711,16 +712,22 @@ one that starts at rising edge 4 (the first edge at which a sender sees
 ``ev_ready`` high). A frame whose first byte comes at rising edge 3,
 where ``ev_ready`` is still low, is dropped and counted in ``DROPS``. A frame
 that starts before the rising edge at which ``ev_ready`` rises is ignored and
-not counted, after ``rst_n`` and after a soft reset alike.
+not counted, after ``rst_n`` and after a soft reset in which ``ev_clk`` runs.
 
-The event side's frame logic and its FIFO write side are released by
-synchronizers of their own. When the end of a soft reset comes within a
-flip-flop's setup or recovery time of edge 1, they may leave reset one edge
-apart, which only a frame that starts before ``ev_ready`` rises can show.
-When ``ev_clk`` does not run at all from edge ``S`` to the end of the soft
-reset, the write side is still cleared, the frame logic keeps its idle
-state, and the edges of the window count from the first rising edge of
-``ev_clk``.
+The event side's FIFO write side, ``ev_ready`` and frame logic leave every
+reset at the same rising edge of ``ev_clk``, released by the first stage of
+one synchronizer. When that stage misses edge 1, all of them leave reset one
+edge later, and the example above holds relative to the edge at which
+``ev_ready`` rises. In every part but the frozen design of release 1.0.1, the
+frame logic takes a soft reset only at a rising edge of ``ev_clk``, the second
+or third after edge ``S`` while ``ev_clk`` runs. When ``ev_clk`` does not run at all from edge
+``S`` to the end of the soft reset, the write side is still cleared, the frame
+logic is not reset and keeps its idle state, and the edges of the window count
+from the first rising edge of ``ev_clk``. A frame that starts before
+``ev_ready`` rises is then dropped and counted. A soft reset in which
+``ev_clk`` has a single rising edge, just after edge ``S``, can behave in the
+same way. The frozen design resets its frame logic with the write side, so
+there such a frame is ignored and not counted.
 
 In the ``clk`` domain the synchronizer lets go just after edge 2, and the
 ``res_clk`` divider, which runs on the falling edge, is the first flip-flop to

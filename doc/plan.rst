@@ -400,8 +400,8 @@ crossing has one of the schemes below.
      - ``ev_clk``
      - soft reset of the event receiver and FIFO write side
      - asynchronous assert on the write side and ``ev_ready``, synchronized
-       assert on the frame logic, both released by one ``ev_clk``
-       synchronizer
+       assert on the frame logic, both released from the first stage of one
+       ``ev_clk`` synchronizer
    * - ``spi_cs_n``
      - SPI frame logic
      - frame reset
@@ -450,11 +450,10 @@ write that caused it. It is self-clearing and stretched by a counter.
        stopped
    * - event receiver's frame bits and frame state (``ev_clk``)
      - yes
-     - yes, asserted at the second ``ev_clk`` edge after the soft reset by a
-       frame stage behind a first stage on ``rst_n`` alone, and released with
-       the write side, so a frame that ended before the soft reset is counted
-       first (the frozen design of release 1.0.1 asserts it with the write
-       side)
+     - yes, asserted at the second or third ``ev_clk`` edge after the soft
+       reset and released with the write side, so a frame that ended before
+       the soft reset is counted first (the frozen design of release 1.0.1
+       asserts it with the write side)
    * - register file, ``DROPS`` and both ends of its toggle synchronizer,
        ``clk`` side of the SPI handshakes, table writer, clock gate control,
        reset logic, ``res_clk`` divider and phase flop
@@ -463,6 +462,29 @@ write that caused it. It is self-clearing and stretched by a counter.
    * - SPI frame logic
      - yes, and while ``spi_cs_n`` is high
      - no
+
+Every part but the frozen design of release 1.0.1 carries the receiver mend,
+which puts the frame logic on a reset of its own and releases every reset on
+``ev_clk`` from the first stage of the write side's synchronizer
+(``u_ev_reset_sync``). That synchronizer's second stage releases the write side
+and ``ev_ready``. The frame logic's synchronizer (``u_ev_frame_reset_sync``)
+takes that first stage into a first stage of its own, and its second stage
+takes the OR of the two first stages. The drop toggle's reset
+(``u_ev_chip_reset_sync``) is one flop on ``rst_n`` that takes the OR of that
+first stage and itself, so it holds itself high once released and a soft
+reset never reaches it. The write side, ``ev_ready``, the frame logic and,
+after ``rst_n``, the drop toggle therefore leave reset at the same ``ev_clk``
+edge, and when that first stage misses an edge they all leave one edge later.
+
+A soft reset clears the write side and ``ev_ready`` at once, also with
+``ev_clk`` stopped. The frame logic's first stage takes the fall of the other
+first stage at the next ``ev_clk`` edge, possibly resolving late, and its
+second stage follows. The frame logic is therefore reset at the second or
+third edge after the soft reset, and the drop toggle's input changes only at
+``ev_clk`` edges. When ``ev_clk`` stops for the whole soft reset, the frame
+logic is not reset and keeps its idle state. In the frozen design the write
+side and the frame logic share ``u_ev_reset_sync``, and the drop toggle has a
+synchronizer of its own on ``rst_n``.
 
 A soft reset can never meet a table write inside a tile, although the tile's
 reset port is the datapath reset. Both come over the one SPI link, a table
@@ -1343,7 +1365,8 @@ The metal revision
 
 The metal revision changes two registers of the grade's top, as the interface
 specification gives them (Metal revision): ``DROPS`` saturates at 0xFFFF and
-``ID`` reads 0x7107. As with the depth correction, the grade's RTL and scripts
+``ID`` reads 0x7107. The receiver mend (see Resets) follows that change on the
+same top. As with the depth correction, the grade's RTL and scripts
 stay as they are. ``eco/metal_rtl.patch`` is applied by make on top of the
 grade's patched copy (``build/metal/src``). It adds ``drops != 16'hFFFF`` to
 the count's enable and sets ``DESIGN_ID`` in the copy of the package, so the
@@ -1434,8 +1457,8 @@ applies the delta:
   database, netlist, parasitics and chip GDS. Each fill step is a function of
   the drawn layers around it, so the fill changes only where wires changed.
 
-The change can touch Metal1 to Metal4 and Via1 to Via3, seven masks, and
-nothing from Via4 up. Timing is repaired with spares alone. The routing stage
+The revision's own change can touch Metal1 to Metal4 and Via1 to Via3, seven
+masks. Timing is repaired with spares alone. The routing stage
 extracts the layout and times every path through the new nets at both
 corners. A load pin of a new net whose hold slack is under the grade flow's
 margin of 0.1 ns gets the nearest free spare delay gate, within reach of the
@@ -1448,13 +1471,22 @@ for a long new net is written into the delta by hand. This change needed no
 repair (run metal-1): through the change it keeps +4.546 ns of setup and
 +0.237 ns of hold.
 
+The receiver mend is a second delta on spare cells, applied after that
+change. It rewires nets on Metal1 to Metal5 and Via1 to Via4, since some of
+the reset nets that it rewires run on Metal5, and nothing from TopVia1 up
+changes. The same delta is applied on the grade's and the low-power
+revision's routed tops, and the 105 MHz ECO takes the mend through its script
+on the frozen routed databases.
+
 The metal configuration ``truss_pos_120_metal`` includes the grade top's locked
 limits. Its ``[frozen]`` table starts from the grade's routed top and keeps the
-base layers, ports, pins, outline and clock tree, with Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 held, and its goals allow no cell added,
-removed, moved or resized. Its rebuilt item compares the rebuilt base's digests
-with the committed ones, and its fault ``base_cell_moved`` shows that item
-failing on a base with one cell moved. The tiles are the grade's, so the
+base layers, ports, pins, outline and clock tree, with TopVia1, TopMetal1,
+TopVia2 and TopMetal2 held, and its goals allow no cell added, removed, moved
+or resized. Its except list names the spare flop ``spare_spine_r05c0_flop``,
+whose clock pin the receiver mend moves from a ``clk`` leaf to an ``ev_clk``
+leaf. Its rebuilt item compares the rebuilt base's digests with the committed
+ones, and its fault ``base_cell_moved`` shows that item failing on a base
+with one cell moved. The tiles are the grade's, so the
 revision has no tile configuration.
 
 Low-power revision

@@ -283,13 +283,8 @@ configurations run the chip's bench on the mended copies too, since the tile
 is tested through the chip, and sign-off's gate-level check runs the sweep on
 each mended top's netlist. The mutant and coverage checks do not take it.
 
-The sweep does not reach two cases of the mended event side. Its frame logic
-and its FIFO write side leave a soft reset through synchronizers of their own,
-and when the end of the soft reset meets a flip-flop's setup or recovery time
-at an ``ev_clk`` edge they may leave it one edge apart. A simulation without
-delays cannot show that, and only a frame that starts before ``ev_ready``
-rises would see it. The bench's soft reset with ``ev_clk`` stopped checks the
-write side but sends no drop near ``S``.
+The sweep does not reach a soft reset with ``ev_clk`` stopped, and the
+bench's run of that case checks the write side but sends no drop near ``S``.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
