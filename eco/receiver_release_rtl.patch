@@ -1,6 +1,6 @@
 diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 --- a/rtl/clock_reset.sv	2026-12-23 06:21:22.313168950 +0000
-+++ b/rtl/clock_reset.sv	2026-12-23 06:21:39.666138759 +0000
++++ b/rtl/clock_reset.sv	2026-12-23 06:39:23.981941246 +0000
 @@ -1,7 +1,7 @@
  // Clock selection and reset generation for every domain.
  // The event and SPI clocks are replaced by clk in test mode, and every reset
@@ -14,73 +14,43 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
    logic [4:0] soft_reset_count;
    logic       soft_reset_active;
    logic       soft_reset_pin_n;
-+  logic       ev_release_n;
++  logic       rst_ev_chip_sync_n;
  
    // test-mode clock muxes
    truss_clock_mux u_ev_clock_mux (
-@@ -44,17 +45,11 @@
- 
-   // chip reset
-   truss_reset_sync u_clk_reset_sync (
--    .clk      (clk),
--    .rst_n    (rst_n),
--    .test_mode(test_mode),
--    .rst_n_out(rst_clk_n)
--  );
--
--  truss_reset_sync u_ev_chip_reset_sync (
--    .clk      (clk_ev),
--    .rst_n    (rst_n),
--    .test_mode(test_mode),
+@@ -54,7 +55,7 @@
+     .clk      (clk_ev),
+     .rst_n    (rst_n),
+     .test_mode(test_mode),
 -    .rst_n_out(rst_ev_chip_n)
-+    .clk            (clk),
-+    .rst_n          (rst_n),
-+    .test_mode      (test_mode),
-+    .first_stage_out(),
-+    .rst_n_out      (rst_clk_n)
++    .rst_n_out(rst_ev_chip_sync_n)
    );
  
    // soft reset stretch
-@@ -78,31 +73,44 @@
- 
-   // datapath and event write-side resets
-   truss_reset_sync u_datapath_reset_sync (
--    .clk      (clk),
--    .rst_n    (soft_reset_pin_n),
--    .test_mode(test_mode),
--    .rst_n_out(rst_dp_n)
-+    .clk            (clk),
-+    .rst_n          (soft_reset_pin_n),
-+    .test_mode      (test_mode),
-+    .first_stage_out(),
-+    .rst_n_out      (rst_dp_n)
+@@ -85,7 +86,10 @@
    );
  
--  // Asserted asynchronously, so the write pointer clears even with ev_clk
+   // Asserted asynchronously, so the write pointer clears even with ev_clk
 -  // stopped. Release waits for two ev_clk edges.
-+  // Every ev_clk reset leaves reset from the first stage of u_ev_reset_sync, at
-+  // the same edge, so ev_ready never rises before or after the frame logic can
-+  // see a frame start. The write side is asserted asynchronously, so the write
-+  // pointer clears even with ev_clk stopped. Release waits for two edges.
++  // stopped. Release waits for two ev_clk edges. This is the one release of
++  // the event side: the frame logic and drop_toggle leave every reset at the
++  // edge at which rst_ev_n does, so ev_ready never rises before or after the
++  // frame logic can see a frame start.
    truss_reset_sync u_ev_reset_sync (
--    .clk      (clk_ev),
--    .rst_n    (soft_reset_pin_n),
--    .test_mode(test_mode),
--    .rst_n_out(rst_ev_n)
-+    .clk            (clk_ev),
-+    .rst_n          (soft_reset_pin_n),
-+    .test_mode      (test_mode),
-+    .first_stage_out(ev_release_n),
-+    .rst_n_out      (rst_ev_n)
+     .clk      (clk_ev),
+     .rst_n    (soft_reset_pin_n),
+@@ -93,16 +97,27 @@
+     .rst_n_out(rst_ev_n)
    );
  
 -  // The frame logic's reset is asserted two ev_clk edges after the soft reset,
 -  // so a frame that ended before it is still counted and drop_toggle never sees
 -  // its input cleared between edges. It is released two edges after the soft
 -  // reset ends, as the write side is.
-+  // The frame logic's reset is asserted two or three ev_clk edges after the
-+  // soft reset, so a frame that ended before it is still counted and
-+  // drop_toggle never sees its input cleared between edges.
++  // The frame logic's reset asserts at the falling edge after the second or
++  // third rising ev_clk edge after the soft reset, so a frame that ended
++  // before it is still counted and drop_toggle never sees its input cleared
++  // between edges.
    truss_soft_reset_sync u_ev_frame_reset_sync (
 -    .clk       (clk_ev),
 -    .rst_chip_n(rst_n),
@@ -88,95 +58,78 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 -    .test_mode (test_mode),
 -    .rst_n_out (rst_ev_frame_n)
 +    .clk         (clk_ev),
-+    .rst_chip_n  (rst_n),
-+    .release_n   (ev_release_n),
++    .rst_chip_n  (rst_ev_chip_sync_n),
++    .rst_in_n    (rst_ev_n),
 +    .rst_bypass_n(soft_reset_pin_n),
 +    .test_mode   (test_mode),
 +    .rst_n_out   (rst_ev_frame_n)
 +  );
 +
 +  // drop_toggle's reset follows the chip reset alone.
-+  truss_chip_reset_hold u_ev_chip_reset_sync (
-+    .clk      (clk_ev),
-+    .rst_n    (rst_n),
-+    .release_n(ev_release_n),
-+    .test_mode(test_mode),
-+    .rst_n_out(rst_ev_chip_n)
++  truss_chip_reset_hold u_ev_drop_reset_hold (
++    .clk         (clk_ev),
++    .rst_chip_n  (rst_ev_chip_sync_n),
++    .rst_in_n    (rst_ev_n),
++    .rst_bypass_n(rst_n),
++    .test_mode   (test_mode),
++    .rst_n_out   (rst_ev_chip_n)
    );
  
    // SPI frame reset
 diff -ruN a/rtl/truss_chip_reset_hold.sv b/rtl/truss_chip_reset_hold.sv
 --- a/rtl/truss_chip_reset_hold.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/truss_chip_reset_hold.sv	2026-12-23 06:21:22.490032120 +0000
-@@ -0,0 +1,37 @@
-+// Chip reset released by another synchronizer's first stage and then held
++++ b/rtl/truss_chip_reset_hold.sv	2026-12-23 06:39:23.820256094 +0000
+@@ -0,0 +1,39 @@
++// Reset released together with its input and then held off by it
 +module truss_chip_reset_hold (
 +  input  logic clk,
-+  input  logic rst_n,
-+  input  logic release_n,
++  input  logic rst_chip_n,
++  input  logic rst_in_n,
++  input  logic rst_bypass_n,
 +  input  logic test_mode,
 +  output logic rst_n_out
 +);
 +
-+  logic second_stage;
-+  logic second_stage_next;
++  logic released;
++  logic held_n;
 +
-+  // Once released, the stage holds itself high, so the soft reset's
-+  // asynchronous fall of release_n never reaches its input.
++  // The output leaves reset with rst_in_n, and from the next edge on the
++  // released flop holds it high, so a later assertion of rst_in_n alone never
++  // reaches it. The OR is a kit cell so that synthesis keeps it one gate.
 +  sg13g2_or2_1 u_hold (
-+    .A(release_n),
-+    .B(second_stage),
-+    .X(second_stage_next)
++    .A(rst_in_n),
++    .B(released),
++    .X(held_n)
 +  );
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      second_stage <= 1'b0;
++  always_ff @(posedge clk or negedge rst_chip_n) begin
++    if (!rst_chip_n) begin
++      released <= 1'b0;
 +    end else begin
-+      second_stage <= second_stage_next;
++      released <= held_n;
 +    end
 +  end
 +
 +  // scan bypass
 +  sg13g2_mux2_1 u_bypass (
-+    .A0(second_stage),
-+    .A1(rst_n),
++    .A0(held_n),
++    .A1(rst_bypass_n),
 +    .S (test_mode),
 +    .X (rst_n_out)
 +  );
 +
 +endmodule
-diff -ruN a/rtl/truss_reset_sync.sv b/rtl/truss_reset_sync.sv
---- a/rtl/truss_reset_sync.sv	2026-12-23 06:21:22.313121191 +0000
-+++ b/rtl/truss_reset_sync.sv	2026-12-23 06:21:22.474619522 +0000
-@@ -3,6 +3,7 @@
-   input  logic clk,
-   input  logic rst_n,
-   input  logic test_mode,
-+  output logic first_stage_out,
-   output logic rst_n_out
- );
- 
-@@ -19,6 +20,8 @@
-     end
-   end
- 
-+  assign first_stage_out = first_stage;
-+
-   // Scan controls every reset pin straight from rst_n. The bypass is a kit
-   // cell so that synthesis cannot fold it into the reset's own gating, and
-   // the reset tree then starts at the second stage in functional mode.
 diff -ruN a/rtl/truss_soft_reset_sync.sv b/rtl/truss_soft_reset_sync.sv
 --- a/rtl/truss_soft_reset_sync.sv	2026-12-23 06:21:22.310500756 +0000
-+++ b/rtl/truss_soft_reset_sync.sv	2026-12-23 06:21:39.665725964 +0000
-@@ -1,29 +1,43 @@
++++ b/rtl/truss_soft_reset_sync.sv	2026-12-23 06:39:23.817793225 +0000
+@@ -1,29 +1,53 @@
 -// Reset synchronizer with synchronous assert: the soft reset taken as data on the chip reset
-+// Reset synchronizer with synchronous assert, released by another synchronizer's first stage
++// Reset with synchronous assert, released together with its asynchronous input
  module truss_soft_reset_sync (
    input  logic clk,
    input  logic rst_chip_n,
 -  input  logic rst_soft_n,
-+  input  logic release_n,
++  input  logic rst_in_n,
 +  input  logic rst_bypass_n,
    input  logic test_mode,
    output logic rst_n_out
@@ -184,36 +137,46 @@ diff -ruN a/rtl/truss_soft_reset_sync.sv b/rtl/truss_soft_reset_sync.sv
  
    logic first_stage;
    logic second_stage;
-+  logic second_stage_next;
-+
-+  // release_n falls asynchronously with the soft reset, so its fall reaches
-+  // second_stage only through first_stage. Its rise comes at a clk edge, and
-+  // second_stage takes it at the next edge together with the other
-+  // synchronizer's second stage. The OR is a kit cell so that synthesis keeps
-+  // it one gate, whose output stays high through the fall of release_n while
-+  // first_stage is high.
-+  sg13g2_or2_1 u_release (
-+    .A(release_n),
-+    .B(first_stage),
-+    .X(second_stage_next)
-+  );
++  logic third_stage;
++  logic held_n;
  
++  // rst_in_n asserts asynchronously, so the output waits until its copy has
++  // passed two rising edges and a falling edge, and then asserts just after
++  // that falling edge. The release of rst_in_n passes at once, so the output
++  // leaves reset at the edge at which rst_in_n does. The third stage runs on
++  // the falling edge because it must never change at an edge at which
++  // rst_in_n rises, and the OR is a kit cell so that synthesis keeps it one
++  // gate, whose output stays high while either input is.
    always_ff @(posedge clk or negedge rst_chip_n) begin
      if (!rst_chip_n) begin
        first_stage <= 1'b0;
        second_stage <= 1'b0;
      end else begin
 -      first_stage <= rst_soft_n;
--      second_stage <= first_stage;
-+      first_stage <= release_n;
-+      second_stage <= second_stage_next;
++      first_stage <= rst_in_n;
+       second_stage <= first_stage;
      end
    end
  
++  always_ff @(negedge clk or negedge rst_chip_n) begin
++    if (!rst_chip_n) begin
++      third_stage <= 1'b0;
++    end else begin
++      third_stage <= second_stage;
++    end
++  end
++
++  sg13g2_or2_1 u_hold (
++    .A(rst_in_n),
++    .B(third_stage),
++    .X(held_n)
++  );
++
    // scan bypass
    sg13g2_mux2_1 u_bypass (
-     .A0(second_stage),
+-    .A0(second_stage),
 -    .A1(rst_soft_n),
++    .A0(held_n),
 +    .A1(rst_bypass_n),
      .S (test_mode),
      .X (rst_n_out)

@@ -151,7 +151,7 @@ reason = "the chip reset asserts asynchronously and is released through a reset 
 scheme = "reset"
 from = ["u_clock_reset.soft_reset_active"]
 modes = ["func"]
-reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers; the event frame logic's synchronizer, on the chip reset, takes it as data, so the frame logic's reset asserts and releases at ev_clk edges and drop_toggle takes no input that the soft reset changes between edges"
+reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers; on ev_clk the frame logic's reset and drop_toggle's are rst_ev_n held high by flops on the event side's chip reset, so they leave reset at the edge at which rst_ev_n does, the frame logic's reset asserts only after an ev_clk edge, drop_toggle's never, and drop_toggle takes no input that the soft reset changes between edges"
 
 [[crossing]]
 scheme = "qualified"
