@@ -396,7 +396,9 @@ def check_loops(gates, moves, netlist, cells):
             (outputs if cell["pins"][pin][0] == "output" else inputs).append(net)
         for net in outputs:
             sources[net] = inputs
-    for _, _, connections, output in gates:
+    for _, cell_name, connections, output in gates:
+        if cells[cell_name]["state"]:
+            continue
         sources[output] = [net for net in connections.values() if net != output]
 
     # depth-first search back from each new net; a net met again while open closes a loop

@@ -754,6 +754,45 @@ def main():
         report.append(f"clock {net} of new registers is {start_net} of {instance} in the start design")
         return ("start", start_net)
 
+    # A new register's clock that also clocks a register of both netlists, such as an
+    # inverted clock that synthesis makes anew, is the root of that register's clock tree
+    # in the start design, through its buffers.
+    def start_buffer_root(net):
+        while True:
+            driver = start.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return net
+            cell = cells[start.instances[driver[1]][0]]
+            inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
+            if len(inputs) != 1 or cell.functions.get(driver[2]) != inputs[0]:
+                return net
+            upstream = start.instances[driver[1]][1].get(inputs[0])
+            if upstream is None:
+                return net
+            net = upstream
+
+    def shared_clock(net):
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return None
+        for key in sorted(new_keys):
+            if key not in start_keys:
+                continue
+            new_cell_name, new_pins = new.instances[new_keys[key]]
+            for pin in sorted(cells[new_cell_name].clocks):
+                if new_pins.get(pin) != net:
+                    continue
+                start_net = start.instances[start_keys[key]][1].get(pin)
+                if start_net is None:
+                    continue
+                root = start_buffer_root(start_net)
+                if differs(root, net):
+                    continue
+                report.append(f"clock {net} of new registers is {root}, the tree of {start_keys[key]}"
+                              " in the start design")
+                return ("start", root)
+        return None
+
     for key in added:
         name = new_keys[key]
         cell_name, pins = new.instances[name]
@@ -765,7 +804,8 @@ def main():
             if net is None:
                 fail(f"input {pin} of the new register {name} is open")
             if pin in cell.clocks:
-                patch.connections.append((name, pin, ("clock", start_clock(net) or patch.copy_net(net))))
+                patch.connections.append((name, pin, ("clock", start_clock(net) or shared_clock(net)
+                                                      or patch.copy_net(net))))
             else:
                 patch.connections.append((name, pin, patch.copy_net(net)))
     for key, pins in sorted(changed.items()):

@@ -203,12 +203,15 @@ proc strong_driver {net} {
     return [expr {[regexp {_(\d+)$} [$master getName] -> size] && $size >= 4}]
 }
 
+# A root that drives start flops itself, such as an inverted clock that is one leaf, counts
+# as a leaf although the new flops' pins on it mark it touched.
 proc start_leaves {root} {
     set leaves {}
     dict for {net polarity} [eco_tree $root] {
-        if {$polarity || [eco_flagged $net eco_touched]} continue
+        if {$polarity || ($net ne $root && [eco_flagged $net eco_touched])} continue
         foreach iterm [eco_loads $net] {
-            if {![eco_is_tree_cell [$iterm getInst]]} {
+            set inst [$iterm getInst]
+            if {![eco_is_tree_cell $inst] && ![eco_flagged $inst eco_new]} {
                 lappend leaves $net
                 break
             }
@@ -296,6 +299,10 @@ dict for {root pins} $clock_pins {
     set leaves [start_leaves $root]
     if {![llength $leaves]} {
         error "the clock net [$root getName] of new flops has no tree"
+    }
+    if {$leaves eq [list $root] && [eco_load_count $root] <= $limit} {
+        puts "ECO: [llength $pins] new flops of [$root getName] stay on it, a leaf with room"
+        continue
     }
     set places [dict create]
     foreach pin $pins {

@@ -70,7 +70,7 @@ MEND_BAD_DELTA = $(MEND_DELTA_BUILD)/tied_input.json
 
 $(MEND_BAD_DELTA): $(MEND_DELTA)
 	mkdir -p $(@D)
-	sed 's/"D": "netof:[^"]*first_stage$$_DFF_PN0_\/RESET_B"/"D": "tie:1"/' $< > $@
+	sed 's/"D": "netof:[^"]*u_ev_reset_sync.u_bypass\/X"/"D": "tie:1"/' $< > $@
 	! cmp -s $< $@
 
 # $(call mend_delta_netlist,BASE NETLIST,DELTAS,FOLDER) applies the deltas in turn.

@@ -116,7 +116,7 @@ proc tree_root {net} {
     }
 }
 
-# The buffered net of a tree nearest to an instance, among those with fewer than
+# The buffered net of a tree, or its root's own net, nearest to an instance, among those with fewer than
 # METAL_LEAF_FANOUT loads: a clock tree's leaves, whose every load is a clock pin, or any
 # net of a buffer tree such as the scan enable's
 proc nearest_leaf {root inst {clocked 1}} {
@@ -127,7 +127,9 @@ proc nearest_leaf {root inst {clocked 1}} {
     foreach net [[eco_block] getNets] {
         set driver [eco_driver $net]
         if {$driver eq "NULL" || $driver eq ""} continue
-        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        # the root's own net is a leaf too, as an inverted clock of one inverter is
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+            && "[[$driver getInst] getName]/[[$driver getMTerm] getName]" ne $root} continue
         set loads [eco_loads $net]
         if {![llength $loads] || [llength $loads] >= $limit} continue
         set leaf 1
