@@ -160,7 +160,8 @@ early-120-lp: tile-120-lp-ci-views truss_pos_120_lp_mend-synth
 
 CI_LP_STEPS := tile-120-lp-ci check-floorplan-120-lp check-read-pins-fails tile-120-lp-ci-views \
 	truss_pos_120_lp-synth truss_pos_120_lp-equiv truss_pos_120_lp_mend-synth truss_pos_120_lp_mend-equiv \
-	mend-delta-equiv mend-delta-equiv-fails bench-mend-soft-reset bench-mend-fails early-120-lp check-lp-saturation
+	mend-delta-equiv mend-delta-equiv-fails bench-mend-soft-reset bench-mend-fails \
+	bench-release-skew bench-release-skew-fails early-120-lp check-lp-saturation
 
 CI_STEPS := model bench bench-eco bench-tile check-gate-rule check-gate-rule-fails check-gate-window-fails mutants tile-ci check-floorplan tile-ci-views truss_pos-synth truss_pos-equiv truss_pos-equiv-fails top-ci check-top-floorplan check-utilization early $(CI_120_STEPS) $(CI_METAL_STEPS) $(CI_LP_STEPS)
 

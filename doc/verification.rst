@@ -291,6 +291,49 @@ delays cannot show that, and only a frame that starts before ``ev_ready``
 rises would see it. The bench's soft reset with ``ev_clk`` stopped checks the
 write side but sends no drop near ``S``.
 
+One first stage late
+~~~~~~~~~~~~~~~~~~~~
+
+When the end of a reset meets a flip-flop's setup or recovery time at edge 1,
+one of the two ``ev_clk`` synchronizers may take it an edge later than the
+other, which a simulation without delays never shows. The ``release_skew`` run
+forces the first stage of ``u_ev_reset_sync`` or of ``u_ev_frame_reset_sync`` to
+its reset value from 1 ns before edge 1 to 1 ns after it, so that the stage
+takes the end of the reset at edge 2. We do that after ``rst_n`` and after a
+soft reset, for each stage in turn, with the reset ended as in the release
+window checks. In each of the four cases the bench finds the rising edge ``E``
+at which ``ev_ready`` rises and requires it inside the window. Three trials
+follow, each after a reset of its own: a 22-byte frame from the falling edge
+after ``E`` must give its result, correct and 98 to 104 cycles after its last
+byte, one at edge ``E`` must be dropped and counted in ``DROPS`` with
+``IRQ_STATUS.drop`` set, and one from the falling edge before ``E`` must be
+ignored, with ``DROPS`` unchanged, the drop bit clear and no result. Every
+failed check prints an error that names its case.
+
+The forces name RTL registers, so this is an RTL-only test. They are in
+tb/release_skew_hold.sv, bound into the bench, and the run and that file come
+from eco/release_skew_bench.patch, which is applied in every mended copy and
+in the split copy. No design file lists the run, because sign-off also runs
+the bench on netlists, and without the file the run fails.
+``make bench-release-skew`` runs it in the simulator on the ECO's mended copy
+at 105 MHz and 120 MHz and on the metal and low-power revisions' copies, in
+under a second each. There ``E`` is edge 4 with the write side's stage held
+and edge 3 with the frame logic's. Note that the frame logic's first stage
+samples the write side's, which is still low at edge 1, so holding it changes
+nothing in the mended copies and that case checks the plain release.
+
+The companion ``make bench-release-skew-fails`` runs the same bench on the
+split copy (build/eco_split_mend, where the frame logic has a release
+synchronizer of its own) at both periods. It passes only when the run fails
+with ``the frame from the falling edge after E gave no result`` and also
+reports ``the frame from the falling edge before E was counted``. Six of the
+twelve trials fail there at each period. With the frame logic's stage held,
+the frame from the falling edge after ``E`` is lost and the one at ``E`` is
+neither counted nor flagged. With the write side's stage held, ``ev_ready``
+rises at edge 4 while the frame logic left reset after edge 2, so the frame
+that starts before ``E`` is counted and sets the drop bit. Both targets are
+in CI.
+
 Root clock gates
 ~~~~~~~~~~~~~~~~
 

@@ -5,7 +5,9 @@
 # Each include that makes a copy calls mend_src_rules after its own patch list.
 
 MEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-MEND_SPLIT_PATCH := $(MEND_DIR)/receiver_rtl.patch
+# The release_skew run's bench patch goes with the first mend patch, so that the copy
+# before the one release carries it too.
+MEND_SPLIT_PATCH := $(MEND_DIR)/receiver_rtl.patch $(MEND_DIR)/release_skew_bench.patch
 MEND_PATCH := $(MEND_SPLIT_PATCH) $(MEND_DIR)/receiver_release_rtl.patch
 
 # $(call mend_src_rules,NAME,PATCHES[,MEND PATCHES]) defines NAME_MEND_SRC, NAME_MEND_RTL,
