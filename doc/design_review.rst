@@ -184,11 +184,12 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
      - lesser
      - A toggle synchronizer with both ends on ``rst_n`` alone. ``DROPS``
        survives the soft reset. The receiver's frame logic takes the soft
-       reset at the second or third ``ev_clk`` edge after it, so a frame whose
-       ``ev_frame`` fell before the soft reset is still counted and the
-       toggle's input never changes between edges. The frame logic, the FIFO
-       write side and ``ev_ready`` leave every reset at the same ``ev_clk``
-       edge, from the first stage of one synchronizer. The frozen design of
+       reset at the falling ``ev_clk`` edge after the second or third rising
+       edge after it, so a frame whose ``ev_frame`` fell before the soft
+       reset is still counted and the toggle's input never changes between
+       edges. The frame logic, the FIFO write side, ``ev_ready`` and the
+       toggle leave every reset at the same ``ev_clk`` edge, released by one
+       synchronizer. The frozen design of
        release 1.0.1 takes the soft reset on its frame logic at once and
        loses a drop that falls in the last two ``ev_clk`` cycles before the
        soft reset.

@@ -715,19 +715,18 @@ that starts before the rising edge at which ``ev_ready`` rises is ignored and
 not counted, after ``rst_n`` and after a soft reset in which ``ev_clk`` runs.
 
 The event side's FIFO write side, ``ev_ready`` and frame logic leave every
-reset at the same rising edge of ``ev_clk``, released by the first stage of
-one synchronizer. When that stage misses edge 1, all of them leave reset one
-edge later, and the example above holds relative to the edge at which
-``ev_ready`` rises. In every part but the frozen design of release 1.0.1, the
-frame logic takes a soft reset only at a rising edge of ``ev_clk``, the second
-or third after edge ``S`` while ``ev_clk`` runs. When ``ev_clk`` does not run at all from edge
-``S`` to the end of the soft reset, the write side is still cleared, the frame
-logic is not reset and keeps its idle state, and the edges of the window count
-from the first rising edge of ``ev_clk``. A frame that starts before
-``ev_ready`` rises is then dropped and counted. A soft reset in which
-``ev_clk`` has a single rising edge, just after edge ``S``, can behave in the
-same way. The frozen design resets its frame logic with the write side, so
-there such a frame is ignored and not counted.
+reset at the same rising edge of ``ev_clk``, released by one synchronizer.
+When its first stage misses edge 1, all of them leave reset one edge later,
+and the example above holds relative to the edge at which ``ev_ready`` rises.
+In every part but the frozen design of release 1.0.1, the frame logic takes a
+soft reset only just after a falling edge of ``ev_clk``, the one that follows
+the second or third rising edge after edge ``S``. When ``ev_clk`` has no
+rising edge at all from edge ``S`` to the end of the soft reset, the write
+side is still cleared, the frame logic is not reset and keeps its idle state,
+and the edges of the window count from the first rising edge of ``ev_clk``. A
+frame that starts before ``ev_ready`` rises is then dropped and counted. The
+frozen design resets its frame logic with the write side, so there such a
+frame is ignored and not counted.
 
 In the ``clk`` domain the synchronizer lets go just after edge 2, and the
 ``res_clk`` divider, which runs on the falling edge, is the first flip-flop to

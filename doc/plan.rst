@@ -400,8 +400,8 @@ crossing has one of the schemes below.
      - ``ev_clk``
      - soft reset of the event receiver and FIFO write side
      - asynchronous assert on the write side and ``ev_ready``, synchronized
-       assert on the frame logic, both released from the first stage of one
-       ``ev_clk`` synchronizer
+       assert on the frame logic, both released by one ``ev_clk``
+       synchronizer
    * - ``spi_cs_n``
      - SPI frame logic
      - frame reset
@@ -450,8 +450,9 @@ write that caused it. It is self-clearing and stretched by a counter.
        stopped
    * - event receiver's frame bits and frame state (``ev_clk``)
      - yes
-     - yes, asserted at the second or third ``ev_clk`` edge after the soft
-       reset and released with the write side, so a frame that ended before
+     - yes, asserted at the falling ``ev_clk`` edge after the second or
+       third rising edge after the soft reset and released with the write
+       side, so a frame that ended before
        the soft reset is counted first (the frozen design of release 1.0.1
        asserts it with the write side)
    * - register file, ``DROPS`` and both ends of its toggle synchronizer,
@@ -465,26 +466,31 @@ write that caused it. It is self-clearing and stretched by a counter.
 
 Every part but the frozen design of release 1.0.1 carries the receiver mend,
 which puts the frame logic on a reset of its own and releases every reset on
-``ev_clk`` from the first stage of the write side's synchronizer
-(``u_ev_reset_sync``). That synchronizer's second stage releases the write side
-and ``ev_ready``. The frame logic's synchronizer (``u_ev_frame_reset_sync``)
-takes that first stage into a first stage of its own, and its second stage
-takes the OR of the two first stages. The drop toggle's reset
-(``u_ev_chip_reset_sync``) is one flop on ``rst_n`` that takes the OR of that
-first stage and itself, so it holds itself high once released and a soft
-reset never reaches it. The write side, ``ev_ready``, the frame logic and,
-after ``rst_n``, the drop toggle therefore leave reset at the same ``ev_clk``
-edge, and when that first stage misses an edge they all leave one edge later.
+``ev_clk`` through the write side's synchronizer (``u_ev_reset_sync``) alone.
+Its output ``rst_ev_n`` releases the write side and ``ev_ready``. The frame
+logic's reset (``u_ev_frame_reset_sync``) is ``rst_ev_n`` ORed with a copy of
+it through two rising-edge flops and one falling-edge flop, and the drop
+toggle's reset (``u_ev_drop_reset_hold``) is ``rst_ev_n`` ORed with a flop
+that holds it high once it has risen. Those flops sit on the event side's
+chip reset (``u_ev_chip_reset_sync``), which the soft reset does not reach.
+The write side, ``ev_ready``, the frame logic and, after ``rst_n``, the drop
+toggle therefore leave reset at the same ``ev_clk`` edge, and when the
+synchronizer's first stage misses an edge they all leave one edge later.
+Sign-off's crossing check requires that first stage to feed its second stage
+alone, which is why the other resets are taken from ``rst_ev_n`` and not from
+the first stage.
 
 A soft reset clears the write side and ``ev_ready`` at once, also with
-``ev_clk`` stopped. The frame logic's first stage takes the fall of the other
-first stage at the next ``ev_clk`` edge, possibly resolving late, and its
-second stage follows. The frame logic is therefore reset at the second or
-third edge after the soft reset, and the drop toggle's input changes only at
-``ev_clk`` edges. When ``ev_clk`` stops for the whole soft reset, the frame
-logic is not reset and keeps its idle state. In the frozen design the write
-side and the frame logic share ``u_ev_reset_sync``, and the drop toggle has a
-synchronizer of its own on ``rst_n``.
+``ev_clk`` stopped. The frame logic's copy takes the fall of ``rst_ev_n`` at
+the next rising edge, possibly resolving late, so the frame logic is reset
+just after the falling edge that follows the second or third rising edge after
+the soft reset, and the drop toggle's input changes only at ``ev_clk`` edges.
+The last copy runs on the falling edge because it must never fall at an edge
+at which ``rst_ev_n`` rises, which would let the OR glitch. When ``ev_clk``
+stops for the whole soft reset, the frame logic is not reset and keeps its
+idle state. In the frozen design the write side and the frame logic share
+``u_ev_reset_sync``, and the drop toggle has a synchronizer of its own on
+``rst_n``.
 
 A soft reset can never meet a table write inside a tile, although the tile's
 reset port is the datapath reset. Both come over the one SPI link, a table
