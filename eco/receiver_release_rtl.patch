@@ -1,6 +1,6 @@
 diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 --- a/rtl/clock_reset.sv	2026-12-23 06:21:22.313168950 +0000
-+++ b/rtl/clock_reset.sv	2026-12-23 06:39:23.981941246 +0000
++++ b/rtl/clock_reset.sv	2026-12-23 07:09:20.765077101 +0000
 @@ -1,7 +1,7 @@
  // Clock selection and reset generation for every domain.
  // The event and SPI clocks are replaced by clk in test mode, and every reset
@@ -10,24 +10,27 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
  // synchronizer, the event FIFO write side and the frame logic on ev_clk.
  module clock_reset
    import truss_pkg::*;
-@@ -26,6 +26,7 @@
-   logic [4:0] soft_reset_count;
-   logic       soft_reset_active;
-   logic       soft_reset_pin_n;
-+  logic       rst_ev_chip_sync_n;
+@@ -20,6 +20,7 @@
+   output logic rst_ev_n,
+   output logic rst_ev_frame_n,
+   output logic rst_ev_chip_n,
++  output logic rst_ev_drop_n,
+   output logic rst_spi_n
+ );
  
-   // test-mode clock muxes
-   truss_clock_mux u_ev_clock_mux (
-@@ -54,7 +55,7 @@
-     .clk      (clk_ev),
-     .rst_n    (rst_n),
-     .test_mode(test_mode),
--    .rst_n_out(rst_ev_chip_n)
-+    .rst_n_out(rst_ev_chip_sync_n)
+@@ -50,6 +51,11 @@
+     .rst_n_out(rst_clk_n)
    );
  
-   // soft reset stretch
-@@ -85,7 +86,10 @@
++  // The event side's chip reset clears the flops that hold the frame logic's
++  // and drop_toggle's resets, and gates the ev_ready port from a random
++  // start. Its release resolves rst_n apart from u_ev_reset_sync, at the
++  // second or third edge, never after ev_ready's own register, which rises an
++  // edge after rst_ev_n, so it never moves the release window.
+   truss_reset_sync u_ev_chip_reset_sync (
+     .clk      (clk_ev),
+     .rst_n    (rst_n),
+@@ -85,7 +91,10 @@
    );
  
    // Asserted asynchronously, so the write pointer clears even with ev_clk
@@ -39,7 +42,7 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
    truss_reset_sync u_ev_reset_sync (
      .clk      (clk_ev),
      .rst_n    (soft_reset_pin_n),
-@@ -93,16 +97,27 @@
+@@ -93,16 +102,27 @@
      .rst_n_out(rst_ev_n)
    );
  
@@ -58,7 +61,7 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 -    .test_mode (test_mode),
 -    .rst_n_out (rst_ev_frame_n)
 +    .clk         (clk_ev),
-+    .rst_chip_n  (rst_ev_chip_sync_n),
++    .rst_chip_n  (rst_ev_chip_n),
 +    .rst_in_n    (rst_ev_n),
 +    .rst_bypass_n(soft_reset_pin_n),
 +    .test_mode   (test_mode),
@@ -68,14 +71,37 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 +  // drop_toggle's reset follows the chip reset alone.
 +  truss_chip_reset_hold u_ev_drop_reset_hold (
 +    .clk         (clk_ev),
-+    .rst_chip_n  (rst_ev_chip_sync_n),
++    .rst_chip_n  (rst_ev_chip_n),
 +    .rst_in_n    (rst_ev_n),
 +    .rst_bypass_n(rst_n),
 +    .test_mode   (test_mode),
-+    .rst_n_out   (rst_ev_chip_n)
++    .rst_n_out   (rst_ev_drop_n)
    );
  
    // SPI frame reset
+diff -ruN a/rtl/event_receiver.sv b/rtl/event_receiver.sv
+--- a/rtl/event_receiver.sv	2026-12-23 06:21:22.312055382 +0000
++++ b/rtl/event_receiver.sv	2026-12-23 07:09:01.822074171 +0000
+@@ -13,7 +13,7 @@
+   input  logic                          clk_ev,
+   input  logic                          rst_ev_n,
+   input  logic                          rst_ev_frame_n,
+-  input  logic                          rst_ev_chip_n,
++  input  logic                          rst_ev_drop_n,
+   input  logic                          clk,
+   input  logic                          rst_dp_n,
+   input  logic                          test_enable,
+@@ -211,8 +211,8 @@
+   // Drop count toggle, on the chip reset alone so that the count on clk and
+   // this toggle agree after a soft reset. Its input comes from flops that
+   // change only at ev_clk edges.
+-  always_ff @(posedge clk_ev or negedge rst_ev_chip_n) begin
+-    if (!rst_ev_chip_n) begin
++  always_ff @(posedge clk_ev or negedge rst_ev_drop_n) begin
++    if (!rst_ev_drop_n) begin
+       drop_toggle <= 1'b0;
+     end else if (frame_drop) begin
+       drop_toggle <= !drop_toggle;
 diff -ruN a/rtl/truss_chip_reset_hold.sv b/rtl/truss_chip_reset_hold.sv
 --- a/rtl/truss_chip_reset_hold.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/truss_chip_reset_hold.sv	2026-12-23 06:39:23.820256094 +0000
@@ -119,6 +145,34 @@ diff -ruN a/rtl/truss_chip_reset_hold.sv b/rtl/truss_chip_reset_hold.sv
 +  );
 +
 +endmodule
+diff -ruN a/rtl/truss_pos.sv b/rtl/truss_pos.sv
+--- a/rtl/truss_pos.sv	2026-12-23 06:21:22.311485232 +0000
++++ b/rtl/truss_pos.sv	2026-12-23 07:09:01.823232714 +0000
+@@ -61,6 +61,7 @@
+   logic rst_ev_n;
+   logic rst_ev_frame_n;
+   logic rst_ev_chip_n;
++  logic rst_ev_drop_n;
+   logic rst_spi_n;
+   logic soft_reset_request;
+ 
+@@ -388,6 +389,7 @@
+     .rst_ev_n           (rst_ev_n),
+     .rst_ev_frame_n     (rst_ev_frame_n),
+     .rst_ev_chip_n      (rst_ev_chip_n),
++    .rst_ev_drop_n      (rst_ev_drop_n),
+     .rst_spi_n          (rst_spi_n)
+   );
+ 
+@@ -413,7 +415,7 @@
+     .clk_ev         (clk_ev),
+     .rst_ev_n       (rst_ev_n),
+     .rst_ev_frame_n (rst_ev_frame_n),
+-    .rst_ev_chip_n  (rst_ev_chip_n),
++    .rst_ev_drop_n  (rst_ev_drop_n),
+     .clk            (clk_core),
+     .rst_dp_n       (rst_dp_n),
+     .test_enable    (test_mode_core),
 diff -ruN a/rtl/truss_soft_reset_sync.sv b/rtl/truss_soft_reset_sync.sv
 --- a/rtl/truss_soft_reset_sync.sv	2026-12-23 06:21:22.310500756 +0000
 +++ b/rtl/truss_soft_reset_sync.sv	2026-12-23 06:39:23.817793225 +0000
