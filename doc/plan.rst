@@ -473,6 +473,10 @@ it through two rising-edge flops and one falling-edge flop, and the drop
 toggle's reset (``u_ev_drop_reset_hold``) is ``rst_ev_n`` ORed with a flop
 that holds it high once it has risen. Those flops sit on the event side's
 chip reset (``u_ev_chip_reset_sync``), which the soft reset does not reach.
+That reset also holds the ``ev_ready`` port low from a random start. It
+resolves the end of ``rst_n`` apart from ``u_ev_reset_sync``, but at the
+second or third edge, never after ``ev_ready``'s register rises, so it never
+moves the window.
 The write side, ``ev_ready``, the frame logic and, after ``rst_n``, the drop
 toggle therefore leave reset at the same ``ev_clk`` edge, and when the
 synchronizer's first stage misses an edge they all leave one edge later.
