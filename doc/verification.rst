@@ -290,44 +290,115 @@ One first stage late
 ~~~~~~~~~~~~~~~~~~~~
 
 When the end of a reset meets a flip-flop's setup or recovery time at edge 1,
-one of the two ``ev_clk`` synchronizers may take it an edge later than the
-other, which a simulation without delays never shows. The ``release_skew`` run
-forces the first stage of ``u_ev_reset_sync`` or of ``u_ev_frame_reset_sync`` to
-its reset value from 1 ns before edge 1 to 1 ns after it, so that the stage
-takes the end of the reset at edge 2. We do that after ``rst_n`` and after a
-soft reset, for each stage in turn, with the reset ended as in the release
-window checks. In each of the four cases the bench finds the rising edge ``E``
-at which ``ev_ready`` rises and requires it inside the window. Three trials
-follow, each after a reset of its own: a 22-byte frame from the falling edge
-after ``E`` must give its result, correct and 98 to 104 cycles after its last
-byte, one at edge ``E`` must be dropped and counted in ``DROPS`` with
-``IRQ_STATUS.drop`` set, and one from the falling edge before ``E`` must be
-ignored, with ``DROPS`` unchanged, the drop bit clear and no result. Every
-failed check prints an error that names its case.
+a synchronizer's first stage may take it one edge later than its neighbours,
+which a simulation without delays never shows. The ``release_skew`` run forces
+one first stage on ``ev_clk`` to 0 from 1 ns before edge 1 to 1 ns after it.
+Three stages are held in turn. ``u_ev_reset_sync`` gives ``rst_ev_n``, the one
+release of the event side. ``u_ev_frame_reset_sync`` keeps the frame logic's
+copies of ``rst_ev_n``, and ``u_ev_chip_reset_sync`` gives the event side's
+chip reset. The first two are held after ``rst_n`` and after a soft reset, with
+the reset ended as in the release window checks. The chip reset's synchronizer
+follows ``rst_n`` alone, so its first stage stays high through a soft reset,
+and holding it low there would model no real miss. It is held after ``rst_n``
+only, which makes five cases.
 
-The forces name RTL registers, so this is an RTL-only test. They are in
-tb/release_skew_hold.sv, bound into the bench, and the run and that file come
-from eco/release_skew_bench.patch, which is applied in every mended copy and
-in the split copy. No design file lists the run, because sign-off also runs
-the bench on netlists, and without the file the run fails.
+In each case the bench finds the rising edge ``E`` at which ``ev_ready`` rises
+and requires it to be edge 3 or 4. Three trials follow, each after a reset of
+its own. A 22-byte frame from the falling edge after ``E`` must give its
+result, correct and 98 to 104 cycles after its last byte. One at edge ``E``
+must be dropped and counted in ``DROPS`` with ``IRQ_STATUS.drop`` set, and one
+from the falling edge before ``E`` must be ignored, with ``DROPS`` unchanged,
+the drop bit clear and no result. Every failed check prints an error that
+names its case.
+
+The hold itself is checked in every trial. The stage must be low just before
+edge 1 and still low just after it, and it must rise before the trial ends,
+because every event-side reset ended long before then and a stage that is
+still low has not been released from the force. When the stage rises
+depends on what it samples, so that edge is printed and not checked. A stage
+that samples a constant high rises at edge 2, which shows that the hold
+delayed it. A stage that rises later sampled a reset that had not yet ended at
+edge 1, and then the hold changed nothing. The run prints one line per case,
+for example::
+
+   rst_n, first stage of u_ev_reset_sync held over edge 1: ev_ready at edge 4,
+   result 99.4 cycles after the last byte, stage high from edges 2, 2, 2
+
 ``make bench-release-skew`` runs it in the simulator on the ECO's mended copy
 at 105 MHz and 120 MHz and on the metal and low-power revisions' copies, in
-under a second each. There ``E`` is edge 4 with the write side's stage held
-and edge 3 with the frame logic's. Note that the frame logic's first stage
-samples the write side's, which is still low at edge 1, so holding it changes
-nothing in the mended copies and that case checks the plain release.
+about a second each. All fifteen trials pass on each, with the same edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stage held
+     - Resets
+     - ``E``
+     - Stage high from
+   * - ``u_ev_reset_sync``
+     - ``rst_n``, soft reset
+     - edge 4
+     - edge 2
+   * - ``u_ev_frame_reset_sync``
+     - ``rst_n``, soft reset
+     - edge 3
+     - edge 3
+   * - ``u_ev_chip_reset_sync``
+     - ``rst_n``
+     - edge 3
+     - edge 2
+
+With the write side's stage held, ``rst_ev_n`` rises one edge late, and the
+frame logic and, after ``rst_n``, the drop toggle leave reset with it, so
+``E`` moves to edge 4 and every trial still passes. The frame logic's copy
+samples ``rst_ev_n``, which is still low at edge 1, so holding it changes
+nothing and that case only checks the plain release. With the chip reset's
+stage held, the frame logic's copies and ``u_ev_drop_reset_hold.released``
+leave reset one edge late. The frame logic's reset and the drop toggle's reset
+are the OR of ``rst_ev_n`` with those flops, so both still leave reset with
+``rst_ev_n`` and ``E`` stays at edge 3.
+
+The forces name RTL registers, so they are in tb/release_skew_hold.sv, bound
+into the bench, and the run and that file come from
+eco/release_skew_bench.patch, which is applied in every mended copy and in the
+split copy. No design file lists the run, because sign-off also runs the bench
+on netlists, and without the file the run fails.
 
 The companion ``make bench-release-skew-fails`` runs the same bench on the
 split copy (build/eco_split_mend, where the frame logic has a release
 synchronizer of its own) at both periods. It passes only when the run fails
 with ``the frame from the falling edge after E gave no result`` and also
 reports ``the frame from the falling edge before E was counted``. Six of the
-twelve trials fail there at each period. With the frame logic's stage held,
+fifteen trials fail there at each period. With the frame logic's stage held,
 the frame from the falling edge after ``E`` is lost and the one at ``E`` is
 neither counted nor flagged. With the write side's stage held, ``ev_ready``
 rises at edge 4 while the frame logic left reset after edge 2, so the frame
-that starts before ``E`` is counted and sets the drop bit. Both targets are
-in CI.
+that starts before ``E`` is counted and sets the drop bit. The chip reset's
+case passes there too (``E`` at edge 3), because in the split copy that
+synchronizer drives only the drop toggle's reset and the gate on ``ev_ready``,
+and ``ev_ready`` itself rises at edge 3 either way. Both targets are in CI.
+
+The hold's own checks were seen to fail on scratch copies of the bench. A copy
+that also held the chip reset's stage after a soft reset failed with ``first
+stage of u_ev_chip_reset_sync is 1 before edge 1``, and one that never
+released the frame logic's copy failed with ``the first stage never rose after
+the hold`` in all six trials of that stage, although every frame in them was
+handled correctly. Those copies are not kept in the repository.
+
+The test has these weaknesses:
+
+* It runs on the RTL only. Sign-off's bench check, which also runs the
+  netlists, does not take it.
+* It models a first stage that takes the end of the reset exactly one edge
+  late, at edge 1. A metastable value, a late second stage or a miss at a
+  later edge are not modelled.
+* The frame logic's copy samples ``rst_ev_n``, so on the mended design its
+  case shows nothing beyond the plain release.
+* The chip reset's case passes on the mended and the split copy alike, so no
+  copy has shown that its trials can fail, and it is not run after a soft
+  reset.
+* The check that the stage is still low just after edge 1 has not been seen
+  to fail.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ diff -ruN a/tb/event_sender.sv b/tb/event_sender.sv
 diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 --- a/tb/release_skew_hold.sv
 +++ b/tb/release_skew_hold.sv
-@@ -0,0 +1,52 @@
+@@ -0,0 +1,70 @@
 +// First-stage hold of the ev_clk reset synchronizers, bound into truss_pos_tb for its release_skew run
 +`timescale 1ns/1ps
 +
@@ -29,6 +29,8 @@ diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 +
 +  string sync;
 +  realtime edge_1;
++  int rise_edge;
++  int number;
 +
 +  initial
 +    truss_pos_tb.hold_bound = 1;
@@ -36,12 +38,16 @@ diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 +  function automatic logic stage(string name);
 +    if (name == "u_ev_reset_sync")
 +      return truss_pos_tb.dut.u_clock_reset.u_ev_reset_sync.first_stage;
++    if (name == "u_ev_chip_reset_sync")
++      return truss_pos_tb.dut.u_clock_reset.u_ev_chip_reset_sync.first_stage;
 +    return truss_pos_tb.dut.u_clock_reset.u_ev_frame_reset_sync.first_stage;
 +  endfunction
 +
 +  // The force goes on 1 ns before edge 1 and off 1 ns after it. A released
-+  // variable keeps the forced value until its flop is next clocked, so the
-+  // stage takes the end of the reset at edge 2.
++  // variable keeps the forced value until its flop next takes one. When that
++  // value is high depends on what the stage samples, so the bench reports the
++  // edge at which the stage rises and checks only that it does before the
++  // trial ends.
 +  always begin
 +    @(truss_pos_tb.hold_request);
 +    sync = truss_pos_tb.hold_sync;
@@ -54,6 +60,10 @@ diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 +      force truss_pos_tb.dut.u_clock_reset.u_ev_reset_sync.first_stage = 1'b0;
 +      #(2.0);
 +      release truss_pos_tb.dut.u_clock_reset.u_ev_reset_sync.first_stage;
++    end else if (sync == "u_ev_chip_reset_sync") begin
++      force truss_pos_tb.dut.u_clock_reset.u_ev_chip_reset_sync.first_stage = 1'b0;
++      #(2.0);
++      release truss_pos_tb.dut.u_clock_reset.u_ev_chip_reset_sync.first_stage;
 +    end else begin
 +      force truss_pos_tb.dut.u_clock_reset.u_ev_frame_reset_sync.first_stage = 1'b0;
 +      #(2.0);
@@ -62,9 +72,17 @@ diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 +
 +    if (stage(sync) !== 1'b0)
 +      fail($sformatf("bench: first stage of %s took edge 1 while held", sync));
-+    #(EV_PERIOD);
-+    if (stage(sync) !== 1'b1)
-+      fail($sformatf("bench: first stage of %s still low after edge 2", sync));
++
++    // rise after the release
++    rise_edge = 0;
++    number = 1;
++    while (rise_edge == 0 && !truss_pos_tb.hold_trial_over) begin
++      number++;
++      #(edge_1 + (number - 1) * EV_PERIOD + 1.0 - $realtime);
++      if (stage(sync) === 1'b1)
++        rise_edge = number;
++    end
++    truss_pos_tb.hold_rise_edge = rise_edge;
 +    truss_pos_tb.holds_done++;
 +  end
 +
@@ -74,7 +92,7 @@ diff -ruN a/tb/release_skew_hold.sv b/tb/release_skew_hold.sv
 diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 --- a/tb/truss_pos_tb.sv
 +++ b/tb/truss_pos_tb.sv
-@@ -1754,6 +1754,234 @@
+@@ -1754,6 +1754,269 @@
      finish_run();
    endtask
  
@@ -87,6 +105,8 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +  string hold_sync = "";
 +  realtime hold_edge = 0;
 +  bit hold_bound = 0;
++  int hold_rise_edge = 0;
++  bit hold_trial_over = 0;
 +  int holds_done = 0;
 +  event hold_request;
 +
@@ -162,7 +182,8 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +  endtask
 +
 +  task automatic skew_trial(bit use_soft_reset, string sync, int trial, inout int number,
-+                            input realtime baseline, input int index, inout realtime latency);
++                            input realtime baseline, input int index, inout realtime latency,
++                            output int rise_edge);
 +    string frame_names [0:2] = '{"the frame from the falling edge after E", "the frame at edge E",
 +                                 "the frame from the falling edge before E"};
 +    string case_name;
@@ -257,8 +278,16 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +      fail($sformatf("%s: a result came from %s", case_name, frame_names[trial]));
 +    end
 +
++    // Every event-side reset ended long before this, so a first stage that is
++    // still low here is still held.
++    hold_trial_over = 1;
++    #(2 * EV_PERIOD);
++    hold_trial_over = 0;
 +    if (holds_done != holds + 1)
 +      fail($sformatf("bench: %s: the first stage was not held", case_name));
++    else if (hold_rise_edge == 0)
++      fail($sformatf("bench: %s: the first stage never rose after the hold", case_name));
++    rise_edge = hold_rise_edge;
 +    if (error_count > errors)
 +      fail($sformatf("%s: the trial of %s failed", case_name, frame_names[trial]));
 +    busy_checks = 1;
@@ -267,7 +296,7 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +  // Both resets, each synchronizer's first stage held in turn, and the three
 +  // frames against edge E, each after a reset of its own
 +  task automatic run_release_skew();
-+    string syncs [0:1] = '{"u_ev_reset_sync", "u_ev_frame_reset_sync"};
++    string syncs [0:2] = '{"u_ev_reset_sync", "u_ev_frame_reset_sync", "u_ev_chip_reset_sync"};
 +    realtime baseline;
 +    int index;
 +
@@ -280,13 +309,23 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +    end
 +    reset_baseline(baseline);
 +
-+    index = 188;
++    index = 185;
 +    for (int use_soft_reset = 0; use_soft_reset < 2; use_soft_reset++) begin
 +      foreach (syncs[s]) begin
 +        int number;
 +        realtime latency;
++        int rise_edges [0:2];
++        string rises;
 +        number = 0;
 +        latency = 0;
++        rise_edges = '{0, 0, 0};
++
++        // The chip reset's synchronizer follows rst_n alone, so a soft reset
++        // leaves its first stage high. Holding it low there would model no
++        // real miss.
++        if (use_soft_reset && syncs[s] == "u_ev_chip_reset_sync")
++          continue;
++
 +        for (int trial = 0; trial < 3; trial++) begin
 +          if (trial > 0 && number == 0) begin
 +            fail($sformatf("%s, first stage of %s held over edge 1: no edge E for %s",
@@ -294,13 +333,27 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
 +                           trial == 1 ? "the frame at edge E" : "the frame before it"));
 +            continue;
 +          end
-+          skew_trial(use_soft_reset, syncs[s], trial, number, baseline, index, latency);
++          skew_trial(use_soft_reset, syncs[s], trial, number, baseline, index, latency, rise_edges[trial]);
 +          index++;
 +        end
-+        note($sformatf("%s, first stage of %s held over edge 1: ev_ready at edge %0d, %s",
++
++        // The edge at which the stage rises is reported, not checked. A stage
++        // that samples a constant high rises at edge 2, one edge late. One that
++        // samples another reset, as the frame logic's copy of rst_ev_n does,
++        // may rise later, and then the hold changed nothing.
++        rises = "";
++        foreach (rise_edges[trial]) begin
++          if (trial > 0)
++            rises = {rises, ", "};
++          if (rise_edges[trial] > 0)
++            rises = {rises, $sformatf("%0d", rise_edges[trial])};
++          else
++            rises = {rises, "none"};
++        end
++        note($sformatf("%s, first stage of %s held over edge 1: ev_ready at edge %0d, %s, stage high from edges %s",
 +                       use_soft_reset ? "soft reset" : "rst_n", syncs[s], number,
 +                       latency > 0 ? $sformatf("result %0.1f cycles after the last byte", latency / period_ns)
-+                       : "no result"));
++                       : "no result", rises));
 +      end
 +    end
 +    finish_run();
@@ -309,7 +362,7 @@ diff -ruN a/tb/truss_pos_tb.sv b/tb/truss_pos_tb.sv
    // run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1772,6 +2000,7 @@
+@@ -1772,6 +2035,7 @@
        "test_mode": run_test_mode();
        "correction": run_correction();
        "correction_writes": run_correction_writes();
