@@ -165,7 +165,11 @@ def read_delta(path):
     if not isinstance(delta["gates"], list) or not isinstance(delta["loads"], list):
         raise DeltaError("gates and loads must be lists")
     for gate in delta["gates"]:
-        expect_keys(gate, {"name", "kind", "inputs", "output"}, "gate %s" % gate)
+        # near: an instance whose place the layout picks the spare by, in place of the pins'
+        keys = {"name", "kind", "inputs", "output"}
+        if isinstance(gate, dict) and "near" in gate:
+            keys.add("near")
+        expect_keys(gate, keys, "gate %s" % gate)
         expect_keys(gate["output"], {"pin", "net"}, "output of gate %s" % gate["name"])
         if not isinstance(gate["inputs"], dict):
             raise DeltaError("inputs of gate %s must be a map" % gate["name"])
@@ -280,6 +284,8 @@ def resolve(delta, netlist, cells):
             raise DeltaError("gate %s: the name is taken" % name)
         if output["net"] in netlist.nets or output["net"] in new_nets:
             raise DeltaError("gate %s: net %s is taken" % (name, output["net"]))
+        if "near" in gate and plain(gate["near"]) not in netlist.instances:
+            raise DeltaError("gate %s: no instance %s in the netlist to be near" % (name, gate["near"]))
         new_names.add(name)
         new_nets[output["net"]] = name
 

@@ -1,7 +1,7 @@
 # Metal-only change of the grade's routed top: the hand-written delta on spare cells
 # Each gate of the delta takes a free spare of its kind, the nearest to the pins that it
 # joins, from the clusters within reach of the delta's anchor (the cells that METAL_ANCHOR
-# matches). A flop takes a spare on the clock tree of its clock: input where one is free, and
+# matches), or the nearest to the instance that the gate names to be near, within reach of it. A flop takes a spare on the clock tree of its clock: input where one is free, and
 # otherwise the nearest spare flop, whose clock pin then moves to the nearest leaf of that tree
 # with room for one more sink, and the delta's scan links put spare flops into a chain. No
 # cell is added, removed,
@@ -207,7 +207,23 @@ foreach gate $gates {
             lappend places [eco_centre [[delta_pin [dict get $load pin]] getInst]]
         }
     }
+    # gates of the delta that take this output and already sit on their spares
+    foreach other $gates {
+        if {![dict exists $placed [dict get $other name]]} continue
+        dict for {pin reference} [dict get $other inputs] {
+            if {$reference eq "net:[dict get $gate output net]"} {
+                lappend places [eco_centre [dict get $placed [dict get $other name]]]
+            }
+        }
+    }
     set target [expr {[llength $places] ? [eco_mean $places] : $anchor}]
+    # A gate may name an instance to be near instead, such as a flop whose clock leaf is far
+    # from its pins, and then takes a spare within reach of that instance.
+    set origin $anchor
+    if {[dict exists $gate near]} {
+        set target [eco_centre [eco_find_inst [string trimleft [dict get $gate near] \\]]]
+        set origin $target
+    }
 
     set best ""
     set best_distance inf
@@ -215,10 +231,11 @@ foreach gate $gates {
         if {![string match spare_*_$kind [$inst getName]] || [dict exists $used [$inst getName]]} continue
         if {[[$inst getMaster] getName] ne [dict get $masters $kind] || ![spare_is_free $inst]} continue
         set place [eco_centre $inst]
-        if {[eco_distance $place $anchor] > $reach} continue
+        if {[eco_distance $place $origin] > $reach} continue
         set distance [eco_distance $place $target]
         # a spare on another clock's tree comes after every spare on the right one
-        if {$clock_root ne "" && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} {
+        if {$clock_root ne "" && [$inst findITerm CLK] ne "NULL"
+            && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} {
             set distance [expr {$distance + 100 * $reach}]
         }
         if {$distance < $best_distance} {
@@ -227,7 +244,7 @@ foreach gate $gates {
         }
     }
     if {$best eq ""} {
-        error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of $anchor_pattern for $name"
+        error "delta: no free spare $kind within [ord::dbu_to_microns $reach] um of [expr {[dict exists $gate near] ? [dict get $gate near] : $anchor_pattern}] for $name"
     }
     if {$best_distance >= 100 * $reach} {
         set best_distance [expr {$best_distance - 100 * $reach}]
