@@ -14,8 +14,8 @@ gds = "build/truss_pos_120_metal/final/truss_pos.gds"
 start = "build/truss_pos_120/orfs/results/ihp-sg13g2/truss_pos/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_spine_r05c0_flop", "spare_spine_r05c1_flop", "spare_west_r00c0_flop"]
-reason = "the revision's own change is made on spare cells in Metal1 to Metal4 and Via1 to Via3 alone, and the receiver mend after it on spare cells in Metal1 to Metal5 and Via1 to Via4 (some of the reset nets that it rewires run on Metal5), so the base's layers and the masks above Metal5 are those that were taped out; the spare flops spare_spine_r05c0_flop and spare_spine_r05c1_flop (the frame reset's second copy and the drop reset's hold flop) move their clock pins from clk leaves to ev_clk leaves, and spare_west_r00c0_flop (the frame reset's falling-edge copy) to a leaf of the inverted ev_clk, because one spare flop of the top sits on ev_clk"
+except = ["spare_spine_r05c0_flop", "spare_spine_r05c1_flop", "spare_west_r00c0_flop", "clkbuf_17_0_0__00178_", "clkbuf_18_0_0__00178_", "clkbuf_19_0_0__00178_", "clkbuf_20_0_0__00178_", "clkbuf_21_0_0__00178_", "clkbuf_22_0_0__00178_", "clkbuf_23_0_0__00178_", "clkbuf_24_0_0__00178_", "clkbuf_25_0_0__00178_", "clkbuf_26_0_0__00178_", "clkbuf_27_0_0__00178_", "clkbuf_28_0__f__00178_", "clkbuf_leaf_63__00178_"]
+reason = "the revision's own change is made on spare cells in Metal1 to Metal4 and Via1 to Via3 alone, and the receiver mend after it on spare cells in Metal1 to Metal5 and Via1 to Via4 (some of the reset nets that it rewires run on Metal5), so the base's layers and the masks above Metal5 are those that were taped out; the spare flops spare_spine_r05c0_flop and spare_spine_r05c1_flop (the frame reset's second copy and the drop reset's hold flop) move their clock pins from clk leaves to ev_clk leaves, and spare_west_r00c0_flop (the frame reset's falling-edge copy) to a leaf of the inverted ev_clk, because one spare flop of the top sits on ev_clk; the thirteen clock buffers clkbuf_17_0_0__00178_ to clkbuf_leaf_63__00178_, which fed spare_west_r00c0_flop alone, stay in place and connected but drive no sink, so the clock tree no longer reaches them"
 
 [[goal]]
 figure = "cells_added"
