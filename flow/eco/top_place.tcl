@@ -116,6 +116,38 @@ foreach inst [eco_new_insts] {
     }
 }
 set new [eco_scan_order $new]
+
+# A new flop on a clock net that start flops share joins the chain right after one of them,
+# so that a flop of the falling edge shifts among its own kind and not between two of the
+# rising edge, where it would pass its bit on in the same cycle.
+set beside {}
+foreach inst $new {
+    set clock [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock getITerms] {
+        set neighbour [$iterm getInst]
+        if {$neighbour eq $inst || [eco_flagged $neighbour eco_new] || [$neighbour findITerm SCD] eq "NULL"} continue
+        set link [[$neighbour findITerm Q] getNet]
+        set next ""
+        foreach load [$link getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD" && [$load getInst] ne $inst} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq ""} continue
+        set output [[$inst findITerm Q] getNet]
+        if {$output eq "NULL"} {
+            set output [eco_create_net "scan_[$inst getName]"]
+            eco_connect $inst Q $output
+        }
+        eco_connect $inst SCD $link
+        eco_connect $next SCD $output
+        lappend beside $inst
+        puts "ECO: new flop [$inst getName] in its chain after [$neighbour getName], on the same\
+            clock net [$clock getName]"
+        break
+    }
+}
+set new [lmap inst $new {if {$inst in $beside} continue; set inst}]
 set size [expr {([llength $new] + $chains - 1) / $chains}]
 set runs {}
 for {set index 0} {$index < $chains} {incr index} {
