@@ -89,17 +89,17 @@ truss_pos_120,cell_area_um2,281036
 truss_pos_120,core_area_um2,4.79045e+06
 truss_pos_120,die_area_um2,8.8209e+06
 truss_pos_120,event_rate_meps,2.07612
-truss_pos_120,excepted_endpoints,2120
+truss_pos_120,excepted_endpoints,2110
 truss_pos_120,exceptions,20
-truss_pos_120,hold_slack_ns,0.09809
+truss_pos_120,hold_slack_ns,0.091211
 truss_pos_120,max_delays_ns,8.333
 truss_pos_120,multicycles,3
 truss_pos_120,period_ns,8.333
-truss_pos_120,power_mw,82.7792
-truss_pos_120,setup_slack_ns,0.617533
-truss_pos_120,synth_cells,9468
-truss_pos_120,timed_endpoints,17313
-truss_pos_120,wire_length_um,1.35631e+06
+truss_pos_120,power_mw,82.7738
+truss_pos_120,setup_slack_ns,0.617453
+truss_pos_120,synth_cells,9465
+truss_pos_120,timed_endpoints,17328
+truss_pos_120,wire_length_um,1.36124e+06
 truss_pos_120_lp,bench_event_interval_cycles,57.8
 truss_pos_120_lp,bench_idle_end_ns,25231
 truss_pos_120_lp,bench_idle_start_ns,231
@@ -108,17 +108,17 @@ truss_pos_120_lp,cell_area_um2,264931
 truss_pos_120_lp,core_area_um2,4.79045e+06
 truss_pos_120_lp,die_area_um2,8.8209e+06
 truss_pos_120_lp,event_rate_meps,2.07612
-truss_pos_120_lp,excepted_endpoints,2120
+truss_pos_120_lp,excepted_endpoints,2110
 truss_pos_120_lp,exceptions,20
 truss_pos_120_lp,hold_slack_ns,0.076163
 truss_pos_120_lp,max_delays_ns,8.333
 truss_pos_120_lp,multicycles,3
 truss_pos_120_lp,period_ns,8.333
-truss_pos_120_lp,power_mw,71.9641
-truss_pos_120_lp,setup_slack_ns,0.524345
-truss_pos_120_lp,synth_cells,7389
-truss_pos_120_lp,timed_endpoints,17772
-truss_pos_120_lp,wire_length_um,1.29889e+06
+truss_pos_120_lp,power_mw,71.9576
+truss_pos_120_lp,setup_slack_ns,0.524324
+truss_pos_120_lp,synth_cells,7397
+truss_pos_120_lp,timed_endpoints,17787
+truss_pos_120_lp,wire_length_um,1.30286e+06
 truss_pos_120_metal,bench_event_interval_cycles,57.8
 truss_pos_120_metal,bench_idle_end_ns,25231
 truss_pos_120_metal,bench_idle_start_ns,231
@@ -127,32 +127,32 @@ truss_pos_120_metal,cell_area_um2,281036
 truss_pos_120_metal,core_area_um2,4.79045e+06
 truss_pos_120_metal,die_area_um2,8.8209e+06
 truss_pos_120_metal,event_rate_meps,2.07612
-truss_pos_120_metal,excepted_endpoints,2120
+truss_pos_120_metal,excepted_endpoints,2110
 truss_pos_120_metal,exceptions,20
-truss_pos_120_metal,hold_slack_ns,0.09809
+truss_pos_120_metal,hold_slack_ns,0.09122
 truss_pos_120_metal,max_delays_ns,8.333
 truss_pos_120_metal,multicycles,3
 truss_pos_120_metal,period_ns,8.333
-truss_pos_120_metal,power_mw,82.7801
-truss_pos_120_metal,setup_slack_ns,0.617533
-truss_pos_120_metal,synth_cells,9446
-truss_pos_120_metal,timed_endpoints,17313
-truss_pos_120_metal,wire_length_um,1.36064e+06
+truss_pos_120_metal,power_mw,82.7746
+truss_pos_120_metal,setup_slack_ns,0.617453
+truss_pos_120_metal,synth_cells,9483
+truss_pos_120_metal,timed_endpoints,17328
+truss_pos_120_metal,wire_length_um,1.36558e+06
 truss_pos_eco,bench_event_interval_cycles,57.8
 truss_pos_eco,bench_idle_end_ns,28815
 truss_pos_eco,bench_idle_start_ns,251
 truss_pos_eco,bench_lone_event_latency_cycles,101.3
-truss_pos_eco,cell_area_um2,271449
+truss_pos_eco,cell_area_um2,271732
 truss_pos_eco,core_area_um2,4.79045e+06
 truss_pos_eco,die_area_um2,8.8209e+06
-truss_pos_eco,excepted_endpoints,2128
+truss_pos_eco,excepted_endpoints,2122
 truss_pos_eco,exceptions,20
-truss_pos_eco,hold_slack_ns,0.100215
+truss_pos_eco,hold_slack_ns,0.104916
 truss_pos_eco,max_delays_ns,9.523
 truss_pos_eco,multicycles,3
 truss_pos_eco,period_ns,9.523
-truss_pos_eco,power_mw,74.1163
-truss_pos_eco,setup_slack_ns,0.203503
-truss_pos_eco,synth_cells,9499
-truss_pos_eco,timed_endpoints,17315
-truss_pos_eco,wire_length_um,1.37045e+06
+truss_pos_eco,power_mw,74.112
+truss_pos_eco,setup_slack_ns,0.201473
+truss_pos_eco,synth_cells,9480
+truss_pos_eco,timed_endpoints,17332
+truss_pos_eco,wire_length_um,1.37164e+06
