@@ -370,3 +370,12 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `mend-2 <receiver_mend/mend-2.rst>`_
+     - truss_pos_eco, truss_pos_120, truss_pos_120_metal, truss_pos_120_lp
+     - one release of the event side: ECO on the frozen databases again, delta of 12 spares on the three routed tops (first stage feeding several stages refused by the crossings check, falling-edge flop moved beside its clock leaf after slew and shift skew failures); three tiles and four tops whole sign-off PASS (recorded), own checks pass, every companion fails
+     - +0.202 (ECO top; grade and metal +0.617, LP +0.524)
+     - 0
+     - +0.076 (LP top; ECO +0.105, grade and metal +0.091)
+     - 0
+     - 0
+     - 8.821
