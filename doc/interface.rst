@@ -301,8 +301,8 @@ Every dropped frame is counted once, at the byte at which ``ev_frame`` falls.
 ``DROPS`` and ``IRQ_STATUS.drop`` show it within 10 ``clk`` cycles after that
 byte, and ``stat_irq`` one cycle later. A frame whose ``ev_frame`` falls before
 a soft reset takes effect is counted in the same way. One whose ``ev_frame``
-falls less than one ``ev_clk`` cycle after it may or may not be counted, and
-one that falls later is not. The frozen design of release 1.0.1 is the
+falls less than one and a half ``ev_clk`` cycles after it may or may not be
+counted, and one that falls later is not. The frozen design of release 1.0.1 is the
 exception: there a dropped frame whose ``ev_frame`` falls in the last two
 ``ev_clk`` cycles before a soft reset takes effect is not counted.
 
