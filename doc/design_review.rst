@@ -187,15 +187,21 @@ Bench runs are named by their ``+test`` plusarg (see the verification plan).
        reset at the falling ``ev_clk`` edge after the second or third rising
        edge after it, so a frame whose ``ev_frame`` fell before the soft
        reset is still counted and the toggle's input never changes between
-       edges. The frame logic, the FIFO write side, ``ev_ready`` and the
-       toggle leave every reset at the same ``ev_clk`` edge, released by one
-       synchronizer. The frozen design of
+       edges. A soft reset that takes effect before the falling edge after
+       the first rising edge after the one at which ``ev_ready`` rose at the
+       end of the previous reset may reset the frame logic at once, so such
+       a frame may not be counted and the toggle's input may change between
+       edges; the interface specification states this window as a limit
+       (Event input, Release windows). The frame logic, the FIFO write side,
+       ``ev_ready`` and the toggle leave every reset at the same ``ev_clk``
+       edge, released by one synchronizer. The frozen design of
        release 1.0.1 takes the soft reset on its frame logic at once and
        loses a drop that falls in the last two ``ev_clk`` cycles before the
        soft reset.
      - ``+test=soft_reset`` (after an odd and an even number of drops, and in
        every part with the mend, drops whose ``ev_frame`` falls at steps of a
-       third of an ``ev_clk`` cycle up to edge ``S``)
+       third of an ``ev_clk`` cycle up to edge ``S``); no run puts a soft
+       reset in the window just after a release
    * - E1
      - The first level-3 read got a stale or late correction. With level-1
        winner (10, 14), bank 0's first level-3 point is at depth 1 or 3

@@ -302,7 +302,10 @@ Every dropped frame is counted once, at the byte at which ``ev_frame`` falls.
 byte, and ``stat_irq`` one cycle later. A frame whose ``ev_frame`` falls before
 a soft reset takes effect is counted in the same way. One whose ``ev_frame``
 falls less than one and a half ``ev_clk`` cycles after it may or may not be
-counted, and one that falls later is not. The frozen design of release 1.0.1 is the
+counted, and one that falls later is not. When edge ``S`` comes before the
+falling ``ev_clk`` edge after the first rising edge after the one at which
+``ev_ready`` rose at the end of the previous reset, a frame whose ``ev_frame``
+fell before ``S`` may also not be counted. The frozen design of release 1.0.1 is the
 exception: there a dropped frame whose ``ev_frame`` falls in the last two
 ``ev_clk`` cycles before a soft reset takes effect is not counted.
 
@@ -720,9 +723,11 @@ When its first stage misses edge 1, all of them leave reset one edge later,
 and the example above holds relative to the edge at which ``ev_ready`` rises.
 In every part but the frozen design of release 1.0.1, the frame logic takes a
 soft reset only just after a falling edge of ``ev_clk``, the one that follows
-the second or third rising edge after edge ``S``. When ``ev_clk`` has no
-rising edge at all from edge ``S`` to the end of the soft reset, the write
-side is still cleared, the frame logic is not reset and keeps its idle state,
+the second or third rising edge after edge ``S``, or as early as edge ``S``
+when ``S`` comes before the falling edge after the first rising edge after the
+one at which ``ev_ready`` rose at the end of the previous reset. When
+``ev_clk`` has no rising edge at all from edge ``S`` to the end of the soft
+reset, the write side is still cleared, the frame logic is not reset and keeps its idle state,
 and the edges of the window count from the first rising edge of ``ev_clk``. A
 frame that starts before ``ev_ready`` rises is then dropped and counted. The
 frozen design resets its frame logic with the write side, so there such a

@@ -489,6 +489,14 @@ A soft reset clears the write side and ``ev_ready`` at once, also with
 the next rising edge, possibly resolving late, so the frame logic is reset
 just after the falling edge that follows the second or third rising edge after
 the soft reset, and the drop toggle's input changes only at ``ev_clk`` edges.
+That holds once the copy is high again, which after the end of a reset is from
+the falling edge after the first rising edge after the one at which
+``ev_ready`` rose. A soft reset that takes effect before that edge finds the
+copy low, or its rise still on the way, so the frame logic may be reset as
+soon as the soft reset takes effect: a drop whose ``ev_frame`` fell before it
+may not be counted, and the drop toggle's input may change between ``ev_clk``
+edges. The interface specification states this window as a limit (Event
+input, Release windows).
 The last copy runs on the falling edge because it must never fall at an edge
 at which ``rst_ev_n`` rises, which would let the OR glitch. When ``ev_clk``
 stops for the whole soft reset, the frame logic is not reset and keeps its

@@ -285,6 +285,11 @@ each mended top's netlist. The mutant and coverage checks do not take it.
 
 The sweep does not reach a soft reset with ``ev_clk`` stopped, and the
 bench's run of that case checks the write side but sends no drop near ``S``.
+No run sends a soft reset whose ``S`` comes before the falling ``ev_clk`` edge
+after the first rising edge after the one at which ``ev_ready`` rose at the end
+of the previous reset. There a drop whose ``ev_frame`` fell before ``S`` may be
+lost, a window that the interface specification states as a limit (Event
+input, Release windows), and no run shows it.
 
 One first stage late
 ~~~~~~~~~~~~~~~~~~~~

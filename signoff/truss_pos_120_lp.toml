@@ -172,7 +172,7 @@ reason = "the chip reset asserts asynchronously and is released through a reset 
 scheme = "reset"
 from = ["u_clock_reset.soft_reset_active"]
 modes = ["func"]
-reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers; on ev_clk the frame logic's reset and drop_toggle's are rst_ev_n held high by flops on the event side's chip reset, so they leave reset at the edge at which rst_ev_n does, the frame logic's reset asserts only after an ev_clk edge, drop_toggle's never, and drop_toggle takes no input that the soft reset changes between edges"
+reason = "the soft reset asserts the datapath and event write-side resets asynchronously and is released through their synchronizers; on ev_clk the frame logic's reset and drop_toggle's are rst_ev_n held high by flops on the event side's chip reset, so they leave reset at the edge at which rst_ev_n does, and drop_toggle's never asserts on a soft reset; once the frame logic's flops hold their copy of rst_ev_n high again after a release, from the falling ev_clk edge after the first rising edge after the one at which ev_ready rose, its reset asserts only after an ev_clk edge and drop_toggle takes no input that the soft reset changes between edges; a soft reset that takes effect before that edge may reset the frame logic at once and change drop_toggle's input between edges, so a drop whose ev_frame fell before it may not be counted, a window that the interface specification states as a limit (Event input, Release windows)"
 
 [[crossing]]
 scheme = "qualified"
