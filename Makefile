@@ -170,6 +170,8 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Full sign-off of both levels, tile first
+# Each sign-off target also depends on the patched source copies that its design, bench and
+# cases name (eco-src, eco-mend-src and the like), idle runs included.
 signoff-tile: score_tile-gds
 	$(SIGNOFF) run signoff/score_tile.toml
 
@@ -186,10 +188,10 @@ signoff-frozen: signoff-tile signoff-top signoff-idle own-checks own-checks-fail
 
 # The depth-correction ECO, on the frozen databases: both levels, the idle runs and the
 # own checks on the changed layouts, whose inputs the variables below point to
-signoff-top-eco: signoff-tile-eco truss_pos_eco-gds truss_pos_eco-except
+signoff-top-eco: signoff-tile-eco truss_pos_eco-gds truss_pos_eco-except eco-mend-src
 	$(SIGNOFF) run signoff/truss_pos_eco.toml
 
-signoff-idle-eco: signoff-tile-eco-idle
+signoff-idle-eco: signoff-tile-eco-idle eco-mend-src
 	$(SIGNOFF) run signoff/truss_pos_eco.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_eco.idle
 
 ECO_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_eco CHECK_TILE_RESULTS=$(TILE_ECO_RESULTS) \
@@ -230,13 +232,13 @@ GRADE_CHECK_VARS = CHECKS_BUILD=$(BUILD_DIR)/checks_120 CHECK_TILE_RESULTS=$(sco
 	grade-four-state-fails \
 	release-120 release-released
 
-signoff-tile-120: score_tile_120-gds
+signoff-tile-120: score_tile_120-gds eco-src eco-mend-src
 	$(SIGNOFF) run signoff/score_tile_120.toml $(SIGNOFF_RECORD)
 
 signoff-top-120: signoff-tile-120 truss_pos_120-gds truss_pos_120_mend-gds truss_pos_120_mend-synth eco-mend-src
 	$(SIGNOFF) run signoff/truss_pos_120.toml $(SIGNOFF_RECORD)
 
-signoff-idle-120:
+signoff-idle-120: eco-src eco-mend-src
 	$(SIGNOFF) run signoff/score_tile_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120.idle
 	$(SIGNOFF) run signoff/truss_pos_120.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120.idle
 
@@ -287,7 +289,7 @@ signoff-top-120-metal: truss_pos_120_metal-gds truss_pos_120_metal-synth metal-s
 	$(MAKE) digests-120 mask-list-120
 	$(SIGNOFF) run signoff/truss_pos_120_metal.toml $(SIGNOFF_RECORD)
 
-signoff-idle-120-metal:
+signoff-idle-120-metal: metal-mend-src
 	$(SIGNOFF) run signoff/truss_pos_120_metal.toml --only power -D power_run=idle \
 	    --out $(BUILD_DIR)/signoff/truss_pos_120_metal.idle
 
@@ -339,13 +341,13 @@ LP_TOP_CLOCK_GATES = CLOCK_GATES_RESULTS=$(truss_pos_120_lp_mend_MEND_RESULTS) \
 .PHONY: signoff-tile-120-lp signoff-top-120-lp signoff-idle-120-lp lp-own-checks lp-own-checks-fail \
 	lp-four-state-fails signoff-120-lp release-120-lp
 
-signoff-tile-120-lp: score_tile_120_lp-gds
+signoff-tile-120-lp: score_tile_120_lp-gds lp-src lp-mend-src
 	$(SIGNOFF) run signoff/score_tile_120_lp.toml $(SIGNOFF_RECORD)
 
 signoff-top-120-lp: signoff-tile-120-lp truss_pos_120_lp-gds truss_pos_120_lp_mend-gds truss_pos_120_lp_mend-synth lp-mend-src
 	$(SIGNOFF) run signoff/truss_pos_120_lp.toml $(SIGNOFF_RECORD)
 
-signoff-idle-120-lp:
+signoff-idle-120-lp: lp-src lp-mend-src
 	$(SIGNOFF) run signoff/score_tile_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_120_lp.idle
 	$(SIGNOFF) run signoff/truss_pos_120_lp.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/truss_pos_120_lp.idle
 

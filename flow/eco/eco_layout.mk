@@ -220,10 +220,10 @@ score_tile_eco-except: $(TILE_ECO)/frozen_except.toml
 	cmp -s $(TILE_ECO)/frozen_except.committed $(PROJECT_ROOT)/signoff/score_tile_eco.frozen.toml || \
 	    { echo "signoff/score_tile_eco.frozen.toml differs from this layout's list: $(TILE_ECO)/frozen_except.committed"; exit 1; }
 
-signoff-tile-eco: score_tile_eco-layout score_tile_eco-except
+signoff-tile-eco: score_tile_eco-layout score_tile_eco-except eco-src eco-mend-src
 	$(SIGNOFF) run signoff/score_tile_eco.toml
 
-signoff-tile-eco-idle: score_tile_eco-layout
+signoff-tile-eco-idle: score_tile_eco-layout eco-src eco-mend-src
 	$(SIGNOFF) run signoff/score_tile_eco.toml --only power -D power_run=idle --out $(BUILD_DIR)/signoff/score_tile_eco.idle
 
 # The top's ECO layout
