@@ -264,7 +264,7 @@ grade-four-state-fails: eco-src eco-mend-src
 grade-own-checks-fail: grade-four-state-fails
 	$(MAKE) check-scan-shift-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-fails \
-	    check-read-offset-late-fails $(GRADE_CHECK_VARS)
+	    check-read-offset-late-fails check-tm2-space-fails $(GRADE_CHECK_VARS)
 	$(MAKE) score_tile_120-equiv-fails truss_pos_120-equiv-fails truss_pos_120_mend-equiv-fails mend-delta-equiv-fails
 
 signoff-120: signoff-top-120 signoff-idle-120
@@ -312,7 +312,7 @@ metal-four-state-fails: metal-src metal-mend-src
 
 metal-own-checks-fail: metal-four-state-fails
 	$(MAKE) check-scan-shift-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
-	    check-utilization-fails check-clocks-fails check-flat-timing-fails $(METAL_CHECK_VARS)
+	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-tm2-space-fails $(METAL_CHECK_VARS)
 	$(MAKE) truss_pos_120_metal-equiv-fails truss_pos_120_metal-delta-equiv-fails check-metal-saturation-fails
 
 signoff-120-metal: signoff-top-120-metal signoff-idle-120-metal
@@ -375,7 +375,7 @@ lp-four-state-fails: lp-src lp-mend-src
 lp-own-checks-fail: lp-four-state-fails
 	$(MAKE) check-scan-shift-fails check-scan-gate-fails check-scan-spare-fails check-power-ratio-fails check-em-fails check-em-shape-fails \
 	    check-utilization-fails check-clocks-fails check-flat-timing-fails check-read-offset-late-fails \
-	    check-clock-gates-fails $(LP_CHECK_VARS)
+	    check-clock-gates-fails check-tm2-space-fails $(LP_CHECK_VARS)
 	$(MAKE) check-read-pins-fails score_tile_120_lp-equiv-fails truss_pos_120_lp-equiv-fails \
 	    truss_pos_120_lp_mend-equiv-fails check-metal-saturation-fails
 

@@ -43,7 +43,7 @@ own-checks: check-four-state check-four-state-netlist check-scan-shift check-pow
 
 own-checks-fail: check-four-state-fails check-scan-shift-fails check-power-ratio-fails check-em-fails \
 	check-em-shape-fails check-utilization-fails check-clocks-fails check-flat-timing-fails \
-	check-gate-rule-fails check-gate-window-fails
+	check-gate-rule-fails check-gate-window-fails check-tm2-space-fails
 
 # A companion run: $(call must_fail,COMMAND,TEXT) passes only when COMMAND fails and prints TEXT.
 must_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
@@ -191,6 +191,31 @@ check-utilization-fails:
 	awk '/CORE_AREA/ { $$6 += 200; $$7 += 200 } { print }' flow/truss_pos/floorplan.mk \
 	    > $(CHECKS_BUILD)/utilization_bad/floorplan.mk
 	@$(call must_fail,$(UTILIZATION_RUN) --floorplan $(CHECKS_BUILD)/utilization_bad/floorplan.mk,utilization: FAIL)
+
+# TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR) on the chip GDS of
+# every top, which sign-off does not report. It runs on all five and fails if any has a miss
+# or cannot be read; the README's known issues give its result. It is not one of the own
+# checks that the sign-off targets run, so that a known miss does not stop them.
+TM2_SPACE_RUN = $(or $(PYTHON_EXE),python3) scripts/check_tm2_space.py --top truss_pos --gds $(1)
+TM2_SPACE_TOPS ?= truss_pos=$(BUILD_DIR)/truss_pos/final/truss_pos.gds \
+	truss_pos_eco=$(BUILD_DIR)/truss_pos_eco/layout/final/truss_pos.gds \
+	truss_pos_120=$(BUILD_DIR)/truss_pos_120_mend/final/truss_pos.gds \
+	truss_pos_120_metal=$(BUILD_DIR)/truss_pos_120_metal/final/truss_pos.gds \
+	truss_pos_120_lp=$(BUILD_DIR)/truss_pos_120_lp_mend/final/truss_pos.gds
+
+.PHONY: check-tm2-space check-tm2-space-fails
+check-tm2-space:
+	status=0; \
+	for top in $(TM2_SPACE_TOPS); do \
+	    echo "$${top%%=*}:"; $(call TM2_SPACE_RUN,$${top#*=}) || status=1; \
+	done; \
+	exit $$status
+
+# Damage: two 8 um wide lines 4 um apart over 60 um.
+check-tm2-space-fails:
+	mkdir -p $(CHECKS_BUILD)/tm2_space_bad
+	$(call TM2_SPACE_RUN,$(CHECKS_BUILD)/tm2_space_bad/truss_pos.gds) --make-bad
+	@$(call must_fail,$(call TM2_SPACE_RUN,$(CHECKS_BUILD)/tm2_space_bad/truss_pos.gds),space 4.000 um)
 
 # Insertion delay and skew per clock, the tile's own tree first
 CLOCK_STAGE ?= 6_final
