@@ -70,8 +70,8 @@ def check(path, top_name):
         print(f"tm2 space: miss at ({box.center().x:.2f}, {box.center().y:.2f}): "
               f"space {pair.distance() * dbu:.3f} um between {first} and {second}, "
               f"run {run:.2f} um")
-    print(f"tm2 space: {len(misses)} miss(es) of {SPACE_UM} um beside a line wider than "
-          f"{WIDE_UM} um over a run of more than {RUN_UM} um")
+    print(f"tm2 space: {'FAIL' if misses else 'PASS'}, {len(misses)} miss(es) of {SPACE_UM} um "
+          f"beside a line wider than {WIDE_UM} um over a run of more than {RUN_UM} um")
     return 1 if misses else 0
 
 
