@@ -1026,6 +1026,18 @@ script is seen to fail. ``make own-checks-fail`` runs the companions.
        metal configuration's fault ``base_cell_moved``, which must fail its
        rebuilt item.
 
+   * - ``check-tm2-space``
+     - ``scripts/check_tm2_space.py`` measures the kit's recommended rule
+       TM2.bR, which sign-off does not report, on the chip GDS of the five
+       tops: a miss is a pair of merged TopMetal2 edges less than 5.0 um apart
+       whose projection on each other is longer than 50.0 um, at least one on
+       a part of the layer wider than 5.0 um. It fails on a miss and on a file,
+       top cell or layer that it cannot read. It is not in ``make own-checks``
+       or the sign-off targets, because every top keeps one known miss (the
+       README's Known issues); run tm2-space-1 has its results.
+     - ``check-tm2-space-fails``: a small GDS with two 8 um lines 4 um apart
+       over 60 um.
+
 Current results, from the clean ``make signoff`` of run clean-signoff-1
 (runs/clean-signoff-1.rst) for the frozen design and the ECO, from the grade's
 own checks on its base with spares (tile-120-3 and top-120-2, with their
