@@ -379,3 +379,21 @@ database. Area is the die.
      - 0
      - 0
      - 8.821
+   * - `clean-signoff-2 <clean-signoff-2.rst>`_
+     - all four
+     - clean make signoff of 7caacf6, with the source copies as prerequisites: four SIGNOFF PASS, own checks pass, thirteen companions fail
+     - within the recorded figures' tolerance (record items pass)
+     - 0
+     - within the recorded figures' tolerance
+     - 0
+     - 0 in sign-off
+     - 8.821
+   * - `tm2-space-1 <truss_pos/tm2-space-1.rst>`_
+     - truss_pos, truss_pos_eco, truss_pos_120, truss_pos_120_metal, truss_pos_120_lp
+     - own check of the kit's recommended rule TM2.bR on the five chip GDS
+     - 
+     - 
+     - 
+     - 
+     - TM2.bR missed once in each: 4.21 um over 60.72 um at (330.36, 2580.89)
+     - 8.821
