@@ -248,7 +248,7 @@ grade-own-checks: eco-src eco-mend-src
 	$(call FOUR_STATE_RUN,$(BUILD_DIR)/checks_120/four_state,--design designs/truss_pos_120.json)
 	$(MAKE) check-four-state-netlist check-scan-shift check-scan-shift-tile check-power-ratio check-em \
 	    check-utilization check-clocks check-flat-timing check-read-offset $(GRADE_CHECK_VARS)
-	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv truss_pos_120_mend-equiv mend-delta-equiv
+	$(MAKE) check-gate-rule-120 score_tile_120-equiv truss_pos_120-equiv truss_pos_120_mend-equiv mend-delta-equiv-grade
 
 # Four-state on the grade's design file, with stat_busy's reset taken out of the patched copy
 GRADE_FOUR_STATE_BAD := $(BUILD_DIR)/checks_120/four_state_bad
@@ -359,7 +359,7 @@ lp-own-checks: lp-src lp-mend-src
 	$(MAKE) check-clock-gates $(LP_CHECK_VARS)
 	$(MAKE) check-clock-gates $(LP_CHECK_VARS) $(LP_TOP_CLOCK_GATES)
 	$(MAKE) check-floorplan-120-lp check-top-spares-120-lp
-	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv truss_pos_120_lp_mend-equiv mend-delta-equiv \
+	$(MAKE) score_tile_120_lp-equiv truss_pos_120_lp-equiv truss_pos_120_lp_mend-equiv mend-delta-equiv-lp \
 	    check-lp-saturation check-lp-saturation-full
 
 # Four-state on the revision's design file, with stat_busy's reset taken out

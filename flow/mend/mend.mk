@@ -79,10 +79,16 @@ mend_delta_netlist = rm -rf $(3) && mkdir -p $(3) && cp -r $(dir $(1))stages $(3
 	cp $(1) $(3)/base.v && $(foreach delta,$(2),$(APPLY_DELTA) --netlist $(3)/base.v --delta $(delta) \
 	    -o $(3)/truss_pos.v && cp $(3)/truss_pos.v $(3)/base.v &&) rm $(3)/base.v
 
-.PHONY: mend-delta-equiv mend-delta-equiv-fails
-mend-delta-equiv: truss_pos_120-synth truss_pos_120_lp-synth eco-mend-src lp-mend-src
+# Each configuration's own checks prove the delta on its own netlist, whose synthesis reads
+# its own tile's views.
+.PHONY: mend-delta-equiv mend-delta-equiv-grade mend-delta-equiv-lp mend-delta-equiv-fails
+mend-delta-equiv: mend-delta-equiv-grade mend-delta-equiv-lp
+
+mend-delta-equiv-grade: truss_pos_120-synth eco-mend-src
 	$(call mend_delta_netlist,$(truss_pos_120_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/grade)
 	$(call equiv_netlist,truss_pos_120_mend,$(MEND_DELTA_BUILD)/grade/truss_pos.v,$(MEND_DELTA_BUILD)/grade_equiv)
+
+mend-delta-equiv-lp: truss_pos_120_lp-synth lp-mend-src
 	$(call mend_delta_netlist,$(truss_pos_120_lp_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/lp)
 	$(call equiv_netlist,truss_pos_120_lp_mend,$(MEND_DELTA_BUILD)/lp/truss_pos.v,$(MEND_DELTA_BUILD)/lp_equiv)
 
