@@ -73,10 +73,13 @@ $(MEND_BAD_DELTA): $(MEND_DELTA)
 	sed 's/"D": "netof:[^"]*u_ev_reset_sync.u_bypass\/X"/"D": "tie:1"/' $< > $@
 	! cmp -s $< $@
 
-# $(call mend_delta_netlist,BASE NETLIST,DELTAS,FOLDER) applies the deltas in turn.
+# $(call mend_delta_netlist,BASE NETLIST,DELTAS,FOLDER[,APPLIER]) applies the deltas in turn,
+# with the grade's cell and tile libraries unless APPLIER names others.
+APPLY_DELTA_LP = $(PYTHON) $(METAL_DIR)/apply_delta.py --top truss_pos --liberty $(TOOLS_SC_SLOW_LIB) \
+	$(addprefix --liberty ,$(truss_pos_120_lp_MACRO_LIBS))
 mend_delta_netlist = rm -rf $(3) && mkdir -p $(3) && cp -r $(dir $(1))stages $(3)/stages && \
 	$(if $(wildcard $(dir $(1))hints),cp -r $(dir $(1))hints $(3)/hints &&) \
-	cp $(1) $(3)/base.v && $(foreach delta,$(2),$(APPLY_DELTA) --netlist $(3)/base.v --delta $(delta) \
+	cp $(1) $(3)/base.v && $(foreach delta,$(2),$(or $(4),$(APPLY_DELTA)) --netlist $(3)/base.v --delta $(delta) \
 	    -o $(3)/truss_pos.v && cp $(3)/truss_pos.v $(3)/base.v &&) rm $(3)/base.v
 
 # Each configuration's own checks prove the delta on its own netlist, whose synthesis reads
@@ -89,7 +92,7 @@ mend-delta-equiv-grade: truss_pos_120-synth eco-mend-src
 	$(call equiv_netlist,truss_pos_120_mend,$(MEND_DELTA_BUILD)/grade/truss_pos.v,$(MEND_DELTA_BUILD)/grade_equiv)
 
 mend-delta-equiv-lp: truss_pos_120_lp-synth lp-mend-src
-	$(call mend_delta_netlist,$(truss_pos_120_lp_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/lp)
+	$(call mend_delta_netlist,$(truss_pos_120_lp_NETLIST),$(MEND_DELTA),$(MEND_DELTA_BUILD)/lp,$(APPLY_DELTA_LP))
 	$(call equiv_netlist,truss_pos_120_lp_mend,$(MEND_DELTA_BUILD)/lp/truss_pos.v,$(MEND_DELTA_BUILD)/lp_equiv)
 
 # A delta that names the wrong reset tree for the frame flops' present reset must be refused
