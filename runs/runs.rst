@@ -397,3 +397,12 @@ database. Area is the die.
      - 
      - TM2.bR missed once in each: 4.21 um over 60.72 um at (330.36, 2580.89)
      - 8.821
+   * - `clean-signoff-120-1 <clean-signoff-120-1.rst>`_
+     - score_tile_120, truss_pos_120, truss_pos_120_metal, score_tile_120_lp, truss_pos_120_lp
+     - make signoff-120, signoff-120-metal and signoff-120-lp from clean build folders: five SIGNOFF PASS; own checks first stopped on the other configuration's tile views, pass after the mend delta check was split
+     - +0.617 (grade and metal top), +0.524 (LP top)
+     - 0
+     - +0.076 (LP top), +0.091 (grade and metal top)
+     - 0
+     - 0 in sign-off
+     - 8.821
