@@ -1,4 +1,4 @@
-{"comment": "Receiver mend on the spare cells. The event side leaves every reset from u_ev_reset_sync alone: the frame logic and drop_toggle leave reset at the edge at which rst_ev_n does. The frame bits and the frame state of u_event_receiver take, in place of rst_ev_n, rst_ev_n OR a copy of it through two spare flops on ev_clk and one on its falling edge (the spare flop nearest the frame bit of the falling edge, on its leaf of the inverted ev_clk), on the chip's event-side reset, through a test-mode bypass and two buffers. Their reset therefore asserts at the falling edge after the second or third rising ev_clk edge after a soft reset. drop_toggle takes, in place of the chip's event-side reset, rst_ev_n OR a spare flop that holds that OR high once it has risen, through a test-mode bypass, so a soft reset never reaches it. In the layout the rising-edge spare flops join the scan chain of u_ev_reset_sync, between its first and second stage, and the falling-edge one follows the frame bit of the falling edge.",
+{"comment": "Receiver mend on the spare cells. The event side leaves every reset from u_ev_reset_sync alone: the frame logic and drop_toggle leave reset at the edge at which rst_ev_n does. The frame bits and the frame state of u_event_receiver take, in place of rst_ev_n, rst_ev_n OR a copy of it through two spare flops on ev_clk and one on its falling edge (the spare flop nearest the frame bit of the falling edge, on its leaf of the inverted ev_clk), on the chip's event-side reset, through a test-mode bypass and two buffers. Their reset therefore asserts at the falling edge after the second or third rising ev_clk edge after a soft reset. This holds once the copy is high again, from the falling edge after the second rising ev_clk edge after rst_ev_n rose; a soft reset before then asserts it at once and can lose a drop whose ev_frame fell before it. drop_toggle takes, in place of the chip's event-side reset, rst_ev_n OR a spare flop that holds that OR high once it has risen, through a test-mode bypass, so a soft reset never reaches it. In the layout the rising-edge spare flops join the scan chain of u_ev_reset_sync, between its first and second stage, and the falling-edge one follows the frame bit of the falling edge.",
  "gates": [
   {"name": "mend_frame_first", "kind": "flop", "inputs": {"D": "netof:\\u_clock_reset.u_ev_reset_sync.u_bypass/X", "RESET_B": "netof:\\u_clock_reset.u_ev_chip_reset_sync.u_bypass/X", "CLK": "clock:\\u_clock_reset.u_ev_reset_sync.first_stage$_DFF_PN0_/CLK", "SCD": "tie:0", "SCE": "tie:0"}, "output": {"pin": "Q", "net": "mend_frame_first_q"}},
   {"name": "mend_frame_second", "kind": "flop", "inputs": {"D": "net:mend_frame_first_q", "RESET_B": "netof:\\u_clock_reset.u_ev_chip_reset_sync.u_bypass/X", "CLK": "clock:\\u_clock_reset.u_ev_reset_sync.first_stage$_DFF_PN0_/CLK", "SCD": "tie:0", "SCE": "tie:0"}, "output": {"pin": "Q", "net": "mend_frame_second_q"}},

@@ -42,7 +42,7 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
    truss_reset_sync u_ev_reset_sync (
      .clk      (clk_ev),
      .rst_n    (soft_reset_pin_n),
-@@ -93,16 +102,27 @@
+@@ -93,16 +102,29 @@
      .rst_n_out(rst_ev_n)
    );
  
@@ -53,7 +53,9 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
 +  // The frame logic's reset asserts at the falling edge after the second or
 +  // third rising ev_clk edge after the soft reset, so a frame that ended
 +  // before it is still counted and drop_toggle never sees its input cleared
-+  // between edges.
++  // between edges. This holds once the copy of rst_ev_n is high again, from
++  // the falling edge after the second rising edge after rst_ev_n rose. A
++  // soft reset before then asserts it at once and can lose such a drop.
    truss_soft_reset_sync u_ev_frame_reset_sync (
 -    .clk       (clk_ev),
 -    .rst_chip_n(rst_n),
@@ -176,7 +178,7 @@ diff -ruN a/rtl/truss_pos.sv b/rtl/truss_pos.sv
 diff -ruN a/rtl/truss_soft_reset_sync.sv b/rtl/truss_soft_reset_sync.sv
 --- a/rtl/truss_soft_reset_sync.sv	2026-12-23 06:21:22.310500756 +0000
 +++ b/rtl/truss_soft_reset_sync.sv	2026-12-23 06:39:23.817793225 +0000
-@@ -1,29 +1,53 @@
+@@ -1,29 +1,56 @@
 -// Reset synchronizer with synchronous assert: the soft reset taken as data on the chip reset
 +// Reset with synchronous assert, released together with its asynchronous input
  module truss_soft_reset_sync (
@@ -196,11 +198,14 @@ diff -ruN a/rtl/truss_soft_reset_sync.sv b/rtl/truss_soft_reset_sync.sv
  
 +  // rst_in_n asserts asynchronously, so the output waits until its copy has
 +  // passed two rising edges and a falling edge, and then asserts just after
-+  // that falling edge. The release of rst_in_n passes at once, so the output
-+  // leaves reset at the edge at which rst_in_n does. The third stage runs on
-+  // the falling edge because it must never change at an edge at which
-+  // rst_in_n rises, and the OR is a kit cell so that synthesis keeps it one
-+  // gate, whose output stays high while either input is.
++  // that falling edge. This holds once the copy is high again, from the
++  // falling edge after the second rising edge after rst_in_n rose; an
++  // assertion before then reaches the output at once. The release of
++  // rst_in_n passes at once, so the output leaves reset at the edge at which
++  // rst_in_n does. The third stage runs on the falling edge because it must
++  // never change at an edge at which rst_in_n rises, and the OR is a kit cell
++  // so that synthesis keeps it one gate, whose output stays high while either
++  // input is.
    always_ff @(posedge clk or negedge rst_chip_n) begin
      if (!rst_chip_n) begin
        first_stage <= 1'b0;
