@@ -406,3 +406,12 @@ database. Area is the die.
      - 0
      - 0 in sign-off
      - 8.821
+   * - `mend-comments-1 <receiver_mend/mend-comments-1.rst>`_
+     - score_tile_eco, truss_pos_eco, score_tile_120, truss_pos_120, truss_pos_120_metal, score_tile_120_lp, truss_pos_120_lp
+     - the mend's patch and delta with corrected comments (75c2f01): seven SIGNOFF PASS, own checks pass, companions fail; netlists, routed DEF, SPEF and GDS the same as before, figures those of runs/signoff.csv
+     - +0.201 (ECO top), +0.617 (grade and metal top), +0.524 (LP top)
+     - 0
+     - +0.105 (ECO top), +0.091 (grade and metal top), +0.076 (LP top)
+     - 0
+     - 0 in sign-off
+     - 8.821
